@@ -1,0 +1,77 @@
+# algedi-sdc: the specification's limits for sign-off, one flat level.
+kind = "block"
+kit = "asap7"
+
+# Planned size about 50,000 cells; this is twice that, as a ceiling.
+cells = 100000
+
+[limits]
+# 3% per rail at 1.25 times the power-virus power, so 2.4% at that power.
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+workload = "test=power_virus"
+
+# Clocks: functional mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Clocks: scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Port budgets: functional mode
+[[timing.port]]
+name = ["core0_*", "core1_*", "core2_*", "core3_*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["l2_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Port budgets: scan shift, every port at half the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads at every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_peak_dwords_per_cycle"
+min = 32.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 8
