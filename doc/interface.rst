@@ -413,7 +413,11 @@ the reset has ended.
 
 A reset of one domain alone affects the other only through the register handshake:
 
-- An access that starts while the core domain is in reset completes with ``reg_error`` set and no effect.
+- An access that starts while the core domain is in reset completes with ``reg_error`` set and no effect. The register
+  side sees the core reset through a synchronizer, so this window runs from about 22 ns after ``core_rst_n`` falls
+  (two ``reg_clk`` periods and two ``core_clk`` periods) to about 22 ns after it rises. An access that starts in the
+  first two ``reg_clk`` cycles after the rise completes with ``reg_error``, and one that starts 22 ns or more after
+  the rise runs. Between these bounds either outcome is correct.
 - An access already raised when the core domain enters reset waits until that reset has ended and then runs. Because
   every command is idempotent, a command that had already run may run again.
 - A ``reg_rst_n`` alone during an access abandons it. A command that had reached the core domain may have taken effect,

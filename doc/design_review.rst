@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan of algedi-sdc was reviewed before design work by readers who had no part in it and got only the requirements
+and the plan. Each fault below was shown with a concrete failing case. Rows R1 to R14 come from the first review of the
+plan, and rows S1 to S5 from a second review of the plan and the requirements. The last column names the test or run
+that covers the row, as it stands in the testbench and run records now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the bank chosen by set bits 1 to 0, a 16-dword hit held one bank for two cycles. Four cores streaming
+       consecutive lines reached about 25.6 dwords a cycle, and deeper queues did not help.
+     - serious
+     - Bank ``{set[0], addr[5]}`` at row ``{set[6:1], way}``. A line's halves sit in the two banks of its tag half, so
+       each bank is busy one cycle per grant and a half can grant every cycle.
+     - TESTS_R1
+   * - R2
+     - The pick registered at edge 2 still showed the entry granted the cycle before, so a lone 4-dword load was granted
+       twice, returned twice and wrapped its wave counter.
+     - serious
+     - Ordering rule 1: the grant stage drops a pick whose entry it granted or merged in the previous cycle.
+     - TESTS_R2
+   * - R3
+     - The victim's valid bit stayed set until the tag write, so a hit on the old line granted just before the fill read
+       the new line's data.
+     - serious
+     - Ordering rule 2: the victim way is invalidated at the compare of the miss that reserves it.
+     - TESTS_R3
+   * - R4
+     - A lookup that read the tag row just before a fill's tag write either waited on an entry that had already woken
+       its waiters, or allocated a second entry and filled the line into a second way.
+     - serious
+     - Ordering rule 3: an entry stays matchable for two cycles after its tag write, and a compare that matches a filled
+       entry replays the request at once.
+     - TESTS_R4
+   * - R5
+     - Two fills to one set overlapped their tag read-modify-writes, and the second wrote back the first way's old tag
+       as valid.
+     - serious
+     - Ordering rule 4: one tag read-modify-write at a time in each tag half.
+     - TESTS_R5
+   * - R6
+     - With all four ways reserved, retrying misses took each freshly filled way before its own waiters compared, so no
+       load to that set completed.
+     - serious
+     - Ordering rule 5: a filled way is protected until its waiters have compared once, woken requests go first, and a
+       miss with no free way or entry waits on a named entry.
+     - TESTS_R6
+   * - R7
+     - Tag macros hold random data after reset. Treating any failing way as a miss refilled one line into every way and
+       counted false errors.
+     - serious
+     - Only valid ways are checked and compared. A failing valid way is invalidated and counted, and the access hits if
+       another valid way matches.
+     - TESTS_R7
+   * - R8
+     - Every tag and bank slot went to lookups at peak, the fill buffer filled, the L2 stopped and the power-virus run
+       hung.
+     - serious
+     - Ordering rule 6: the fill path asks each half's arbiter for its bank-write and tag slots and wins after a bounded
+       wait.
+     - TESTS_R8
+   * - R9
+     - The register side could not see a core reset, so ``reg_ack`` stayed low through it and the command ran late,
+       possibly twice.
+     - serious
+     - The core reset state is synchronized into ``reg_clk``. An access started during it ends with ``reg_error`` and
+       no effect, a raised access waits and runs after it, every command is idempotent, and ``core_rst_n`` lasts at
+       least four ``reg_clk`` periods.
+     - TESTS_R9
+   * - R10
+     - With M1 to M4 blocked over the macros, M6 carried about 84% of its usable tracks at a cut through a tag macro and
+       the bank row, and hot-spot straps on M6 overflowed it.
+     - serious
+     - Half the crossing bus runs through a north strip sized for it, M6 straps stay sparse over the bank row, and
+       hot-spot work uses M5, M8 and vias.
+     - TESTS_R10
+   * - R11
+     - A 16-dword grant reserved one credit for two beats, and a miss kept its reservation.
+     - minor
+     - One credit per beat is reserved at the grant and released at the compare on a miss.
+     - TESTS_R11
+   * - R12
+     - The credit loop length was not stated, so a core with fewer than about ten credits capped throughput unnoticed.
+     - minor
+     - The specification derives the minimum of 10 credits, the interface states it, and the peak test runs with
+       exactly 10.
+     - TESTS_R12
+   * - R13
+     - Core outputs stay live for two or three cycles after ``core_rst_n`` falls, because the reset is synchronized.
+     - minor
+     - The interface states that the outputs are low from the third edge that samples the reset low.
+     - TESTS_R13
+   * - R14
+     - A VDD bump at (25, 25) on a 280 by 175 um outline cut nine pads at the edges, and abutted copies changed phase.
+     - minor
+     - The bump phase is chosen from the final outline so that every pad is whole, and copies step by multiples of
+       100 um.
+     - TESTS_R14
+   * - S1
+     - Core 0 misses on line X and the L2 reads the old data. Memory changes, and an invalidate of X marks the entry and
+       is acknowledged at once. Core 1 then loads X, joins the marked entry and receives the old data. Waiters had no path
+       to a fill that was not installed.
+     - serious
+     - A marked entry's fill installs the line for its waiters, the valid bit is cleared when the last waiter has
+       compared, and either kind of invalidate is acknowledged only then.
+     - TESTS_S1
+   * - S2
+     - ``ret_pending`` showed 0 for a wave whose load B was accepted on the edge that loaded the last beat of its load A,
+       so the core could read B's register early. The cut-off edge was not stated.
+     - serious
+     - The count includes loads accepted on the edge that loads the port register. A load accepted on the core's
+       sampling edge is not counted, and the core adds it.
+     - TESTS_S2
+   * - S3
+     - Two cores streaming 16-dword hits to even sets in alternate cycles always reserved bank 1 ahead of a one-dword
+       load of a third core, which starved. Singly returned credits starved a 16-dword load the same way.
+     - serious
+     - A pick that loses its turn four times in a row for want of a bank, a return slot or credits blocks the grants
+       that would take them until it is granted.
+     - TESTS_S3
+   * - S4
+     - Stepping copies by 100 um moves the tile's reserved M7 tracks off the top's track grid, because 100 um is not a
+       multiple of the 192 nm reservation period. Block sign-off sees one copy and passes.
+     - serious
+     - The integration notes require a step in x that is a multiple of 0.192 um, and a check of pad overlap and IR drop
+       at the largest bump offset that this gives.
+     - TESTS_S4
+   * - S5
+     - An invalidate-all waits on fills. A ``reg_rst_n`` alone drops the request, software starts an invalidate by
+       address, and the old command's acknowledge completes the new one, which never ran.
+     - serious
+     - When the synchronized request falls before the acknowledge, the core side abandons the command and never
+       acknowledges it. The next access waits for the abandoned one to clear. ``reg_rst_n`` lasts long enough for the
+       fall to be seen.
+     - TESTS_S5

@@ -1,0 +1,200 @@
+Specification of algedi-sdc
+===========================
+
+algedi-sdc is the scalar data cache that four GPU compute cores share. It holds 32 KB of read-only data in 64-byte
+lines, four ways by 128 sets, and serves wave-uniform loads of 1, 2, 4, 8 or 16 dwords. Hits spread over its four data
+banks sustain one 16-dword load per core every second cycle, 32 dwords a cycle in all. Misses go to the L2 as line
+requests, and the lines come back as fill beats over a credit link. The chip carries 24 copies, one per four cores, so
+the cache is built and signed off as one flat tile in ASAP7 at 1.1 GHz.
+
+What the cores, the L2 and software see is given in the document *Interface of algedi-sdc*. This document explains how
+the cache is built and derives its sizes and margins. The lookup pipeline is detailed in *Lookup pipeline*, the
+register block in *Register block and resets*, the floorplan in *Floorplan*, and the protocol models in *Protocol
+models*.
+
+Organization
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - note
+   * - capacity
+     - 32 KB
+     - 512 lines of 64 bytes
+   * - sets and ways
+     - 128 by 4
+     - set = address bits 12 to 6
+   * - tag
+     - 35 bits and 7 check bits
+     - address bits 47 to 13, SECDED code
+   * - tag halves
+     - 2
+     - set bit 0 picks the half, each half has one fakeram7_64x256 macro
+   * - data banks
+     - 4
+     - each two fakeram_256x128 macros side by side, 256 bits by 256 rows
+   * - valid bits
+     - 512 flops
+     - one per way and set
+   * - pseudo-LRU bits
+     - 384 flops
+     - three per set, a binary tree over the four ways
+   * - request queues
+     - 4 by ``REQ_QUEUE_DEPTH``
+     - 8 entries planned, 4 to 12 allowed
+   * - wave counters
+     - 4 by 64 by 5 bits
+     - outstanding loads per wave
+   * - miss table
+     - 16 entries
+     - one line request each
+   * - fill buffer
+     - 4 beats of 256 bits
+     - fed by the L2 credit link
+
+Address use
+~~~~~~~~~~~
+
+Address bit 5 selects the 32-byte half of a line and bits 4 to 2 the dword inside that half. A line's two halves lie in
+the two banks of its tag half: bank ``2 * set[0] + addr[5]`` holds half ``addr[5]`` of every line whose set has parity
+``set[0]``, at row ``{set[6:1], way}``. A tag macro row holds the four ways of one set, 64 bits a way, of which 42 are
+used.
+
+As an example, a 16-dword load of address 0x0000_1234_5640 has set 0x19 (odd, so tag half 1), reads bank 2 at row
+``{0x0C, way}`` for its first beat and bank 3 at the same row for its second beat.
+
+Throughput
+----------
+
+A 16-dword hit keeps each of the two banks of its tag half busy for one cycle, one cycle apart. So each tag half can
+grant a 16-dword hit every cycle, whatever the set, and the four banks read every cycle. Two grants a cycle at 16
+dwords each give 32 dwords a cycle. Each core then gets a grant every second cycle and takes one beat a cycle at its
+port, which is the port's limit. Peak throughput does not depend on ``REQ_QUEUE_DEPTH``, because a hit leaves its
+queue at the compare stage and the queue only has to cover the pick and grant stages.
+
+Return credits
+~~~~~~~~~~~~~~
+
+A credit is taken at the grant, edge 2 of a load, and comes back as follows, counting edges from the grant at edge G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - beat 0
+     - beat 1
+   * - G
+     - credit taken by the grant
+     - credit taken by the grant
+   * - G + 6
+     - loaded into the port register
+     - 
+   * - G + 7
+     - sampled by the core, which raises ``corei_ret_credit``
+     - loaded into the port register
+   * - G + 8
+     - credit counted by the cache
+     - sampled by the core, which raises ``corei_ret_credit``
+   * - G + 9
+     - first grant that can use it
+     - credit counted by the cache
+   * - G + 10
+     - 
+     - first grant that can use it
+
+A core at peak is granted at G, G + 2, G + 4 and so on, two beats a grant. When the grant at G + 10 is decided, the
+grants at G + 2, G + 4, G + 6 and G + 8 still hold 8 credits, and the new grant needs 2 more. Both credits of the grant
+at G are back in time. So a core needs exactly 10 credits to take a beat every cycle, and with 9 it cannot be granted
+every second cycle. The peak throughput test runs with 10.
+
+Fill credits
+~~~~~~~~~~~~
+
+The fill buffer holds 4 beats, two lines, so the L2 holds 4 fill credits after reset. A beat leaves the buffer when its
+bank write is done, and the fill path gets its bank slot within the bounded wait of *Lookup pipeline*. Two lines in the
+buffer let one line's beats wait for their slots while the next line arrives.
+
+Hit latency
+~~~~~~~~~~~
+
+An uncontended hit is accepted at edge 0, picked at 1, granted at 2, reads its tag at 3, compares at 4, reads its bank
+at 5, registers the bank output at 6 and the crossbar at 7, and loads the port register at 8. So its first eight dwords
+are at the port 8 cycles after acceptance, which is the limit, and no stage can be added between edges 0 and 8.
+
+Clocks
+------
+
+``core_clk`` runs at 909 ps and clocks all the cache logic, the macros and the core and L2 ports. ``reg_clk`` runs at
+10 ns and clocks only the register side of the register block. The two are asynchronous. The only crossings are the
+register handshake (request and acknowledge through two-flop synchronizers, with address, data and read data held
+stable while the handshake is up) and the state of the core reset seen in ``reg_clk``. In scan shift both clocks run at
+10 ns.
+
+Clock gates sit in front of the wide registers that load rarely: request queue entries, the bank output registers, the
+crossbar and port registers, and the fill buffer. Each is a kit ICG cell behind the wrapper ``sdc_clock_gate``, with its
+test enable on ``scan_en``, so scan shift reaches every flop.
+
+Resets
+------
+
+Each reset input goes through a two-flop synchronizer in its own domain and then acts synchronously, because no ASAP7
+scan flop has an asynchronous reset. With ``test_mode`` at 1 the synchronizer is bypassed so that scan test controls the
+reset directly.
+
+The first flop samples the reset at edge k1, the second at k2, and the logic resets at k3, the third edge at which the
+reset input is low. So the core outputs are quiet from k3. The logic needs the reset at one edge only, but the register
+side must also see a core reset, through a second two-flop synchronizer in ``reg_clk``. A level of four ``reg_clk``
+periods is sampled low by at least three ``reg_clk`` edges whatever the phase, which covers both stages of that
+synchronizer. So ``core_rst_n`` must last at least 4 ``reg_clk`` periods (40 ns, 44 ``core_clk`` cycles).
+
+``reg_rst_n`` clears the register side. It takes three ``reg_clk`` edges to act, which drops the handshake request. The
+core side must see that fall, and a request held low for one ``reg_clk`` period (11 ``core_clk`` cycles) is sampled by
+far more than the two ``core_clk`` edges of its synchronizer. So ``reg_rst_n`` must also last at least 4 ``reg_clk``
+periods (40 ns): three edges to act and one period held low.
+
+Test
+----
+
+Scan is full scan with 16 chains, 15 on ``core_clk`` and one on ``reg_clk``, so no chain crosses a domain and no lockup
+latch is needed. Flops are swapped for scan flops after the floorplan and stitched by location after global placement.
+No chain ends on a synchronizer's first stage. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
+held at 1, and every port is timed against a 5 ns budget. In ``func`` both are held at 0.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``core_clk`` setup
+     - 909 ps at SS (0.63 V, 100 C), 27 ps uncertainty, 5% derate on cells and nets
+   * - ``core_clk`` hold
+     - SS and FF, 8 ps uncertainty
+   * - macros
+     - 10% derate, since their only timing view is typical
+   * - core ports
+     - 360 ps outside, 549 ps inside
+   * - L2 ports
+     - 500 ps outside, 409 ps inside
+   * - register port
+     - 5 ns on ``reg_clk``
+   * - drivers and loads
+     - BUFx2_ASAP7_75t_L drives every input, every output carries 5 fF
+
+The compare stage is the tightest. The tag macro's clock-to-output is 218 ps typical, or 240 ps with the 10% derate.
+That leaves about 580 ps, after 27 ps of uncertainty, setup and skew, for the check bits, the four-way compare and the
+hit. Miss-table matches come from flops, because the line address is known from the grant, so they stay off that path.
+The return stage holds the one-cycle update of the wave counter and the credit count, which the architecture does not
+allow to be pipelined.
+
+Power and IR drop
+-----------------
+
+The static drop limit is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the power-virus power itself
+(3% / 1.25). Power is measured at the typical corner on the ``+test=power_virus`` run of the testbench. Each data macro
+must count 3.5 mW and each tag macro 2.5 mW in that power. The grid is described in *Floorplan*.
