@@ -1,0 +1,46 @@
+# Layout flow settings for algedi_sdc (OpenROAD-flow-scripts, asap7)
+
+# The netlist and the SDC are given by flow.mk.
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = algedi_sdc
+export PLATFORM = asap7
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Parasitics
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
+export FLOORPLAN_UTILIZATION = 0.50
+export FLOORPLAN_ASPECT = 1.6
+export FASTROUTE_TCL = $(FLOW_DIR)tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)pdn_post.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS_CORE = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
