@@ -1,0 +1,439 @@
+// Miss table: sixteen outstanding line requests to the L2.
+//
+// While a lookup is at the tag read stage we match its line against the entries and choose a free entry, a victim
+// way and an entry to wait on, all from registers, and hold the result beside the compare register. In the cycle
+// after the compare the outcome of a miss is decided from those registers: join a matching entry, allocate one, or
+// wait on a named entry. An entry wakes its waiters after its tag write, stays matchable two more cycles, and is
+// freed once every waiter has passed the compare again. Invalidate commands walk the valid bits and mark entries.
+module sdc_miss_table (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [1:0][41:0]      read_line,
+  input  logic [1:0][3:0]       read_valid_ways,
+  input  logic [1:0][2:0]       read_lru,
+
+  input  logic [1:0]            compare_lookup,
+  input  logic [1:0]            compare_hit,
+  input  logic [1:0][41:0]      compare_line,
+  input  logic [1:0][3:0]       compare_member,
+  input  logic [1:0][3:0]       compare_counted,
+  input  logic [1:0][3:0][3:0]  compare_wait_entry,
+  input  logic [1:0][2:0]       hit_count,
+  input  logic [1:0][2:0]       error_count,
+
+  output logic [3:0][1:0]       outcome_valid,
+  output logic [1:0][1:0]       outcome_kind,
+  output logic [1:0][3:0]       outcome_entry,
+  output logic [1:0]            victim_clear,
+  output logic [1:0][1:0]       victim_way,
+  output logic [1:0]            release_valid,
+  output logic [1:0][5:0]       release_set,
+  output logic [1:0][1:0]       release_way,
+  output logic [1:0]            walk_valid,
+  output logic [5:0]            walk_set,
+  output logic [1:0][3:0]       walk_keep,
+  input  logic [1:0]            install_valid,
+  input  logic [1:0][3:0]       install_entry,
+  output logic [15:0]           wake,
+
+  output logic                  l2_req_valid,
+  output logic [41:0]           l2_req_addr,
+  output logic [3:0]            l2_req_id,
+  input  logic                  l2_req_ready,
+
+  output logic [15:0][41:0]     entry_line,
+  output logic [15:0][1:0]      entry_way,
+
+  input  logic                  command_valid,
+  input  logic                  command_all,
+  input  logic [41:0]           command_line,
+  output logic                  command_ready,
+  output logic                  command_done,
+
+  output logic [3:0]            hit_add,
+  output logic [1:0]            miss_add,
+  output logic [3:0]            tag_error_add
+);
+
+  localparam logic [1:0] OUTCOME_HIT = 2'd0;
+  localparam logic [1:0] OUTCOME_WAIT = 2'd1;
+  localparam logic [1:0] OUTCOME_REPLAY = 2'd2;
+
+  localparam logic [1:0] COMMAND_IDLE = 2'd0;
+  localparam logic [1:0] COMMAND_WALK = 2'd1;
+  localparam logic [1:0] COMMAND_DRAIN = 2'd2;
+
+  function automatic logic [3:0] lowest(input logic [15:0] vector);
+    logic [3:0] index;
+
+    index = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (vector[e]) begin
+        index = 4'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] highest(input logic [15:0] vector);
+    logic [3:0] index;
+
+    index = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (vector[e]) begin
+        index = 4'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [1:0] lowest_way(input logic [3:0] ways);
+    logic [1:0] index;
+
+    index = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (ways[w]) begin
+        index = 2'(w);
+      end
+    end
+    return index;
+  endfunction
+
+  // entries
+  logic [15:0]      valid;
+  logic [15:0][1:0] way;
+  logic [15:0]      sent;
+  logic [15:0]      filled;
+  logic [15:0]      filled_one;
+  logic [15:0]      filled_two;
+  logic [15:0][5:0] waiters;
+  logic [15:0]      marked;
+
+  assign entry_way = way;
+
+  // lookup information held beside the compare register
+  logic [1:0]      found_match;
+  logic [1:0][3:0] match_entry;
+  logic [1:0]      match_filled;
+  logic [1:0]      victim_ok;
+  logic [1:0][1:0] victim_choice;
+  logic [1:0]      free_ok;
+  logic [1:0][3:0] free_entry;
+  logic [1:0]      named_ok;
+  logic [1:0][3:0] named_entry;
+
+  // outcome of the compared lookups
+  logic [1:0] allocate;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic miss;
+
+      miss = compare_lookup[h] & ~compare_hit[h];
+      allocate[h] = miss & ~found_match[h] & free_ok[h] & victim_ok[h];
+      victim_clear[h] = allocate[h];
+      victim_way[h] = victim_choice[h];
+
+      if (compare_hit[h]) begin
+        outcome_kind[h] = OUTCOME_HIT;
+        outcome_entry[h] = '0;
+      end else if (found_match[h]) begin
+        outcome_kind[h] = match_filled[h] ? OUTCOME_REPLAY : OUTCOME_WAIT;
+        outcome_entry[h] = match_entry[h];
+      end else if (allocate[h]) begin
+        outcome_kind[h] = OUTCOME_WAIT;
+        outcome_entry[h] = free_entry[h];
+      end else if (named_ok[h]) begin
+        outcome_kind[h] = OUTCOME_WAIT;
+        outcome_entry[h] = named_entry[h];
+      end else begin
+        outcome_kind[h] = OUTCOME_REPLAY;
+        outcome_entry[h] = '0;
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        outcome_valid[c][h] = compare_lookup[h] & compare_member[h][c];
+      end
+    end
+  end
+
+  // match, victim and entry choice for the lookups at the tag read stage
+  logic [15:0] free_mask;
+
+  always_comb begin
+    free_mask = ~valid;
+    for (int h = 0; h < 2; h++) begin
+      if (allocate[h]) begin
+        free_mask[free_entry[h]] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_ok[0] <= |free_mask;
+    free_ok[1] <= |free_mask && lowest(free_mask) != highest(free_mask);
+    free_entry[0] <= lowest(free_mask);
+    free_entry[1] <= highest(free_mask);
+
+    for (int h = 0; h < 2; h++) begin
+      logic [15:0] match_vector;
+      logic [15:0] set_vector;
+      logic [15:0] unfilled;
+      logic [3:0]  reserved;
+      logic [3:0]  available;
+      logic [3:0]  empty;
+      logic [1:0]  lru_way;
+      logic        same_line;
+      logic        same_set;
+
+      for (int e = 0; e < 16; e++) begin
+        match_vector[e] = valid[e] & ~filled_two[e] & (entry_line[e] == read_line[h]);
+        set_vector[e] = valid[e] & (entry_line[e][6:0] == read_line[h][6:0]);
+        unfilled[e] = valid[e] & ~filled[e];
+      end
+
+      // Bypass: the previous lookup of this half allocates at this edge, which the entries do not show yet.
+      same_line = allocate[h] && compare_line[h] == read_line[h];
+      same_set = allocate[h] && compare_line[h][6:0] == read_line[h][6:0];
+
+      found_match[h] <= |match_vector | same_line;
+      match_entry[h] <= same_line ? free_entry[h] : lowest(match_vector);
+      match_filled[h] <= ~same_line & |(match_vector & filled);
+
+      reserved = '0;
+      for (int e = 0; e < 16; e++) begin
+        if (set_vector[e]) begin
+          reserved[way[e]] = 1'b1;
+        end
+      end
+      if (same_set) begin
+        reserved[victim_choice[h]] = 1'b1;
+      end
+
+      // invalid way first, then the pseudo-LRU way, then any way no entry holds
+      available = ~reserved;
+      empty = available & ~read_valid_ways[h];
+      lru_way = read_lru[h][0] ? {1'b1, read_lru[h][2]} : {1'b0, read_lru[h][1]};
+      victim_ok[h] <= |available;
+      if (|empty) begin
+        victim_choice[h] <= lowest_way(empty);
+      end else if (available[lru_way]) begin
+        victim_choice[h] <= lru_way;
+      end else begin
+        victim_choice[h] <= lowest_way(available);
+      end
+
+      named_ok[h] <= |unfilled;
+      named_entry[h] <= |(unfilled & set_vector) ? lowest(unfilled & set_vector) : lowest(unfilled);
+    end
+  end
+
+  // waiter counts
+  logic [15:0][5:0] waiters_next;
+  logic [15:0]      waiters_underflow;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      logic [5:0] added;
+      logic [5:0] removed;
+
+      added = '0;
+      removed = '0;
+      for (int h = 0; h < 2; h++) begin
+        if (compare_lookup[h] && !compare_hit[h] && outcome_kind[h] == OUTCOME_WAIT && outcome_entry[h] == 4'(e)) begin
+          for (int c = 0; c < 4; c++) begin
+            added = added + 6'(compare_member[h][c]);
+          end
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (compare_lookup[h] && compare_member[h][c] && compare_counted[h][c]
+              && compare_wait_entry[h][c] == 4'(e)) begin
+            removed = removed + 6'd1;
+          end
+        end
+      end
+      waiters_next[e] = waiters[e] + added - removed;
+      waiters_underflow[e] = 7'(waiters[e]) + 7'(added) < 7'(removed);
+    end
+  end
+
+  // release of one finished entry a cycle
+  logic [15:0] finished;
+  logic        release_any;
+  logic [3:0]  release_entry;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      finished[e] = valid[e] & filled_two[e] & (waiters[e] == 6'd0);
+    end
+    release_any = |finished;
+    release_entry = lowest(finished);
+    for (int h = 0; h < 2; h++) begin
+      release_valid[h] = release_any & marked[release_entry] & (entry_line[release_entry][0] == h[0]);
+      release_set[h] = entry_line[release_entry][6:1];
+      release_way[h] = way[release_entry];
+    end
+  end
+
+  // wake-up, the cycle after the tag write
+  assign wake = valid & filled & ~filled_one;
+
+  // L2 request, held until taken
+  logic [15:0] unsent;
+  logic        request_load;
+
+  assign unsent = valid & ~sent;
+  assign request_load = ~l2_req_valid | l2_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_req_valid <= 1'b0;
+    end else if (request_load) begin
+      l2_req_valid <= |unsent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      l2_req_addr <= entry_line[lowest(unsent)];
+      l2_req_id <= lowest(unsent);
+    end
+  end
+
+  // command engine
+  logic [1:0] command_state;
+  logic       walk_all;
+  logic [1:0] walk_halves;
+  logic [5:0] walk_index;
+
+  assign command_ready = command_state == COMMAND_IDLE;
+  assign walk_set = walk_index;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      walk_valid[h] = command_state == COMMAND_WALK && walk_halves[h];
+      walk_keep[h] = '0;
+      for (int e = 0; e < 16; e++) begin
+        if (valid[e] && entry_line[e][6:0] == {walk_index, h[0]}) begin
+          walk_keep[h][way[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_state <= COMMAND_IDLE;
+      command_done <= 1'b0;
+    end else begin
+      command_done <= 1'b0;
+      case (command_state)
+        COMMAND_IDLE: begin
+          if (command_valid) begin
+            command_state <= COMMAND_WALK;
+          end
+        end
+        COMMAND_WALK: begin
+          if (!walk_all || walk_index == 6'd63) begin
+            command_state <= COMMAND_DRAIN;
+          end
+        end
+        default: begin
+          if (!(|(valid & marked))) begin
+            command_state <= COMMAND_IDLE;
+            command_done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_state == COMMAND_IDLE) begin
+      walk_all <= command_all;
+      walk_halves <= command_all ? 2'b11 : {command_line[0], ~command_line[0]};
+      walk_index <= command_all ? 6'd0 : command_line[6:1];
+    end else if (command_state == COMMAND_WALK) begin
+      walk_index <= walk_index + 6'd1;
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      filled <= '0;
+      filled_one <= '0;
+      filled_two <= '0;
+      waiters <= '0;
+      marked <= '0;
+      sent <= '0;
+    end else begin
+      filled_one <= filled;
+      filled_two <= filled_one;
+      waiters <= waiters_next;
+
+      if (command_ready && command_valid) begin
+        for (int e = 0; e < 16; e++) begin
+          if (command_all || entry_line[e] == command_line) begin
+            marked[e] <= valid[e];
+          end
+        end
+      end
+
+      if (request_load && |unsent) begin
+        sent[lowest(unsent)] <= 1'b1;
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        if (install_valid[h]) begin
+          filled[install_entry[h]] <= 1'b1;
+        end
+      end
+
+      if (release_any) begin
+        valid[release_entry] <= 1'b0;
+        marked[release_entry] <= 1'b0;
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        if (allocate[h]) begin
+          valid[free_entry[h]] <= 1'b1;
+          sent[free_entry[h]] <= 1'b0;
+          filled[free_entry[h]] <= 1'b0;
+          filled_one[free_entry[h]] <= 1'b0;
+          filled_two[free_entry[h]] <= 1'b0;
+          marked[free_entry[h]] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (allocate[h]) begin
+        entry_line[free_entry[h]] <= compare_line[h];
+        way[free_entry[h]] <= victim_choice[h];
+      end
+    end
+  end
+
+  // event counts
+  assign hit_add = 4'(hit_count[0]) + 4'(hit_count[1]);
+  assign tag_error_add = 4'(error_count[0]) + 4'(error_count[1]);
+  assign miss_add = {1'b0, l2_req_valid & l2_req_ready};
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(allocate[0] && allocate[1] && free_entry[0] == free_entry[1]));
+      for (int h = 0; h < 2; h++) begin
+        assert (!allocate[h] || !valid[free_entry[h]]);
+        assert (!install_valid[h] || (valid[install_entry[h]] && !filled[install_entry[h]]));
+      end
+      assert (waiters_underflow == '0);
+    end
+  end
+
+endmodule
