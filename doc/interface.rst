@@ -120,8 +120,10 @@ edge where it samples that beat.
 
 The cache reserves a credit for every beat when it grants a load and gives the reservation back if the load misses.
 With fewer than 10 credits a core cannot take a beat every cycle. The count of 10 is derived in the specification
-(section Return credits) and is the count that the peak throughput test runs with. A core with one credit still gets all
-its data, one beat at a time.
+(section Return credits) and is the count that the peak throughput test runs with. A 16-dword load is granted only
+while the core holds two credits, because its second beat follows its first on the next cycle. So a core must give
+at least 2 credits to receive 16-dword loads, and with 1 credit it receives loads of up to 8 dwords, one beat at a
+time.
 
 L2 request port
 ~~~~~~~~~~~~~~~
