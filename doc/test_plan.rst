@@ -1,0 +1,283 @@
+Test plan
+=========
+
+The top-level testbench ``algedi_sdc_tb`` (``tb/algedi_sdc_tb.sv``) drives every port of ``algedi_sdc`` and checks
+every output against the reference model in ``tb/sdc_reference_model.sv``. Both are written from the interface
+description (doc/interface.rst), never from the RTL. The bench has no DPI, writes no files, does not look inside the
+design and overrides no parameter, so the same runs serve the RTL and the netlists. Each run ends with ``BENCH PASS``
+only when every check passed, and with ``BENCH FAIL`` otherwise.
+
+Testbench
+---------
+
+``core_clk`` runs at the period given by ``+period_ns=`` (0.909 ns at sign-off). ``reg_clk`` runs at 10 ns with its
+first edge at 3.7 ns, so the two clocks drift through every phase against each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it does
+   * - core agents (four)
+     - offer loads from a per-core list with random or forced valid patterns, drive random values on the request
+       while valid is low, give each load a destination register that no outstanding beat of that core uses, hand
+       over the core's credit budget after reset and return one credit per beat after a random delay (0 in the peak
+       and power runs, which is the earliest the interface allows)
+   * - L2 agent
+     - takes line requests with random back-pressure, captures the line's data when it accepts the request, and
+       sends the two beats of each fill after a random latency, in random order and interleaved with other fills,
+       only while it holds one of its four fill credits; tests can hold a line's fill, hold all fills, or force an
+       exact beat order
+   * - register host
+     - runs the four-phase handshake on ``reg_clk``, with a time-out, and gives up an access when ``reg_rst_n``
+       falls
+   * - reference model
+     - keeps the memory image, the outstanding loads, the per-wave counts, the credits, the register map and the
+       expected counters, and judges every beat
+
+Line data is a hash of the line address, the dword index and a version number. A line's version changes only where
+the interface allows it, that is while no request for the line is outstanding and always followed by an invalidate
+that covers the line. One directed test also changes it while a miss is outstanding, after the L2 has read it. In the
+power run half 1 of every line is the complement of half 0, so the two beats of a 16-dword load toggle every data bit,
+and the upper 16 bits of every dword hold the pattern ``AAAA`` or its complement.
+
+Checks
+------
+
+These checks run in every run, on every cycle.
+
+- Every beat matches exactly one outstanding load of its core by wave and destination, and no beat comes for a load
+  that has already finished.
+- The whole 256-bit ``ret_data`` equals the line half rotated as the interface states, for a version of the line that
+  was fetched and is not older than the version at the last acknowledged invalidate before the load was accepted.
+- ``ret_count`` is the load's size (8 for both beats of a 16-dword load), and the second beat of a 16-dword load
+  carries ``dest + 8`` in the cycle right after the first.
+- ``ret_pending`` equals the wave's outstanding loads after the beat, counting loads accepted on the edge that loaded
+  the port register and not those accepted one edge later.
+- No core receives more beats than the credits it has given since the last core reset.
+- While ``ret_valid`` is low every ``ret_*`` output holds its last value.
+- ``l2_req_valid`` stays high with address and ID unchanged until the transfer, an ID is not reused before both beats
+  of its fill were sent, no line is requested while a request for the same line is outstanding, and no more fill
+  credits come back than the four the L2 holds.
+- ``reg_ack`` rises only for a raised request and falls only after the request has fallen. Reads of listed registers
+  return no error, accesses to other addresses return an error, and writes return read data 0.
+- From the third ``core_clk`` edge that samples ``core_rst_n`` low, every ``req_ready``, ``ret_valid``,
+  ``l2_req_valid`` and ``l2_fill_credit`` is low, no load or line request transfers, and every ``req_ready`` rises
+  exactly on the third edge that samples the reset high. From the third ``reg_clk`` edge that samples ``reg_rst_n``
+  low, ``reg_ack`` is low.
+- A watchdog ends the run with a failure after 400,000 cycles, or after 20,000 cycles without any transfer.
+
+At the end of every run the cache is brought to rest and ``HIT_COUNT`` must equal the loads completed and
+``MISS_COUNT`` the line requests since the last clear or core reset, ``TAG_ERROR_COUNT`` the expected errors, ``ID``
+its fixed value and ``CTRL`` the value last written. All four fill credits must be back with the L2. A counter read
+during traffic must lie between the counts at the start and at the end of the access.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it runs
+   * - ``+test=random +seed=1``
+     - 1,500 loads per core of random size over 40 lines in 8 sets (many hits, merges and evictions), a burst of
+       same-line loads from two to four cores in one cycle about every 60 cycles, random credits from 2 to 31 per
+       core, L2 ready 70% and latency 4 to 40 cycles, and register traffic alongside (counter reads, ``CTRL``
+       writes, invalidates of both kinds after memory changes)
+   * - ``+test=random +seed=2 +lines=600 +sets=128 +l2_ready_pct=40 +l2_latency_max=120 +credits_min=2
+       +credits_max=6 +credit_delay=10 +valid_pct=50``
+     - the same over 600 lines in every set, so most loads miss, the miss table and the queues fill, and credits,
+       the L2 request port and the fill link all stall
+   * - ``+test=random +seed=3 +lines=12 +sets=3 +merge_gap=20 +credits_min=2 +credits_max=3``
+     - the same over 12 lines in 3 sets with a same-line burst about every 20 cycles and 2 or 3 credits per core,
+       so most loads merge or meet a filling line and most grants wait for credits
+   * - ``+test=peak``
+     - preloads 512 lines, measures the latency of lone hits of every size in both halves and both tag halves, then
+       lets every core stream 16-dword hits over consecutive lines at exactly 10 credits returned at the earliest
+       allowed time, and prints ``FIGURE peak_dwords_per_cycle`` over 1,000 cycles of steady state and
+       ``FIGURE hit_latency_cycles``; a miss in the stream fails the run
+   * - ``+test=power_virus``
+     - preloads three ways of every set, then all four cores issue back-to-back 16-dword loads over all banks, one
+       in eight a miss to a new line, with complementary beats, for about 4 us; it prints the window as
+       ``FIGURE power_virus_start_ns`` and ``FIGURE power_virus_end_ns``
+   * - ``+test=resets``
+     - the reset sequence below
+   * - ``+test=directed_a``
+     - lone loads, victim under hits, lookups around a fill, interleaved fills, set pressure
+   * - ``+test=directed_b``
+     - error injection, fills under hits, bank fairness, credit fairness, one-credit misses
+   * - ``+test=directed_c``
+     - register map, invalidate of an outstanding miss, pending cut-off, abandoned command
+
+The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
+figure is the number of dwords written to all four ports in the window divided by 1,000.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+Each reset below is 40 ns long, which is the minimum of the interface for both, unless a longer one is named.
+While the core domain is in reset the core agents keep ``req_valid`` high and the L2 agent keeps ``l2_req_ready``
+high, so a transfer there would be seen.
+
+#. ``core_rst_n`` alone in the middle of random traffic, after return beats were seen, then a load from every core
+   in the first cycle after the reset, which must transfer on the fourth edge that samples the reset high.
+#. ``core_rst_n`` alone, then a ``CTRL`` write in the first register cycle after it ends. It may end with an error
+   and no effect, or run.
+#. ``reg_rst_n`` alone in each of eight register cycles of an ``ID`` read, while core traffic goes on, and each
+   time a read in the first register cycle after the reset, which must succeed.
+#. Both resets together in mid-traffic, then a load and a register read at once.
+#. ``core_rst_n`` in each of ten register cycles of a ``CTRL`` write, at three phases of ``core_clk``. The write
+   must not end with an error. If it was acknowledged before the reset ended, ``CTRL`` must read 1 (the reset
+   value), and if it was acknowledged more than 10 ns after, the write must have run.
+#. A 100 ns core reset with a ``CTRL`` write starting 1 to 8 register cycles after it falls. A write that starts
+   40 ns or more into the reset must end with an error and leave ``CTRL`` at 1.
+#. A core reset with core 3's credit budget at 0. Its load must not return for 150 cycles, and must return once it
+   gives two credits.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - case and expected outcome
+   * - lone loads
+     - directed_a
+     - each size from each core on an idle cache, once missing and once hitting; one return each, pending 0,
+       ``HIT_COUNT`` one higher after each
+   * - victim under hits
+     - directed_a
+     - line B is least recently used in a full set; a miss to a new line of that set is accepted and three cores
+       load B starting 6 cycles before to 6 cycles after it; every return has B's data, and B must be evicted in
+       at least one of the 13 offsets
+   * - lookups around a fill
+     - directed_a
+     - a miss's fill is released with both beats back to back and three cores load the line from 4 cycles before to
+       14 cycles after; the line is requested once and every load returns its data
+   * - interleaved fills
+     - directed_a
+     - two misses to one full set with their four beats in four orders (for example beat 0 of X, beat 0 of Y,
+       beat 1 of X, beat 1 of Y); afterwards all six lines return their own data
+   * - set pressure
+     - directed_a
+     - five lines of one set loaded by all cores, 25 loads each, in each tag half; then 17 misses with every fill
+       held, of which exactly 16 are requested until fills are released, and all complete
+   * - error injection
+     - directed_b
+     - with ``CTRL`` = 3 a missing load's line is filled with a bad check bit, so it must be requested again and
+       ``TAG_ERROR_COUNT`` must rise; after ``CTRL`` = 1 the load completes, ``TAG_ERROR_COUNT`` equals the
+       requests of that line less one, and the line then hits
+   * - fills under hits
+     - directed_b
+     - three cores stream 16-dword hits while core 0 mixes 20 misses into its hits; every load of core 0 completes
+       within 400 cycles
+   * - bank fairness
+     - directed_b
+     - cores 0 and 1 stream 16-dword hits to even sets, in even and odd cycles; a one-dword hit of core 2 to an
+       even set with ``addr[5]`` = 1 completes within 200 cycles while the streams go on
+   * - credit fairness
+     - directed_b
+     - core 3 holds 2 credits and streams one-dword hits to even sets with one 16-dword hit to an odd set among
+       them; the 16-dword load completes within 400 cycles while the stream goes on
+   * - one-credit misses
+     - directed_b
+     - core 0 with 1 credit sends 30 missing loads of 1 to 8 dwords, and core 3 with 2 credits 10 missing
+       16-dword loads; all complete
+   * - register map
+     - directed_c
+     - reset values, writable bits of ``CTRL``, ``INV_ADDR_LO`` and ``INV_ADDR_HI``, ``COMMAND`` reads 0, writes
+       to ``ID`` change nothing, five unlisted addresses give an error both ways and change nothing, ``COMMAND``
+       values 0 and 8 invalidate nothing, an invalidate written twice causes one miss, and counters clear on
+       command and not on read
+   * - invalidate of an outstanding miss
+     - directed_c
+     - core 0 misses on line X, the L2 reads X, then memory changes and core 2 loads X; ``INV_ADDR`` and
+       ``COMMAND`` = 2 are written while the fill is held, core 3 loads X in that window, and the fill is released
+       160 cycles later; the acknowledge must come after the fill and after the loads of cores 0 and 2 returned,
+       and core 1's load after the acknowledge must miss and return the new data
+   * - pending cut-off
+     - directed_c
+     - load A (4 dwords, then 16 dwords) of wave 5 on an idle cache and load B of wave 5 accepted 1 to 16 edges
+       later; pending must count B exactly when B was accepted on or before the edge that loaded A's last beat,
+       and the sweep must hit both that edge and the next one
+   * - abandoned command
+     - directed_c
+     - an invalidate-all waits on a held fill, line Y is loaded and filled during it, and ``reg_rst_n`` abandons
+       the access; memory of Y changes and ``COMMAND`` = 2 for Y is written; its acknowledge must come after the
+       held fill is released, and the load of Y accepted right after it must miss and return the new data
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - covered by
+   * - R1
+     - ``+test=peak`` (``peak_dwords_per_cycle``, goal at least 32)
+   * - R2
+     - lone loads (directed_a)
+   * - R3
+     - victim under hits (directed_a)
+   * - R4
+     - lookups around a fill (directed_a)
+   * - R5
+     - interleaved fills (directed_a)
+   * - R6
+     - set pressure (directed_a)
+   * - R7
+     - error injection (directed_b); the start from random and all-ones memories is the sign-off gate simulation,
+       not this bench
+   * - R8
+     - ``+test=power_virus`` and fills under hits (directed_b)
+   * - R9
+     - ``+test=resets``, items 2, 4, 5 and 6
+   * - R10
+     - no bench test, the floorplan's track table and the first global route cover it
+   * - R11
+     - one-credit misses (directed_b)
+   * - R12
+     - ``+test=peak`` at exactly 10 credits
+   * - R13
+     - the reset output check, which runs on every edge after each fall of ``core_rst_n`` in every run
+   * - R14
+     - no bench test, the IR run covers it
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordering case
+     - covered by
+   * - a load accepted after an invalidate-by-address of a line with an outstanding miss returns new data, and the
+       entry's waiters are served
+     - invalidate of an outstanding miss (directed_c)
+   * - ``ret_pending`` cut-off on the edge that loads the last beat
+     - pending cut-off (directed_c)
+   * - fairness against two 16-dword streams, and against one-beat loads taking each returned credit
+     - bank fairness and credit fairness (directed_b)
+   * - a command after a register reset is not acknowledged by the abandoned one
+     - abandoned command (directed_c)
+
+Four-state reset check
+----------------------
+
+``tb/algedi_sdc_xcheck_tb.sv`` is a small separate bench for a four-state simulator. It holds both resets for 60 ns
+with every input at a known value and then checks on 60 cycles that no ``req_ready``, ``ret_valid``,
+``l2_req_valid``, ``l2_fill_credit``, ``reg_ack`` or ``reg_error`` is unknown. It ends with a fatal error when any is.
+The script that runs it is in ``tools/sim``.
+
+Not checked
+-----------
+
+- Whether the cache merged loads. ``CTRL`` bit 0 changes only performance, so the bench checks the data and the
+  register value, not the merge itself.
+- A 16-dword load from a core that holds one credit. Its second beat must follow the first in the next cycle, and the
+  first beat's credit cannot return in time, so the bench never sends one.
+- Whether a write to a read-only register reports an error, which the interface leaves open. Only its lack of effect
+  on ``ID`` is checked.
+- A random start state of the design, which the sign-off gate simulation covers.
+- More than 31 credits held in the cache, which the interface forbids.

@@ -1,0 +1,1979 @@
+// Self-checking top-level testbench of algedi_sdc
+
+`timescale 1ns/1ps
+
+module algedi_sdc_tb;
+
+  import sdc_reference_pkg::*;
+
+  typedef struct {
+    bit [47:0] addr;
+    bit [2:0]  size;
+    bit [5:0]  wave;
+    longint    not_before;
+    bit        force_valid;
+    int        phase;
+  } request_t;
+
+  typedef struct {
+    bit [3:0]    id;
+    bit          beat;
+    line_t       line;
+    int unsigned version;
+    longint      due;
+  } fill_t;
+
+  // clocks
+  real period_ns;
+  bit  core_clk;
+  bit  reg_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The register clock starts off a core edge, so their edges drift through every phase.
+  initial begin
+    reg_clk = 0;
+    #3.7;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // design under test
+  logic        core_rst_n;
+  logic        reg_rst_n;
+
+  logic        req_valid  [4];
+  logic [47:0] req_addr   [4];
+  logic [2:0]  req_size   [4];
+  logic [7:0]  req_dest   [4];
+  logic [5:0]  req_wave   [4];
+  logic        ret_credit [4];
+  wire         req_ready  [4];
+  wire         ret_valid  [4];
+  wire [255:0] ret_data   [4];
+  wire [7:0]   ret_dest   [4];
+  wire [3:0]   ret_count  [4];
+  wire [5:0]   ret_wave   [4];
+  wire [4:0]   ret_pending[4];
+
+  wire         l2_req_valid;
+  wire [41:0]  l2_req_addr;
+  wire [3:0]   l2_req_id;
+  logic        l2_req_ready;
+  logic        l2_fill_valid;
+  logic [3:0]  l2_fill_id;
+  logic        l2_fill_beat;
+  logic [255:0] l2_fill_data;
+  wire         l2_fill_credit;
+
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  wire         reg_ack;
+  wire [31:0]  reg_rdata;
+  wire         reg_error;
+
+  wire [15:0]  scan_out;
+
+  algedi_sdc dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (16'h0000),
+    .scan_out          (scan_out),
+    .core0_req_valid   (req_valid[0]),
+    .core0_req_addr    (req_addr[0]),
+    .core0_req_size    (req_size[0]),
+    .core0_req_dest    (req_dest[0]),
+    .core0_req_wave    (req_wave[0]),
+    .core0_req_ready   (req_ready[0]),
+    .core0_ret_valid   (ret_valid[0]),
+    .core0_ret_data    (ret_data[0]),
+    .core0_ret_dest    (ret_dest[0]),
+    .core0_ret_count   (ret_count[0]),
+    .core0_ret_wave    (ret_wave[0]),
+    .core0_ret_pending (ret_pending[0]),
+    .core0_ret_credit  (ret_credit[0]),
+    .core1_req_valid   (req_valid[1]),
+    .core1_req_addr    (req_addr[1]),
+    .core1_req_size    (req_size[1]),
+    .core1_req_dest    (req_dest[1]),
+    .core1_req_wave    (req_wave[1]),
+    .core1_req_ready   (req_ready[1]),
+    .core1_ret_valid   (ret_valid[1]),
+    .core1_ret_data    (ret_data[1]),
+    .core1_ret_dest    (ret_dest[1]),
+    .core1_ret_count   (ret_count[1]),
+    .core1_ret_wave    (ret_wave[1]),
+    .core1_ret_pending (ret_pending[1]),
+    .core1_ret_credit  (ret_credit[1]),
+    .core2_req_valid   (req_valid[2]),
+    .core2_req_addr    (req_addr[2]),
+    .core2_req_size    (req_size[2]),
+    .core2_req_dest    (req_dest[2]),
+    .core2_req_wave    (req_wave[2]),
+    .core2_req_ready   (req_ready[2]),
+    .core2_ret_valid   (ret_valid[2]),
+    .core2_ret_data    (ret_data[2]),
+    .core2_ret_dest    (ret_dest[2]),
+    .core2_ret_count   (ret_count[2]),
+    .core2_ret_wave    (ret_wave[2]),
+    .core2_ret_pending (ret_pending[2]),
+    .core2_ret_credit  (ret_credit[2]),
+    .core3_req_valid   (req_valid[3]),
+    .core3_req_addr    (req_addr[3]),
+    .core3_req_size    (req_size[3]),
+    .core3_req_dest    (req_dest[3]),
+    .core3_req_wave    (req_wave[3]),
+    .core3_req_ready   (req_ready[3]),
+    .core3_ret_valid   (ret_valid[3]),
+    .core3_ret_data    (ret_data[3]),
+    .core3_ret_dest    (ret_dest[3]),
+    .core3_ret_count   (ret_count[3]),
+    .core3_ret_wave    (ret_wave[3]),
+    .core3_ret_pending (ret_pending[3]),
+    .core3_ret_credit  (ret_credit[3]),
+    .l2_req_valid      (l2_req_valid),
+    .l2_req_addr       (l2_req_addr),
+    .l2_req_id         (l2_req_id),
+    .l2_req_ready      (l2_req_ready),
+    .l2_fill_valid     (l2_fill_valid),
+    .l2_fill_id        (l2_fill_id),
+    .l2_fill_beat      (l2_fill_beat),
+    .l2_fill_data      (l2_fill_data),
+    .l2_fill_credit    (l2_fill_credit),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .reg_error         (reg_error)
+  );
+
+  sdc_reference_model model;
+  string  test_name;
+  int     seed;
+  longint edge_count;
+  longint edge_limit;
+  longint last_progress;
+
+  // core agents
+  request_t  load_queue[4][$];
+  bit        offering[4];
+  bit [7:0]  offer_dest[4];
+  bit        dest_busy[4][256];
+  int        valid_pct[4];
+  int        credit_budget[4];
+  int        credit_delay_max[4];
+  longint    credit_due[4][$];
+  bit        credits_started;
+  bit        probe_in_reset;
+  longint    last_latency;
+  longint    max_load_latency[4];
+  int unsigned accept_serials[4][$];
+  longint    accept_edge_of[int unsigned];
+  longint    finish_edge[int unsigned];
+  longint    first_open_edge;
+  longint    first_accept_after_reset[4];
+  realtime   reg_raised_time;
+  longint    beats_seen[4];
+  longint    dwords_seen[4];
+  longint    window_dwords;
+  bit        window_open;
+
+  // L2 agent
+  int          l2_ready_pct;
+  int          l2_latency_min;
+  int          l2_latency_max;
+  int          l2_fill_gap_pct;
+  int          l2_credits;
+  bit          l2_hold_all;
+  bit          hold_line[line_t];
+  fill_t       fills[$];
+  fill_t       forced_order[$];
+  int unsigned requests_of_line[line_t];
+  longint      l2_requests_seen;
+  bit          l2_prev_stalled;
+  bit [41:0]   l2_prev_addr;
+  bit [3:0]    l2_prev_id;
+
+  // reset tracking
+  int        core_low_edges;
+  int        core_high_edges;
+  bit        core_reset_seen;
+  int        reg_low_edges;
+  bit        reg_prev_ack;
+  bit        reg_prev_req;
+  realtime   core_reset_fall_time;
+  realtime   core_reset_rise_time;
+
+  // return-port hold check
+  bit [255:0] held_data   [4];
+  bit [7:0]   held_dest   [4];
+  bit [3:0]   held_count  [4];
+  bit [5:0]   held_wave   [4];
+  bit [4:0]   held_pending[4];
+  bit         held_known  [4];
+
+  function automatic line_t make_line(longint tag, int set);
+    line_t line;
+    line = {35'(tag), 7'(set)};
+    return line;
+  endfunction
+
+  function automatic bit [47:0] line_address(line_t line);
+    return {line, 6'b0};
+  endfunction
+
+  // Bits below the load size are ignored, so random ones are sent.
+  function automatic bit [47:0] load_address(line_t line, int dword, bit [2:0] size);
+    bit [47:0] addr;
+    int        junk;
+    junk = $urandom;
+    addr = {line, 4'(dword), 2'(junk)};
+    case (size)
+      3'd1: addr[2] = junk[2];
+      3'd2: addr[3:2] = junk[3:2];
+      3'd3: addr[4:2] = junk[4:2];
+      3'd4: addr[5:2] = junk[5:2];
+      default: ;
+    endcase
+    return addr;
+  endfunction
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // dest allocation
+  function automatic bit allocate_dest(int core, bit [2:0] size, output bit [7:0] dest);
+    int start;
+    start = $urandom_range(255);
+    for (int k = 0; k < 256; k++) begin
+      bit [7:0] d;
+      d = 8'(start + k);
+      if (!dest_busy[core][d] && (size != 4 || !dest_busy[core][8'(d + 8)])) begin
+        dest_busy[core][d] = 1;
+        if (size == 4)
+          dest_busy[core][8'(d + 8)] = 1;
+        dest = d;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void release_dest(int core, bit [2:0] size, bit [7:0] dest);
+    dest_busy[core][dest] = 0;
+    if (size == 4)
+      dest_busy[core][8'(dest + 8)] = 0;
+  endfunction
+
+  function automatic void clear_agents();
+    for (int c = 0; c < 4; c++) begin
+      load_queue[c].delete();
+      credit_due[c].delete();
+      offering[c] = 0;
+      for (int d = 0; d < 256; d++)
+        dest_busy[c][d] = 0;
+    end
+    fills.delete();
+    forced_order.delete();
+    l2_credits = 4;
+    l2_prev_stalled = 0;
+  endfunction
+
+  function automatic void schedule_fill(bit [3:0] id, line_t line, int unsigned ver);
+    fill_t first;
+    fill_t second;
+    bit    order;
+    order = $urandom_range(1);
+    first.id = id;
+    first.line = line;
+    first.version = ver;
+    first.beat = order;
+    first.due = edge_count + $urandom_range(l2_latency_max, l2_latency_min);
+    second = first;
+    second.beat = !order;
+    second.due = first.due + $urandom_range(3);
+    fills.push_back(first);
+    fills.push_back(second);
+  endfunction
+
+  function automatic bit fill_eligible(fill_t fill);
+    if (fill.due > edge_count || l2_hold_all)
+      return 0;
+    if (hold_line.exists(fill.line) && hold_line[fill.line])
+      return 0;
+    return 1;
+  endfunction
+
+  // core domain: monitors first, then drivers
+  always @(posedge core_clk) begin
+    edge_count++;
+
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+    end
+
+    check_reset_outputs();
+    monitor_returns();
+    monitor_credits();
+    monitor_accepts();
+    monitor_l2();
+
+    if (core_low_edges == 3)
+      enter_reset();
+
+    drive_cores();
+    drive_l2();
+  end
+
+  // Outputs are quiet from the third edge that samples the reset low, and the queues
+  // open on the third edge that samples it high.
+  task automatic check_reset_outputs();
+    int prior_low;
+    prior_low = core_rst_n ? core_low_edges : core_low_edges - 1;
+    if (!core_rst_n && prior_low >= 3 || core_rst_n && core_reset_seen && core_high_edges <= 3) begin
+      for (int c = 0; c < 4; c++) begin
+        if (req_ready[c] !== 1'b0)
+          fail($sformatf("core %0d ready not low %0d edges into reset (high edges %0d)", c, prior_low,
+                         core_high_edges));
+        if (ret_valid[c] !== 1'b0)
+          fail($sformatf("core %0d ret_valid not low in reset", c));
+      end
+      if (l2_req_valid !== 1'b0)
+        fail("l2_req_valid not low in reset");
+      if (l2_fill_credit !== 1'b0)
+        fail("l2_fill_credit not low in reset");
+    end
+    if (core_rst_n && core_reset_seen && core_high_edges == 4) begin
+      first_open_edge = edge_count;
+      for (int c = 0; c < 4; c++)
+        if (req_ready[c] !== 1'b1)
+          fail($sformatf("core %0d ready did not rise on the third edge after reset", c));
+    end
+    if (core_rst_n)
+      core_low_edges = 0;
+  endtask
+
+  task automatic enter_reset();
+    model.reset_core_domain();
+    clear_agents();
+    core_reset_seen = 1;
+    credits_started = 0;
+    for (int c = 0; c < 4; c++) begin
+      held_known[c] = 0;
+      first_accept_after_reset[c] = -1;
+    end
+  endtask
+
+  task automatic monitor_returns();
+    for (int c = 0; c < 4; c++) begin
+      if (ret_valid[c] === 1'b1) begin
+        load_t done;
+        if (model.return_beat(c, edge_count, ret_data[c], ret_dest[c], ret_count[c], ret_wave[c],
+                              ret_pending[c], done)) begin
+          beats_seen[c]++;
+          dwords_seen[c] += ret_count[c];
+          if (window_open)
+            window_dwords += ret_count[c];
+          if (done.serial != 0) begin
+            release_dest(c, done.size, done.dest);
+            finish_edge[done.serial] = edge_count - 1;
+            if (edge_count - done.accept_edge > max_load_latency[c])
+              max_load_latency[c] = edge_count - done.accept_edge;
+          end
+          if (credits_started)
+            credit_due[c].push_back(edge_count + $urandom_range(credit_delay_max[c]));
+          if (model.last_beat_index == 0)
+            last_latency = edge_count - 1 - model.last_beat_accept_edge;
+        end
+        last_progress = edge_count;
+        held_data[c] = ret_data[c];
+        held_dest[c] = ret_dest[c];
+        held_count[c] = ret_count[c];
+        held_wave[c] = ret_wave[c];
+        held_pending[c] = ret_pending[c];
+        held_known[c] = core_rst_n;
+      end else if (ret_valid[c] !== 1'b0) begin
+        fail($sformatf("core %0d ret_valid unknown", c));
+      end else if (held_known[c] && core_rst_n && core_low_edges == 0) begin
+        if (ret_data[c] !== held_data[c] || ret_dest[c] !== held_dest[c] || ret_count[c] !== held_count[c] ||
+            ret_wave[c] !== held_wave[c] || ret_pending[c] !== held_pending[c])
+          fail($sformatf("core %0d return outputs changed while ret_valid was low", c));
+      end
+    end
+    model.check_second_beats(edge_count);
+  endtask
+
+  task automatic monitor_credits();
+    for (int c = 0; c < 4; c++)
+      if (ret_credit[c] && core_rst_n)
+        model.credit_given(c);
+  endtask
+
+  // A transfer on the first two edges after the fall is legal; the model drops it at the third.
+  task automatic monitor_accepts();
+    for (int c = 0; c < 4; c++) begin
+      if (req_valid[c] && req_ready[c] === 1'b1) begin
+        if (!core_rst_n && core_low_edges > 3) begin
+          fail($sformatf("core %0d accepted a load in reset", c));
+        end else if (load_queue[c].size() > 0) begin
+          load_t load;
+          void'(load_queue[c].pop_front());
+          load = model.accept(c, req_addr[c], req_size[c], req_dest[c], req_wave[c], edge_count);
+          if (first_accept_after_reset[c] < 0)
+            first_accept_after_reset[c] = edge_count;
+          accept_serials[c].push_back(load.serial);
+          accept_edge_of[load.serial] = edge_count;
+          offering[c] = 0;
+          last_progress = edge_count;
+        end else begin
+          fail($sformatf("core %0d accepted a load that was never offered", c));
+        end
+      end
+    end
+  endtask
+
+  task automatic monitor_l2();
+    if (l2_prev_stalled && core_rst_n && core_low_edges == 0) begin
+      if (l2_req_valid !== 1'b1 || l2_req_addr !== l2_prev_addr || l2_req_id !== l2_prev_id)
+        fail("l2 request changed or dropped before its transfer");
+    end
+    l2_prev_stalled = 0;
+    if (l2_req_valid === 1'b1 && l2_req_ready) begin
+      if (!core_rst_n && core_low_edges > 3) begin
+        fail("l2 request transferred in reset");
+      end else begin
+        model.line_request(l2_req_addr, l2_req_id);
+        requests_of_line[l2_req_addr] = requests_of_line.exists(l2_req_addr) ?
+                                        requests_of_line[l2_req_addr] + 1 : 1;
+        l2_requests_seen++;
+        schedule_fill(l2_req_id, l2_req_addr, model.current_version(l2_req_addr));
+        last_progress = edge_count;
+      end
+    end else if (l2_req_valid === 1'b1) begin
+      l2_prev_stalled = 1;
+      l2_prev_addr = l2_req_addr;
+      l2_prev_id = l2_req_id;
+    end else if (l2_req_valid !== 1'b0) begin
+      fail("l2_req_valid unknown");
+    end
+    if (l2_fill_credit === 1'b1 && core_rst_n && core_low_edges == 0) begin
+      l2_credits++;
+      if (l2_credits > 4)
+        fail("fill credit returned beyond the four the L2 holds");
+    end
+  endtask
+
+  task automatic drive_cores();
+    for (int c = 0; c < 4; c++) begin
+      bit go;
+      if (!core_rst_n || core_high_edges < 3) begin
+        req_valid[c] <= probe_in_reset && core_low_edges >= 3;
+        req_addr[c] <= {$urandom, $urandom};
+        req_size[c] <= 3'($urandom_range(4));
+        ret_credit[c] <= 0;
+        continue;
+      end
+
+      // credits
+      if (!credits_started) begin
+        for (int k = 0; k < credit_budget[c]; k++)
+          credit_due[c].push_back(edge_count);
+      end
+      if (credit_due[c].size() > 0 && credit_due[c][0] <= edge_count) begin
+        void'(credit_due[c].pop_front());
+        ret_credit[c] <= 1;
+      end else begin
+        ret_credit[c] <= 0;
+      end
+
+      // request
+      go = 0;
+      if (load_queue[c].size() > 0) begin
+        request_t head;
+        head = load_queue[c][0];
+        if (edge_count + 1 >= head.not_before &&
+            (head.phase < 0 || (edge_count + 1) % 2 == head.phase)) begin
+          if (!offering[c]) begin
+            bit [7:0] dest;
+            if (allocate_dest(c, head.size, dest)) begin
+              offering[c] = 1;
+              offer_dest[c] = dest;
+            end
+          end
+          if (offering[c])
+            go = head.force_valid || $urandom_range(99) < valid_pct[c];
+        end
+        if (go) begin
+          req_addr[c] <= head.addr;
+          req_size[c] <= head.size;
+          req_wave[c] <= head.wave;
+          req_dest[c] <= offer_dest[c];
+        end
+      end
+      req_valid[c] <= go;
+      if (!go) begin
+        req_addr[c] <= {$urandom, $urandom};
+        req_size[c] <= 3'($urandom_range(7));
+        req_dest[c] <= 8'($urandom);
+        req_wave[c] <= 6'($urandom);
+      end
+    end
+    if (core_rst_n && core_high_edges >= 3)
+      credits_started = 1;
+  endtask
+
+  task automatic drive_l2();
+    if (!core_rst_n || core_high_edges < 3) begin
+      l2_req_ready <= probe_in_reset;
+      l2_fill_valid <= 0;
+      return;
+    end
+    l2_req_ready <= $urandom_range(99) < l2_ready_pct;
+
+    begin
+      int pick;
+      pick = -1;
+      if (forced_order.size() > 0) begin
+        foreach (fills[f])
+          if (fills[f].line == forced_order[0].line && fills[f].beat == forced_order[0].beat)
+            pick = f;
+      end else if ($urandom_range(99) >= l2_fill_gap_pct) begin
+        int eligible[$];
+        foreach (fills[f])
+          if (fill_eligible(fills[f]))
+            eligible.push_back(f);
+        if (eligible.size() > 0)
+          pick = eligible[$urandom_range(eligible.size() - 1)];
+      end
+      if (pick >= 0 && l2_credits > 0) begin
+        fill_t fill;
+        fill = fills[pick];
+        fills.delete(pick);
+        if (forced_order.size() > 0)
+          void'(forced_order.pop_front());
+        l2_credits--;
+        l2_fill_valid <= 1;
+        l2_fill_id <= fill.id;
+        l2_fill_beat <= fill.beat;
+        l2_fill_data <= model.line_half(fill.line, fill.version, fill.beat);
+        model.fill_beat_sent(fill.id);
+        last_progress = edge_count;
+      end else begin
+        l2_fill_valid <= 0;
+        l2_fill_id <= 4'($urandom);
+        l2_fill_beat <= 1'($urandom);
+        l2_fill_data <= {8{$urandom}};
+      end
+    end
+  endtask
+
+  // register port monitor
+  always @(posedge reg_clk) begin
+    int prior_low;
+    prior_low = reg_low_edges;
+    if (!reg_rst_n)
+      reg_low_edges++;
+    else
+      reg_low_edges = 0;
+    if (!reg_rst_n && prior_low >= 3 && reg_ack !== 1'b0)
+      fail("reg_ack not low in register reset");
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_rst_n && prior_low == 0 && edge_count > 40)
+      fail("reg_ack unknown");
+    if (reg_ack === 1'b1 && !reg_prev_ack && !reg_prev_req && reg_rst_n && prior_low == 0)
+      fail("reg_ack rose with no request");
+    if (reg_ack === 1'b0 && reg_prev_ack && reg_prev_req && reg_rst_n)
+      fail("reg_ack fell while the request was still high");
+    reg_prev_ack = reg_ack === 1'b1;
+    reg_prev_req = reg_req;
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (edge_count > edge_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", edge_limit));
+      finish_run();
+    end
+    if (edge_count - last_progress > 20000) begin
+      fail($sformatf("watchdog: no transfer for 20000 cycles, %0d loads outstanding",
+                     model.outstanding_loads()));
+      finish_run();
+    end
+  end
+
+  // test-side helpers, run on falling core edges
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  function automatic void push_load(int core, bit [47:0] addr, bit [2:0] size, bit [5:0] wave,
+                                    longint not_before = 0, bit force_valid = 0, int phase = -1);
+    request_t request;
+    request.addr = addr;
+    request.size = size;
+    request.wave = wave;
+    request.not_before = not_before;
+    request.force_valid = force_valid;
+    request.phase = phase;
+    load_queue[core].push_back(request);
+  endfunction
+
+  function automatic int queued_loads();
+    int total;
+    total = 0;
+    for (int c = 0; c < 4; c++)
+      total += load_queue[c].size();
+    return total;
+  endfunction
+
+  task automatic wait_loads(int limit = 20000);
+    longint start;
+    start = edge_count;
+    while (queued_loads() > 0 || model.outstanding_loads() > 0) begin
+      tick();
+      if (edge_count - start > limit) begin
+        fail($sformatf("loads did not complete in %0d cycles (%0d queued, %0d outstanding)", limit,
+                       queued_loads(), model.outstanding_loads()));
+        model.show_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_core(int core, int limit = 4000);
+    longint start;
+    start = edge_count;
+    while (load_queue[core].size() > 0 || model.outstanding[core].size() > 0) begin
+      tick();
+      if (edge_count - start > limit) begin
+        fail($sformatf("core %0d loads did not complete in %0d cycles", core, limit));
+        model.show_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    longint start;
+    wait_loads(limit);
+    start = edge_count;
+    while (fills.size() > 0 || model.requests_outstanding() > 0 || l2_credits != 4 || l2_req_valid) begin
+      tick();
+      if (edge_count - start > limit) begin
+        fail($sformatf("L2 link not quiet after %0d cycles (%0d fill beats queued, %0d credits)", limit,
+                       fills.size(), l2_credits));
+        return;
+      end
+    end
+    tick(4);
+  endtask
+
+  task automatic load_and_wait(int core, bit [47:0] addr, bit [2:0] size, bit [5:0] wave = 0);
+    push_load(core, addr, size, wave);
+    wait_loads();
+  endtask
+
+  function automatic void set_cores(int valid, int credits, int delay);
+    for (int c = 0; c < 4; c++) begin
+      valid_pct[c] = valid;
+      credit_budget[c] = credits;
+      credit_delay_max[c] = delay;
+    end
+  endfunction
+
+  // Credits change only at a reset, since the cache counts what it was given.
+  task automatic change_credits(int core, int budget);
+    int extra;
+    extra = budget - credit_budget[core];
+    if (extra < 0) begin
+      fail("a credit budget can only grow without a reset");
+      return;
+    end
+    credit_budget[core] = budget;
+    for (int k = 0; k < extra; k++)
+      credit_due[core].push_back(edge_count);
+  endtask
+
+  // register host
+
+  task automatic reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
+                            output bit error, output bit completed, input int limit_cycles = 4000);
+    int waited;
+    completed = 0;
+    rdata = 0;
+    error = 0;
+    @(posedge reg_clk);
+    while (reg_ack !== 1'b0 || !reg_rst_n)
+      @(posedge reg_clk);
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1;
+    reg_raised_time = $realtime;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req <= 0;
+        return;
+      end
+      if (reg_ack === 1'b1) begin
+        rdata = reg_rdata;
+        error = reg_error;
+        break;
+      end
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("register access to %h not acknowledged", address));
+        reg_req <= 0;
+        return;
+      end
+    end
+    reg_req <= 0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      waited++;
+      if (waited > limit_cycles) begin
+        fail("reg_ack did not fall");
+        return;
+      end
+    end
+    completed = 1;
+    if (error !== 1'b0 && model.listed(address) && !write)
+      fail($sformatf("read of listed register %h returned an error", address));
+    if (write && rdata !== 0 && !error)
+      fail($sformatf("write to %h returned read data %h", address, rdata));
+  endtask
+
+  task automatic reg_write32(bit [7:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    reg_access(1, address, data, rdata, error, completed);
+    if (completed && model.listed(address) && error)
+      fail($sformatf("write to %h returned an error", address));
+    if (completed && !model.listed(address) && !error)
+      fail($sformatf("write to unlisted %h had no error", address));
+    if (completed && !error)
+      model.register_written(address, data);
+  endtask
+
+  task automatic reg_read32(bit [7:0] address, output bit [31:0] value);
+    bit error;
+    bit completed;
+    reg_access(0, address, 0, value, error, completed);
+    if (completed && !model.listed(address) && !error)
+      fail($sformatf("read of unlisted %h had no error", address));
+  endtask
+
+  // Checks a register against the model; only valid on a quiet cache.
+  task automatic reg_expect(bit [7:0] address);
+    bit [31:0] value;
+    reg_read32(address, value);
+    if (value !== model.expected_read(address))
+      fail($sformatf("register %h read %h, expected %h", address, value, model.expected_read(address)));
+  endtask
+
+  task automatic check_counters_quiet();
+    reg_expect(8'h14);
+    reg_expect(8'h18);
+    reg_expect(8'h1C);
+  endtask
+
+  // A counter read during traffic must lie between the counts at the start and end of the access.
+  task automatic check_counters_live();
+    bit [31:0] value;
+    longint low;
+    longint high;
+    low = model.loads_completed - model.completed_at_clear;
+    reg_read32(8'h14, value);
+    high = model.loads_accepted - model.completed_at_clear;
+    if (value < low || value > high)
+      fail($sformatf("HIT_COUNT %0d outside %0d..%0d", value, low, high));
+    low = model.line_requests - model.requests_at_clear;
+    reg_read32(8'h18, value);
+    high = model.line_requests - model.requests_at_clear + 16;
+    if (value < low || value > high)
+      fail($sformatf("MISS_COUNT %0d outside %0d..%0d", value, low, high));
+    reg_read32(8'h1C, value);
+    if (value != model.tag_errors_expected)
+      fail($sformatf("TAG_ERROR_COUNT %0d, expected %0d", value, model.tag_errors_expected));
+  endtask
+
+  task automatic invalidate_line(line_t line);
+    bit [47:0] addr;
+    addr = line_address(line);
+    reg_write32(8'h08, addr[31:0]);
+    reg_write32(8'h0C, {16'h0, addr[47:32]});
+    reg_write32(8'h10, 32'h2);
+    model.invalidate_acknowledged(0, line);
+  endtask
+
+  task automatic invalidate_all();
+    reg_write32(8'h10, 32'h1);
+    model.invalidate_acknowledged(1, 0);
+  endtask
+
+  task automatic clear_counters();
+    reg_write32(8'h10, 32'h4);
+    model.counters_cleared();
+  endtask
+
+  // resets, placed on a falling core edge so they never meet a sampling edge
+
+  task automatic pulse_core_reset(realtime length);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_reset_fall_time = $realtime;
+    #(length);
+    core_rst_n = 1;
+    core_reset_rise_time = $realtime;
+  endtask
+
+  task automatic pulse_reg_reset(realtime length);
+    @(negedge core_clk);
+    reg_rst_n = 0;
+    #(length);
+    reg_rst_n = 1;
+  endtask
+
+  // The register side sees the end of a core reset only through its own synchronizer.
+  task automatic wait_core_ready();
+    while (!core_rst_n || core_high_edges < 5)
+      tick();
+    while ($realtime < core_reset_rise_time + 50.0)
+      tick();
+  endtask
+
+  task automatic finish_run();
+    $display("%s: %0d loads completed, %0d line requests, %0d cycles", test_name, model.loads_completed,
+             model.line_requests, edge_count);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed, first shown above, last: %s", model.errors, model.last_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic final_checks();
+    wait_quiet();
+    check_counters_quiet();
+    reg_expect(8'h00);
+    reg_expect(8'h04);
+    if (l2_credits != 4)
+      fail($sformatf("L2 holds %0d fill credits when quiet", l2_credits));
+  endtask
+
+  // settings taken before the first reset ends, since credits are handed over after it
+
+  function automatic int plusarg_or(string name, int fallback);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  function automatic void configure_test();
+    case (test_name)
+      "random": begin
+        for (int c = 0; c < 4; c++) begin
+          valid_pct[c] = plusarg_or("valid_pct", 70);
+          credit_budget[c] = $urandom_range(plusarg_or("credits_max", 31), plusarg_or("credits_min", 2));
+          credit_delay_max[c] = plusarg_or("credit_delay", 6);
+        end
+        l2_ready_pct = plusarg_or("l2_ready_pct", 70);
+        l2_latency_min = plusarg_or("l2_latency_min", 4);
+        l2_latency_max = plusarg_or("l2_latency_max", 40);
+        l2_fill_gap_pct = plusarg_or("fill_gap_pct", 20);
+      end
+      "peak": begin
+        set_cores(100, 10, 0);
+        l2_latency_min = 4;
+        l2_latency_max = 12;
+      end
+      "power_virus": begin
+        set_cores(100, 12, 0);
+        l2_latency_min = 6;
+        l2_latency_max = 24;
+        model.alternate_data = 1;
+      end
+      default: begin
+        set_cores(100, 16, 2);
+      end
+    endcase
+  endfunction
+
+  // Credit budgets take effect at a core reset.
+  task automatic restart(int budget0, int budget1, int budget2, int budget3);
+    wait_quiet();
+    credit_budget[0] = budget0;
+    credit_budget[1] = budget1;
+    credit_budget[2] = budget2;
+    credit_budget[3] = budget3;
+    pulse_core_reset(50.0);
+    wait_core_ready();
+  endtask
+
+  task automatic wait_requests(longint target, int limit = 4000);
+    longint start;
+    start = edge_count;
+    while (l2_requests_seen < target) begin
+      tick();
+      if (edge_count - start > limit) begin
+        fail($sformatf("expected %0d line requests, saw %0d", target, l2_requests_seen));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int requests_for(line_t line);
+    return requests_of_line.exists(line) ? requests_of_line[line] : 0;
+  endfunction
+
+  function automatic void reset_latencies();
+    for (int c = 0; c < 4; c++)
+      max_load_latency[c] = 0;
+  endfunction
+
+  // random mix
+
+  task automatic test_random();
+    line_t  pool[$];
+    int     pool_lines;
+    int     pool_sets;
+    int     loads_per_core;
+    int     merge_gap;
+    int     issued[4];
+    bit     generating;
+    int     sets[$];
+    longint merges;
+
+    pool_lines = plusarg_or("lines", 40);
+    pool_sets = plusarg_or("sets", 8);
+    loads_per_core = plusarg_or("loads", 1500);
+    merge_gap = plusarg_or("merge_gap", 60);
+    for (int s = 0; s < pool_sets; s++)
+      sets.push_back((s * 37 + seed * 11) % 128);
+    for (int i = 0; i < pool_lines; i++)
+      pool.push_back(make_line(64'h1_2345_0000 + seed * 4096 + i / pool_sets + 7 * (i % 3), sets[i % pool_sets]));
+    for (int c = 0; c < 4; c++)
+      issued[c] = 0;
+    $display("random: credits %0d %0d %0d %0d, %0d lines over %0d sets, L2 ready %0d%%, latency %0d..%0d",
+             credit_budget[0], credit_budget[1], credit_budget[2], credit_budget[3], pool_lines, pool_sets,
+             l2_ready_pct, l2_latency_min, l2_latency_max);
+    generating = 1;
+    merges = 0;
+
+    fork
+      begin
+        longint next_merge;
+        next_merge = edge_count + merge_gap;
+        while (issued[0] + issued[1] + issued[2] + issued[3] < 4 * loads_per_core) begin
+          tick();
+
+          // Several cores to one line in one cycle.
+          if (edge_count >= next_merge) begin
+            line_t line;
+            int    cores;
+            while (queued_loads() > 0)
+              tick();
+            line = pool[$urandom_range(pool.size() - 1)];
+            cores = $urandom_range(15) | (1 << $urandom_range(3));
+            if ($countones(cores) == 1)
+              cores = 15;
+            for (int c = 0; c < 4; c++) begin
+              if (cores[c]) begin
+                bit [2:0] size;
+                size = 3'($urandom_range(4));
+                push_load(c, load_address(line, $urandom_range(15), size), size, 6'($urandom_range(7)),
+                          edge_count + 2, 1);
+                issued[c]++;
+              end
+            end
+            merges++;
+            next_merge = edge_count + merge_gap / 2 + $urandom_range(merge_gap);
+            continue;
+          end
+
+          for (int c = 0; c < 4; c++) begin
+            if (load_queue[c].size() < 2 && issued[c] < loads_per_core) begin
+              bit [2:0] size;
+              line_t    line;
+              size = 3'($urandom_range(4));
+              line = pool[$urandom_range(pool.size() - 1)];
+              push_load(c, load_address(line, $urandom_range(15), size), size, 6'($urandom_range(7)));
+              issued[c]++;
+            end
+          end
+        end
+        wait_loads();
+        generating = 0;
+      end
+
+      begin
+        while (generating) begin
+          int action;
+          #($urandom_range(600, 100) * 1.0);
+          if (!generating)
+            break;
+          action = $urandom_range(99);
+          if (action < 35) begin
+            check_counters_live();
+          end else if (action < 55) begin
+            bit [31:0] value;
+            reg_write32(8'h04, {31'h0, 1'($urandom)});
+            reg_read32(8'h04, value);
+            if (value !== model.ctrl)
+              fail($sformatf("CTRL read %h, expected %h", value, model.ctrl));
+          end else if (action < 90) begin
+            line_t line;
+            line = pool[$urandom_range(pool.size() - 1)];
+            if (!model.line_outstanding(line))
+              model.change_line(line);
+            invalidate_line(line);
+          end else begin
+            for (int k = 0; k < 3; k++) begin
+              line_t line;
+              line = pool[$urandom_range(pool.size() - 1)];
+              if (!model.line_outstanding(line))
+                model.change_line(line);
+            end
+            invalidate_all();
+          end
+        end
+      end
+    join
+
+    reg_write32(8'h04, 32'h1);
+    $display("random: %0d loads, %0d line requests, %0d merge events, %0d cycles", model.loads_completed,
+             model.line_requests, merges, edge_count);
+    if (merges == 0)
+      fail("no merge event ran");
+  endtask
+
+  // peak throughput and hit latency
+
+  task automatic test_peak();
+    longint requests_before;
+    longint latency;
+    real    figure;
+
+    for (int set = 0; set < 128; set++)
+      for (int c = 0; c < 4; c++)
+        push_load(c, line_address(make_line(64'h40 + c, set)), 4, 6'(c));
+    wait_quiet();
+
+    // lone hits of every size, half and tag half
+    latency = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int size = 0; size <= 4; size++) begin
+        for (int place = 0; place < 4; place++) begin
+          int set;
+          set = 16 * c + 2 * size + place[0];
+          push_load(c, load_address(make_line(64'h40 + c, set), place[1] ? 8 + $urandom_range(7) : $urandom_range(7),
+                                    3'(size)), 3'(size), 6'(c));
+          wait_loads();
+          tick(3);
+          if (last_latency > latency)
+            latency = last_latency;
+        end
+      end
+    end
+
+    requests_before = l2_requests_seen;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 900; k++)
+        push_load(c, line_address(make_line(64'h40 + c, (32 * c + k) % 128)), 4, 6'(c), 0, 1);
+
+    tick(150);
+    window_dwords = 0;
+    window_open = 1;
+    tick(1000);
+    window_open = 0;
+    figure = real'(window_dwords) / 1000.0;
+    if (queued_loads() == 0)
+      fail("the peak stream ran dry inside the measuring window");
+    wait_loads();
+    if (l2_requests_seen != requests_before)
+      fail($sformatf("%0d misses in the peak stream", l2_requests_seen - requests_before));
+
+    $display("FIGURE peak_dwords_per_cycle %0.2f", figure);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+  endtask
+
+  // power virus: back-to-back 16-dword hits over every bank, with misses keeping the fill link busy
+
+  task automatic test_power_virus();
+    longint start_edge;
+    realtime start_time;
+    int fresh;
+
+    for (int set = 0; set < 128; set++)
+      for (int way = 0; way < 3; way++)
+        push_load((set + way) % 4, line_address(make_line(64'h200 + way, set)), 4, 6'(way));
+    wait_quiet();
+
+    fresh = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 1000; k++) begin
+        line_t line;
+        if (k % 8 == 7) begin
+          line = make_line(64'h1000 + fresh, (fresh * 5 + c) % 128);
+          fresh++;
+        end else begin
+          line = make_line(64'h200 + (k / 128) % 3, (32 * c + k) % 128);
+        end
+        push_load(c, line_address(line), 4, 6'(k % 64), 0, 1);
+      end
+    end
+    start_time = $realtime;
+    start_edge = edge_count;
+    wait_loads(20000);
+    $display("power_virus: %0d loads, %0d line requests, %0d cycles, %0d dwords", model.loads_completed,
+             model.line_requests, edge_count - start_edge,
+             dwords_seen[0] + dwords_seen[1] + dwords_seen[2] + dwords_seen[3]);
+    $display("FIGURE power_virus_start_ns %0.1f", start_time);
+    $display("FIGURE power_virus_end_ns %0.1f", $realtime);
+  endtask
+
+  // resets
+
+  bit background_on;
+
+  task automatic background_traffic(line_t pool[$]);
+    while (background_on) begin
+      tick();
+      if (!core_rst_n || core_high_edges < 3)
+        continue;
+      for (int c = 0; c < 4; c++) begin
+        if (load_queue[c].size() < 2 && credit_budget[c] >= 2) begin
+          bit [2:0] size;
+          line_t    line;
+          size = 3'($urandom_range(4));
+          line = pool[$urandom_range(pool.size() - 1)];
+          push_load(c, load_address(line, $urandom_range(15), size), size, 6'($urandom_range(3)));
+        end
+      end
+    end
+  endtask
+
+  // Activity before the fall makes the checks of the edges after it meaningful.
+  task automatic core_reset_mid_traffic(realtime length);
+    longint beats_before;
+    beats_before = beats_seen[0] + beats_seen[1] + beats_seen[2] + beats_seen[3];
+    tick($urandom_range(60, 20));
+    if (beats_seen[0] + beats_seen[1] + beats_seen[2] + beats_seen[3] == beats_before)
+      fail("no return traffic before the core reset");
+    probe_in_reset = 1;
+    pulse_core_reset(length);
+    while (core_high_edges < 2)
+      tick();
+    probe_in_reset = 0;
+  endtask
+
+  // A load offered from the first cycle after the reset must transfer on the fourth edge.
+  task automatic first_load_after_core_reset(line_t line);
+    while (core_low_edges < 4)
+      tick();
+    for (int c = 0; c < 4; c++)
+      push_load(c, line_address(line), 3'(c), 6'(60 + c), 0, 1);
+    while (core_high_edges < 6)
+      tick();
+    for (int c = 0; c < 4; c++)
+      if (first_accept_after_reset[c] != first_open_edge)
+        fail($sformatf("core %0d: first load after reset accepted at edge %0d, queues opened at %0d", c,
+                       first_accept_after_reset[c], first_open_edge));
+  endtask
+
+  // Write CTRL=0 around a core reset and judge the outcome by when the acknowledge came.
+  // A negative offset starts the access that many register cycles after the reset falls.
+  task automatic ctrl_write_around_core_reset(int offset, realtime length, int sub_phase);
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit        error;
+    bit        completed;
+    realtime   raised;
+    realtime   acked;
+    fork
+      begin
+        if (offset < 0) begin
+          @(negedge core_rst_n);
+          repeat (-offset) @(posedge reg_clk);
+        end
+        reg_access(1, 8'h04, 32'h0, rdata, error, completed, 20000);
+        raised = reg_raised_time;
+        acked = $realtime;
+      end
+      begin
+        if (offset >= 0) begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge reg_clk);
+          repeat (sub_phase) @(negedge core_clk);
+        end
+        pulse_core_reset(length);
+      end
+    join
+    wait_core_ready();
+    reg_read32(8'h04, value);
+    if (!completed) begin
+      fail($sformatf("CTRL write around a core reset (offset %0d) did not complete", offset));
+    end else if (error) begin
+      if (raised < core_reset_fall_time)
+        fail($sformatf("access raised before the core reset ended with an error (offset %0d)", offset));
+      if (value !== 32'h1)
+        fail($sformatf("access that ended with an error took effect (offset %0d, CTRL %h)", offset, value));
+    end else begin
+      if (raised >= core_reset_fall_time + 40.0 && raised < core_reset_rise_time)
+        fail($sformatf("access started inside the core reset had no error (offset %0d)", offset));
+      if (acked < core_reset_rise_time - 5.0 && value !== 32'h1)
+        fail($sformatf("CTRL %h after a write acknowledged before the reset ended (offset %0d)", value, offset));
+      if (acked > core_reset_rise_time + 10.0 && value !== 32'h0)
+        fail($sformatf("CTRL %h after a write acknowledged after the reset (offset %0d)", value, offset));
+    end
+    model.ctrl = value;
+    reg_write32(8'h04, 32'h1);
+  endtask
+
+  task automatic test_resets();
+    line_t pool[$];
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+
+    for (int i = 0; i < 24; i++)
+      pool.push_back(make_line(64'h7700 + i / 6, (i * 13) % 128));
+    background_on = 1;
+    fork
+      background_traffic(pool);
+      begin
+        // core reset alone, mid-traffic, minimum length
+        tick(300);
+        fork
+          core_reset_mid_traffic(40.0);
+          first_load_after_core_reset(pool[0]);
+        join
+        tick(200);
+
+        // register access in the first register cycle after a core reset
+        fork
+          pulse_core_reset(40.0);
+          begin
+            @(posedge core_rst_n);
+            @(posedge reg_clk);
+            reg_access(1, 8'h04, 32'h0, rdata, error, completed);
+          end
+        join
+        reg_read32(8'h04, value);
+        if (!completed)
+          fail("access in the first cycle after a core reset did not complete");
+        else if (error && value !== 32'h1 || !error && value !== 32'h0)
+          fail($sformatf("access after a core reset: error %0d, CTRL %h", error, value));
+        model.ctrl = value;
+        reg_write32(8'h04, 32'h1);
+        tick(200);
+
+        // register reset alone, mid-traffic, in each cycle of a read
+        for (int offset = 0; offset < 8; offset++) begin
+          fork
+            reg_access(0, 8'h00, 0, rdata, error, completed, 200);
+            begin
+              repeat (offset + 1) @(posedge reg_clk);
+              pulse_reg_reset(40.0);
+            end
+          join
+          if (completed && (error || rdata !== 32'h5DC0_0100))
+            fail($sformatf("ID read around a register reset (offset %0d): error %0d data %h", offset, error, rdata));
+          @(posedge reg_clk);
+          reg_access(0, 8'h00, 0, rdata, error, completed);
+          if (!completed || error || rdata !== 32'h5DC0_0100)
+            fail($sformatf("first read after a register reset (offset %0d): error %0d data %h", offset, error, rdata));
+          reg_write32(8'h04, offset[0] ? 32'h0 : 32'h1);
+          reg_expect(8'h04);
+        end
+        reg_write32(8'h04, 32'h1);
+
+        // both resets together, mid-traffic, then a load and an access at once
+        fork
+          begin
+            tick(40);
+            probe_in_reset = 1;
+            fork
+              pulse_core_reset(40.0);
+              pulse_reg_reset(40.0);
+            join
+            while (core_high_edges < 2)
+              tick();
+            probe_in_reset = 0;
+          end
+          first_load_after_core_reset(pool[1]);
+          begin
+            @(negedge reg_rst_n);
+            @(posedge reg_rst_n);
+            @(posedge reg_clk);
+            reg_access(0, 8'h00, 0, rdata, error, completed);
+            if (!completed || (!error && rdata !== 32'h5DC0_0100))
+              fail("ID read right after both resets failed");
+          end
+        join
+        tick(200);
+
+        background_on = 0;
+      end
+    join
+    wait_quiet();
+
+    // core reset in each cycle of a register write
+    for (int offset = 0; offset < 10; offset++)
+      ctrl_write_around_core_reset(offset, 40.0, offset % 3);
+
+    // accesses that start inside a long core reset fail without effect
+    for (int offset = 0; offset < 8; offset++)
+      ctrl_write_around_core_reset(-1 - offset, 100.0, 0);
+
+    // credits restart at zero after a reset
+    restart(16, 16, 16, 0);
+    push_load(3, line_address(pool[2]), 0, 0);
+    tick(150);
+    if (model.outstanding[3].size() != 1)
+      fail("load of core 3 not accepted or already returned with no credits");
+    change_credits(3, 2);
+    wait_loads();
+  endtask
+
+  // directed tests of the lookup, miss and fill ordering
+
+  task automatic preload(line_t lines[$]);
+    foreach (lines[i])
+      push_load(i % 4, line_address(lines[i]), 4, 6'(i % 64));
+    wait_quiet();
+  endtask
+
+  // one return and the right counters for a lone load of each size
+  task automatic test_lone_loads();
+    clear_counters();
+    for (int size = 0; size <= 4; size++) begin
+      for (int c = 0; c < 4; c++) begin
+        line_t line;
+        line = make_line(64'h5000 + size, 16 * c + size);
+        for (int pass = 0; pass < 2; pass++) begin
+          push_load(c, load_address(line, $urandom_range(15), 3'(size)), 3'(size), 6'(9));
+          wait_quiet();
+          tick(16);
+          reg_expect(8'h14);
+        end
+      end
+    end
+    check_counters_quiet();
+  endtask
+
+  // a hit stream on line B while a miss takes B's way
+  task automatic test_victim_under_hits();
+    int evicted;
+    evicted = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      int    set;
+      line_t lines[$];
+      line_t victim;
+      line_t newcomer;
+      int    earlier;
+      longint start;
+      set = 20 + 2 * (offset + 6) + (offset & 1);
+      lines.delete();
+      for (int way = 0; way < 3; way++)
+        lines.push_back(make_line(64'h5100 + way, set));
+      victim = make_line(64'h5103, set);
+      newcomer = make_line(64'h5104, set);
+      lines.push_back(victim);
+      preload(lines);
+      for (int way = 0; way < 3; way++)
+        load_and_wait(way, line_address(lines[way]), 0);
+      wait_quiet();
+
+      earlier = requests_for(victim);
+      start = edge_count + 4;
+      push_load(0, line_address(newcomer), 4, 6'(20), start, 1);
+      for (int c = 1; c < 4; c++)
+        for (int j = 0; j < 3; j++) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(victim, $urandom_range(15), size), size, 6'(21), start + offset + c - 1 + 3 * j, 1);
+        end
+      wait_quiet();
+      if (requests_for(victim) > earlier)
+        evicted++;
+      load_and_wait(1, line_address(victim), 4);
+    end
+    if (evicted == 0)
+      fail("the victim line was never evicted while it was being hit");
+  endtask
+
+  // lookups of a filling line in every cycle around its fill
+  task automatic test_lookups_around_fill();
+    for (int offset = -4; offset <= 12; offset++) begin
+      line_t  line;
+      longint release_edge;
+      bit     first_beat;
+      line = make_line(64'h5200 + offset + 4, 64 + offset + 4);
+      hold_line[line] = 1;
+      push_load(0, line_address(line), 4, 6'(1));
+      while (requests_for(line) == 0)
+        tick();
+      tick(5);
+      release_edge = edge_count + 1;
+      first_beat = $urandom_range(1);
+      forced_order.push_back('{id: 0, beat: first_beat, line: line, version: 0, due: 0});
+      forced_order.push_back('{id: 0, beat: !first_beat, line: line, version: 0, due: 0});
+      hold_line[line] = 0;
+      for (int c = 1; c < 4; c++)
+        for (int j = 0; j < 2; j++) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(line, $urandom_range(15), size), size, 6'(2), release_edge + offset + c - 1 + 3 * j, 1);
+        end
+      wait_quiet();
+      if (requests_for(line) != 1)
+        fail($sformatf("line filled around lookups was requested %0d times (offset %0d)", requests_for(line), offset));
+    end
+  endtask
+
+  // two fills to one set with interleaved beats
+  task automatic test_interleaved_fills();
+    int orders[4][4] = '{'{0, 2, 1, 3}, '{1, 2, 3, 0}, '{2, 1, 0, 3}, '{0, 3, 2, 1}};
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      int    set;
+      line_t residents[$];
+      line_t first;
+      line_t second;
+      longint earlier;
+      set = 100 + pattern;
+      residents.delete();
+      for (int way = 0; way < 4; way++)
+        residents.push_back(make_line(64'h5300 + way, set));
+      preload(residents);
+      first = make_line(64'h5310, set);
+      second = make_line(64'h5311, set);
+      hold_line[first] = 1;
+      hold_line[second] = 1;
+      earlier = l2_requests_seen;
+      push_load(0, line_address(first), 4, 6'(3));
+      push_load(1, line_address(second), 4, 6'(3));
+      wait_requests(earlier + 2);
+      tick(3);
+      for (int k = 0; k < 4; k++) begin
+        int code;
+        code = orders[pattern][k];
+        forced_order.push_back('{id: 0, beat: code[0], line: code[1] ? second : first, version: 0, due: 0});
+      end
+      hold_line[first] = 0;
+      hold_line[second] = 0;
+      wait_quiet();
+      residents.push_back(first);
+      residents.push_back(second);
+      for (int c = 0; c < 4; c++)
+        foreach (residents[i]) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(residents[(i + c) % residents.size()], $urandom_range(15), size), size, 6'(4));
+        end
+      wait_quiet();
+    end
+  endtask
+
+  // five lines in one set from all cores, then seventeen misses at once
+  task automatic test_set_pressure();
+    longint earlier;
+    for (int half = 0; half < 2; half++) begin
+      line_t lines[5];
+      for (int i = 0; i < 5; i++)
+        lines[i] = make_line(64'h5400 + i, 90 + half);
+      for (int c = 0; c < 4; c++)
+        for (int j = 0; j < 25; j++) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(lines[(c + j) % 5], $urandom_range(15), size), size, 6'(5 + c), 0, 1);
+        end
+      wait_loads(8000);
+    end
+    wait_quiet();
+
+    l2_hold_all = 1;
+    earlier = l2_requests_seen;
+    for (int i = 0; i < 17; i++)
+      push_load(i % 4, line_address(make_line(64'h5500 + i, 3 * i)), 3'(i % 5), 6'(6));
+    wait_requests(earlier + 16);
+    tick(100);
+    if (l2_requests_seen != earlier + 16)
+      fail($sformatf("%0d line requests with sixteen fills held", l2_requests_seen - earlier));
+    l2_hold_all = 0;
+    wait_quiet();
+    if (l2_requests_seen != earlier + 17)
+      fail($sformatf("seventeen misses made %0d line requests", l2_requests_seen - earlier));
+  endtask
+
+  function automatic void run_step(string name);
+    $display("%0t ns: %s, %0d checks failed so far", $realtime, name, model.errors);
+  endfunction
+
+  task automatic test_directed_a();
+    run_step("lone_loads");
+    test_lone_loads();
+    run_step("victim_under_hits");
+    test_victim_under_hits();
+    run_step("lookups_around_fill");
+    test_lookups_around_fill();
+    run_step("interleaved_fills");
+    test_interleaved_fills();
+    run_step("set_pressure");
+    test_set_pressure();
+  endtask
+
+  // error injection: a line filled with a bad check bit misses again
+  task automatic test_tag_error_injection();
+    line_t line;
+    int    earlier;
+    int    after;
+    bit [31:0] value;
+    wait_quiet();
+    clear_counters();
+    line = make_line(64'h6100, 77);
+    reg_write32(8'h04, 32'h3);
+    earlier = requests_for(line);
+    push_load(0, line_address(line), 2, 6'(3));
+    wait_requests(l2_requests_seen + 2);
+    if (requests_for(line) < earlier + 2)
+      fail("a line filled with a bad check bit did not miss again");
+    reg_read32(8'h1C, value);
+    if (value == 0)
+      fail("TAG_ERROR_COUNT stayed 0 while error injection was on");
+    reg_write32(8'h04, 32'h1);
+    wait_quiet();
+    model.tag_errors_expected = requests_for(line) - earlier - 1;
+    check_counters_quiet();
+    after = requests_for(line);
+    load_and_wait(1, line_address(line), 4);
+    if (requests_for(line) != after)
+      fail("line did not hit after a good fill");
+    wait_quiet();
+    check_counters_quiet();
+  endtask
+
+  // misses complete under a full stream of 16-dword hits
+  task automatic test_fills_under_hits();
+    line_t lines[$];
+    lines.delete();
+    for (int set = 0; set < 64; set++)
+      for (int c = 1; c < 4; c++)
+        lines.push_back(make_line(64'h6200 + c, set));
+    preload(lines);
+    reset_latencies();
+    for (int c = 1; c < 4; c++)
+      for (int k = 0; k < 500; k++)
+        push_load(c, line_address(make_line(64'h6200 + c, (k + 20 * c) % 64)), 4, 6'(c), 0, 1);
+    for (int k = 0; k < 60; k++) begin
+      line_t line;
+      line = (k % 3 == 0) ? make_line(64'h6300 + k, (7 * k) % 128) : make_line(64'h6201 + k % 3, k % 64);
+      push_load(0, line_address(line), 4, 6'(0), 0, 1);
+    end
+    wait_loads(10000);
+    if (max_load_latency[0] > 400)
+      fail($sformatf("a load waited %0d cycles under the hit stream", max_load_latency[0]));
+  endtask
+
+  // Fairness: a lone one-dword hit in the bank that 16-dword streams keep busy.
+  task automatic test_fairness_banks();
+    line_t lines[$];
+    line_t lone;
+    int unsigned serial;
+    lines.delete();
+    for (int set = 0; set < 64; set += 2)
+      lines.push_back(make_line(64'h6400, set));
+    lone = make_line(64'h6401, 70);
+    lines.push_back(lone);
+    preload(lines);
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 400; k++)
+        push_load(c, line_address(lines[(k + 16 * c) % 32]), 4, 6'(c), 0, 1, c);
+    tick(60);
+    accept_serials[2].delete();
+    push_load(2, {lone, 6'h24}, 0, 6'(2), 0, 1);
+    while (accept_serials[2].size() == 0)
+      tick();
+    serial = accept_serials[2][0];
+    while (!finish_edge.exists(serial) && edge_count - accept_edge_of[serial] < 2000)
+      tick();
+    if (!finish_edge.exists(serial) || finish_edge[serial] - accept_edge_of[serial] > 200)
+      fail("one-dword hit starved by two 16-dword streams in its tag half");
+    if (load_queue[0].size() == 0 || load_queue[1].size() == 0)
+      fail("the streams ended before the lone hit completed");
+    wait_loads();
+  endtask
+
+  // Fairness: a 16-dword load of a core whose credits come back one at a time.
+  task automatic test_fairness_credits();
+    line_t lines[$];
+    line_t wide;
+    int unsigned serial;
+    restart(16, 16, 16, 2);
+    lines.delete();
+    for (int set = 0; set < 16; set += 2)
+      lines.push_back(make_line(64'h6500, set));
+    wide = make_line(64'h6501, 33);
+    lines.push_back(wide);
+    preload(lines);
+    credit_delay_max[3] = 3;
+    accept_serials[3].delete();
+    for (int k = 0; k < 6; k++)
+      push_load(3, load_address(lines[k % 8], $urandom_range(15), 0), 0, 6'(8), 0, 1);
+    push_load(3, line_address(wide), 4, 6'(8), 0, 1);
+    for (int k = 0; k < 300; k++)
+      push_load(3, load_address(lines[k % 8], $urandom_range(15), 0), 0, 6'(8), 0, 1);
+    while (accept_serials[3].size() < 7)
+      tick();
+    serial = accept_serials[3][6];
+    while (!finish_edge.exists(serial) && edge_count - accept_edge_of[serial] < 2000)
+      tick();
+    if (!finish_edge.exists(serial) || finish_edge[serial] - accept_edge_of[serial] > 400)
+      fail("16-dword load starved by one-beat loads taking each returned credit");
+    if (load_queue[3].size() == 0)
+      fail("the one-beat stream ended before the 16-dword load completed");
+    wait_loads();
+  endtask
+
+  // a core with one credit and a stream of misses
+  task automatic test_one_credit_misses();
+    restart(1, 16, 16, 2);
+    for (int k = 0; k < 30; k++) begin
+      bit [2:0] size;
+      size = 3'(k % 4);
+      push_load(0, load_address(make_line(64'h6600 + k, k), $urandom_range(15), size), size, 6'(k % 4), 0, 1);
+    end
+    for (int k = 0; k < 10; k++)
+      push_load(3, line_address(make_line(64'h6700 + k, 40 + k)), 4, 6'(1), 0, 1);
+    wait_loads(10000);
+  endtask
+
+  task automatic test_directed_b();
+    run_step("tag_error_injection");
+    test_tag_error_injection();
+    run_step("fills_under_hits");
+    test_fills_under_hits();
+    run_step("fairness_banks");
+    test_fairness_banks();
+    run_step("fairness_credits");
+    test_fairness_credits();
+    run_step("one_credit_misses");
+    test_one_credit_misses();
+  endtask
+
+  // register map
+
+  task automatic test_register_map();
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit        error;
+    bit        completed;
+    bit [7:0]  unlisted[5] = '{8'h20, 8'h40, 8'h80, 8'hFC, 8'h06};
+    line_t     line;
+    longint    earlier;
+
+    reg_expect(8'h00);
+    reg_expect(8'h04);
+    reg_expect(8'h08);
+    reg_expect(8'h0C);
+    reg_expect(8'h10);
+    reg_write32(8'h04, 32'hFFFF_FFFF);
+    reg_expect(8'h04);
+    reg_write32(8'h08, 32'hFFFF_FFFF);
+    reg_expect(8'h08);
+    reg_write32(8'h0C, 32'hFFFF_FFFF);
+    reg_expect(8'h0C);
+    reg_write32(8'h04, 32'h1);
+    reg_access(1, 8'h00, 32'h0, rdata, error, completed);
+    reg_expect(8'h00);
+    foreach (unlisted[i]) begin
+      reg_access(0, unlisted[i], 0, rdata, error, completed);
+      if (!completed || error !== 1'b1)
+        fail($sformatf("read of unlisted address %h had no error", unlisted[i]));
+      reg_access(1, unlisted[i], 32'h0, rdata, error, completed);
+      if (!completed || error !== 1'b1)
+        fail($sformatf("write to unlisted address %h had no error", unlisted[i]));
+    end
+    reg_expect(8'h04);
+    reg_expect(8'h08);
+    reg_expect(8'h0C);
+
+    // commands other than 1, 2 and 4 do nothing, and a repeated command acts once
+    line = make_line(64'h7000, 5);
+    load_and_wait(0, line_address(line), 4);
+    reg_write32(8'h08, {line[25:0], 6'h0});
+    reg_write32(8'h0C, {16'h0, line[41:26]});
+    earlier = requests_for(line);
+    reg_write32(8'h10, 32'h0);
+    reg_write32(8'h10, 32'h8);
+    load_and_wait(1, line_address(line), 4);
+    if (requests_for(line) != earlier)
+      fail("a COMMAND value that does nothing invalidated a line");
+    model.change_line(line);
+    reg_write32(8'h10, 32'h2);
+    reg_write32(8'h10, 32'h2);
+    model.invalidate_acknowledged(0, line);
+    load_and_wait(2, line_address(line), 4);
+    load_and_wait(3, line_address(line), 4);
+    if (requests_for(line) != earlier + 1)
+      fail($sformatf("repeated invalidate-by-address gave %0d requests, expected 1", requests_for(line) - earlier));
+
+    // counters clear on command and not on read
+    wait_quiet();
+    check_counters_quiet();
+    check_counters_quiet();
+    clear_counters();
+    check_counters_quiet();
+  endtask
+
+  // Invalidate by address while the line's miss is outstanding and memory has already changed.
+  task automatic test_invalidate_outstanding();
+    line_t       line;
+    longint      ack_edge;
+    longint      release_edge;
+    int unsigned waiters[$];
+    waiters.delete();
+    line = make_line(64'h7100, 90);
+    wait_quiet();
+    hold_line[line] = 1;
+    accept_serials[0].delete();
+    accept_serials[2].delete();
+    push_load(0, line_address(line), 4, 6'(11));
+    while (requests_for(line) == 0)
+      tick();
+    model.change_line(line);
+    push_load(2, load_address(line, 9, 1), 1, 6'(12));
+    tick(20);
+    waiters.push_back(accept_serials[0][0]);
+    waiters.push_back(accept_serials[2][0]);
+    fork
+      begin
+        invalidate_line(line);
+        ack_edge = edge_count;
+      end
+      begin
+        @(posedge reg_req iff reg_addr == 8'h10);
+        tick(40);
+        push_load(3, line_address(line), 4, 6'(13));
+        tick(120);
+        release_edge = edge_count;
+        hold_line[line] = 0;
+      end
+    join
+    if (ack_edge <= release_edge)
+      fail("invalidate acknowledged before the outstanding fill arrived");
+    foreach (waiters[i])
+      if (!finish_edge.exists(waiters[i]) || finish_edge[waiters[i]] >= ack_edge)
+        fail("invalidate acknowledged before the waiting loads were served");
+    push_load(1, line_address(line), 4, 6'(14), 0, 1);
+    wait_quiet();
+    if (requests_for(line) < 2)
+      fail("load after the invalidate did not miss");
+  endtask
+
+  // ret_pending counts a load accepted on the edge that loads the last beat, and not one edge later.
+  task automatic test_pending_cutoff();
+    line_t first;
+    line_t second;
+    bit    on_load_edge[2];
+    bit    on_sample_edge[2];
+    first = make_line(64'h7200, 12);
+    second = make_line(64'h7201, 13);
+    load_and_wait(0, line_address(first), 4);
+    load_and_wait(0, line_address(second), 4);
+    for (int round = 0; round < 2; round++) begin
+      on_load_edge[round] = 0;
+      on_sample_edge[round] = 0;
+      for (int offset = 1; offset <= 16; offset++) begin
+        longint start;
+        int unsigned a;
+        int unsigned b;
+        wait_quiet();
+        accept_serials[0].delete();
+        start = edge_count + 4;
+        push_load(0, load_address(first, 3, round ? 4 : 2), round ? 3'd4 : 3'd2, 6'(5), start, 1);
+        push_load(0, load_address(second, 5, 0), 0, 6'(5), start + offset, 1);
+        wait_loads();
+        a = accept_serials[0][0];
+        b = accept_serials[0][1];
+        if (accept_edge_of[b] == finish_edge[a])
+          on_load_edge[round] = 1;
+        if (accept_edge_of[b] == finish_edge[a] + 1)
+          on_sample_edge[round] = 1;
+      end
+      if (!on_load_edge[round] || !on_sample_edge[round])
+        fail($sformatf("pending cut-off not reached (round %0d: load edge %0d, sampling edge %0d)", round,
+                       on_load_edge[round], on_sample_edge[round]));
+    end
+  endtask
+
+  // After a register reset abandons a waiting invalidate-all, a new command must not take its acknowledge.
+  task automatic test_abandoned_command();
+    line_t     outstanding_line;
+    line_t     target;
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    longint    ack_edge;
+    longint    release_edge;
+    longint    earlier;
+    wait_quiet();
+    outstanding_line = make_line(64'h7300, 40);
+    target = make_line(64'h7301, 41);
+    reg_write32(8'h08, {target[25:0], 6'h0});
+    reg_write32(8'h0C, {16'h0, target[41:26]});
+    hold_line[outstanding_line] = 1;
+    push_load(0, line_address(outstanding_line), 4, 6'(15));
+    while (requests_for(outstanding_line) == 0)
+      tick();
+
+    fork
+      reg_access(1, 8'h10, 32'h1, rdata, error, completed);
+      begin
+        #300;
+        push_load(1, line_address(target), 4, 6'(17));
+        wait_core(1);
+        push_load(2, load_address(target, 4, 2), 2, 6'(17));
+        wait_core(2);
+        pulse_reg_reset(40.0);
+      end
+    join
+    if (completed)
+      fail("invalidate-all waiting on a held fill was acknowledged");
+    earlier = requests_for(target);
+    if (earlier != 1)
+      fail($sformatf("target line requested %0d times before the new command", earlier));
+
+    model.change_line(target);
+    fork
+      begin
+        reg_write32(8'h10, 32'h2);
+        ack_edge = edge_count;
+        model.invalidate_acknowledged(0, target);
+        push_load(1, line_address(target), 4, 6'(16), 0, 1);
+      end
+      begin
+        tick(300);
+        release_edge = edge_count;
+        hold_line[outstanding_line] = 0;
+      end
+    join
+    wait_quiet();
+    if (ack_edge <= release_edge)
+      fail("command after a register reset was acknowledged before the abandoned one cleared");
+    if (requests_for(target) != earlier + 1)
+      fail("invalidate-by-address after a register reset had no effect");
+  endtask
+
+  task automatic test_directed_c();
+    run_step("register_map");
+    test_register_map();
+    run_step("invalidate_outstanding");
+    test_invalidate_outstanding();
+    run_step("pending_cutoff");
+    test_pending_cutoff();
+    run_step("abandoned_command");
+    test_abandoned_command();
+  endtask
+
+  initial begin
+    model = new();
+    edge_count = 0;
+    last_progress = 0;
+    edge_limit = 400000;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    probe_in_reset = 0;
+    core_reset_seen = 0;
+    credits_started = 0;
+    window_open = 0;
+    window_dwords = 0;
+    l2_hold_all = 0;
+    l2_ready_pct = 100;
+    l2_latency_min = 4;
+    l2_latency_max = 20;
+    l2_fill_gap_pct = 0;
+    l2_requests_seen = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    reg_prev_ack = 0;
+    reg_prev_req = 0;
+    reg_low_edges = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    l2_req_ready = 0;
+    l2_fill_valid = 0;
+    l2_fill_id = 0;
+    l2_fill_beat = 0;
+    l2_fill_data = 0;
+    for (int c = 0; c < 4; c++) begin
+      req_valid[c] = 0;
+      req_addr[c] = 0;
+      req_size[c] = 0;
+      req_dest[c] = 0;
+      req_wave[c] = 0;
+      ret_credit[c] = 0;
+      held_known[c] = 0;
+      beats_seen[c] = 0;
+      dwords_seen[c] = 0;
+    end
+    set_cores(80, 16, 4);
+    clear_agents();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    configure_test();
+
+    #50;
+    reg_rst_n = 1;
+    #3;
+    core_rst_n = 1;
+    wait_core_ready();
+
+    case (test_name)
+      "random":      test_random();
+      "peak":        test_peak();
+      "power_virus": test_power_virus();
+      "resets":      test_resets();
+      "directed_a":  test_directed_a();
+      "directed_b":  test_directed_b();
+      "directed_c":  test_directed_c();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_checks();
+    finish_run();
+  end
+
+endmodule
