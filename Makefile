@@ -1,0 +1,144 @@
+TOP := algedi_sdc
+FUNC_SDC := constraints/algedi_sdc_func.sdc
+SHIFT_SDC := constraints/algedi_sdc_shift.sdc
+SIGNOFF_CONFIG := signoff/algedi_sdc.toml
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# RTL files
+# design.json lists them in compile order; until it exists every file in rtl/ is read.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"] or []))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files: design.json lists none and rtl/ is empty)
+endif
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Layout results
+# The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and
+# the final database are written out as DEF and Verilog next to the other build results.
+FLOW_RESULTS ?= build/layout/results/asap7/$(TOP)/base
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+PLACED_DEF := build/place/$(TOP).def
+PLACED_NETLIST := build/place/$(TOP).v
+FINAL_DEF := build/final/$(TOP).def
+FLOW_FILES ?= $(shell find flow -type f 2>/dev/null | sort)
+STAMPS := build/stamps
+
+.PHONY: synth cells eqcheck equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
+
+# Content stamps
+# A stamp holds the command and the hash of every input of a stage. It is rewritten only when that
+# text changes, so a stage runs again for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_CMD) $(LIBERTY_SS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
+
+synth: $(SYNTH_NETLIST)
+
+cells: $(SYNTH_NETLIST)
+	@grep -E '^(cells|registers|area)' $(SYNTH_DIR)/results.txt
+
+# Placement and the final layout
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place finish check-floorplan:
+	@echo "flow/flow.mk is missing, so there is no layout flow" >&2
+	@exit 1
+endif
+
+$(STAMPS)/place.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PNR_CMD))
+
+$(PLACED_DEF): $(STAMPS)/place.sha
+	$(MAKE) place
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(PLACED_ODB) $@ $(PLACED_NETLIST) > $(@D)/export.tcl
+	$(PNR_CMD) -log $(@D)/export.log $(@D)/export.tcl > /dev/null
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+$(STAMPS)/final.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PNR_CMD))
+
+$(FINAL_DEF): $(STAMPS)/final.sha
+	$(MAKE) finish
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $(FINAL_ODB) $@ $(@D)/$(TOP).v > $(@D)/export.tcl
+	$(PNR_CMD) -log $(@D)/export.log $(@D)/export.tcl > /dev/null
+	cp $(FINAL_GDS) $(@D)/$(TOP).gds
+
+# Equivalence with the RTL
+$(STAMPS)/equiv-synth.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(TOOL_FILES),$(EQUIV_SYNTH_CMD))
+
+$(STAMPS)/equiv-synth.pass: $(STAMPS)/equiv-synth.sha
+	$(EQUIV_SYNTH_CMD)
+	@touch $@
+
+$(STAMPS)/equiv-placed.sha: $(PLACED_NETLIST) FORCE
+	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) $(TOOL_FILES),$(EQUIV_PLACED_CMD))
+
+$(STAMPS)/equiv-placed.pass: $(STAMPS)/equiv-placed.sha
+	$(EQUIV_PLACED_CMD)
+	@touch $@
+
+equiv-synth: $(STAMPS)/equiv-synth.pass
+equiv-placed: $(STAMPS)/equiv-placed.pass
+eqcheck: equiv-synth equiv-placed
+
+# Sign-off
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Checks of the placed design
+# The sign-off checks of macros and supply pins run on the placed layout in place of the final one.
+# flow/flow.mk adds check-floorplan, which holds the placed design to the floorplan and scan targets.
+check-layout: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=place --out build/signoff-layout
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Continuous integration
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) check-layout
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,68 @@
+include = "signoff/algedi_sdc.limits.toml"
+design = "design.json"
+
+# The placed layout stands in for the final one in CI (-D layout=place).
+[vars]
+layout = "final"
+
+[files]
+synth = "build/synth/algedi_sdc.v"
+def = "build/$layout/algedi_sdc.def"
+gds = "build/final/algedi_sdc.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/algedi_sdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/algedi_sdc_shift.sdc"]
+
+# Scan ports in functional mode
+# Functional mode times the scan ports like the other ports of their chain's clock.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships no behaviour for the tag macro, only an empty box.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.*", "u_core_reset_sync.*"]
+to = ["u_reg_block.*first_stage"]
+reason = "request, acknowledge and core reset state of the register handshake, each into an sdc_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.*"]
+reason = "address, write data and read data, held stable while the handshake that qualifies them is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into the two-flop synchronizer of its own domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
