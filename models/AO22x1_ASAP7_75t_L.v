@@ -1,0 +1,18 @@
+// Simulation model of the kit AND-OR cell used by the reset bypass
+module AO22x1_ASAP7_75t_L (
+  A1,
+  A2,
+  B1,
+  B2,
+  Y
+);
+
+  input  A1;
+  input  A2;
+  input  B1;
+  input  B2;
+  output Y;
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
