@@ -33,8 +33,9 @@ set_design_rules -same_polarity
 read_rtl -top $top $sources
 link_design $top
 
-# Clock gates stay as instantiated, also one that is always enabled.
+# Clock gates stay as instantiated, also one that is always enabled, and so do the reset bypass cells.
 set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical * -filter "ref_name =~ AO22x1*"]
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages

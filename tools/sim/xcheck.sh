@@ -15,6 +15,7 @@ command -v poppy >/dev/null || { echo "xcheck: poppy not found" >&2; exit 2; }
   ls rtl/*.sv
   echo models/fakeram7_64x256.v
   echo models/ICGx1_ASAP7_75t_L.v
+  echo models/AO22x1_ASAP7_75t_L.v
   echo "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"
   echo tb/algedi_sdc_xcheck_tb.sv
 } > "$work/files.f"
