@@ -22,6 +22,7 @@ endif
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Layout results
 # The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and

@@ -1,0 +1,142 @@
+Project checks
+==============
+
+The sign-off command judges timing, the layout, the power grid and the static drop of algedi_sdc.
+A few targets of the specification lie outside what it measures, and the short scripts below cover
+them. Each one is a make target of ``scripts/checks.mk``, and each fails when it cannot run, so a
+missing file, a line it cannot read or a crash never counts as a pass. Each also has a ``-bad``
+target that runs it on a small wrong input in ``tests/cases/`` and passes only when the check
+rejects that input for the expected reason. ``make checks`` and ``make checks-bad`` run them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it holds
+     - Limit
+     - Bad case it rejects
+     - Placed design
+   * - ``scan-flush``
+     - every one of the 16 chains shifts a pattern from ``scan_in[i]`` to ``scan_out[i]``
+     - 128 bits a chain, no bit wrong or unknown
+     - the placed netlist with the scan input of flop 400 of chain 7 cut (made at run time)
+     - pass, 15 chains of 864 or 865 flops and one of 84
+   * - ``check-vt-mix``
+     - SLVT cells as a share of standard cells
+     - at most 32%
+     - ``vt_mix_slvt/netlist.v``, 60%
+     - pass, 8.6% (5,788 of 67,059)
+   * - ``check-utilization``
+     - cells, taps and macros over the core area
+     - 40% to 55%
+     - ``utilization_over/placed.def``, 59.3%
+     - pass, 48.8%
+   * - ``check-m7-reservation``
+     - no M7 wire, via or pin within 0.048 um of a reserved track
+     - no shape
+     - ``m7_reserved_track/routed.def``, a signal wire on the track at 1.104 um
+     - pass, 23,680 supply shapes and no signal wiring yet
+   * - ``check-macro-power``
+     - total power of each SRAM macro in the sign-off power table
+     - 3.5 mW a data macro, 2.5 mW a tag macro, within 1%
+     - ``macro_power_short/``, tag macros at 1.5 mW
+     - not run, since no sign-off power run exists yet
+   * - ``ir-maps``
+     - a PNG of the drop on VDD and on VSS, with the worst figure in the title
+     - none, the drop limit is judged by sign-off
+     - ``ir_map_truncated/VDD.voltage.csv``, a cut-off line
+     - not run, for the same reason
+
+The placed design in the last column is the flow's placed DEF of the full netlist (74,162
+components, 13,056 scan flops), and its netlist was written from that DEF.
+
+Inputs
+------
+
+The targets read the project's build results by default, and each input can be set on the make
+command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Read by
+   * - ``SCAN_NETLIST``
+     - ``build/place/algedi_sdc.v``
+     - ``scan-flush``
+   * - ``VT_DESIGN``
+     - ``build/place/algedi_sdc.v`` (a DEF is also read)
+     - ``check-vt-mix``
+   * - ``UTILIZATION_DEF``
+     - ``build/place/algedi_sdc.def``
+     - ``check-utilization``
+   * - ``ROUTED_DEF``
+     - ``build/final/algedi_sdc.def``
+     - ``check-m7-reservation``
+   * - ``SIGNOFF_OUT``
+     - ``build/signoff/algedi_sdc``
+     - ``check-macro-power``, ``ir-maps``
+   * - ``CHECKS_WORK``
+     - ``build/checks``
+     - all, for logs, simulation builds and maps
+
+Scan shift
+----------
+
+``scripts/scan_flush.py`` traces each chain in the netlist from ``scan_in[i]`` through SI pins,
+buffers and inverters to ``scan_out[i]``, and counts its flops and inversions. Every SDFHx1 inverts,
+because it has only QN, so a chain of 865 flops and no inverters hands out the complement of what
+went in. The script then writes cell models from the slow-corner Liberty (LVT and SLVT) with Yosys,
+and a testbench that holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at the 10 ns
+shift period. Each chain gets its own 16-bit LFSR sequence, and after ``length - 1`` edges every bit
+at ``scan_out[i]`` must equal the bit shifted in ``length - 1`` edges before, inverted where the
+count is odd. The simulator runs in four states from an unknown start, so a chain that is cut or
+one flop too long shows unknown or wrong bits. ``tools/sim/scan_flush.sh`` runs it with the
+clock-gate model in ``models/``, the tag macro's model and the PDK's data macro model, and takes
+about 8 seconds.
+
+The bad case is made by ``scripts/cut_scan_chain.py``, which moves the SI pin of one flop to an
+undriven net. The flush then runs with the lengths of the uncut netlist, so that the simulation,
+not the trace, must find the cut. Chain 7 then has 128 of 128 bits wrong and the other 15 pass.
+Traced on its own, the cut netlist also fails, at the trace, after 400 flops of chain 7.
+
+Utilization
+-----------
+
+The floorplan sizes the core for 50% utilization with the scan flops, but the macro stack sets the
+outline while the cells stay below about 10,900 um2, and utilization then falls short of 50% by
+the area that the cells lack. Placement repair and, later, the clock tree add a few points. The
+band is therefore 10 points under the target to 5 points over it, taken from
+``FLOORPLAN_UTILIZATION`` in ``flow/config.mk``. The floorplan check already holds the placed DEF
+to this band among its other checks. This script holds a routed DEF to the same band and prints the
+logic, tap and macro areas apart (10,111, 207 and 14,348 um2 of a 50,499 um2 core on the placed
+design).
+
+M7 reservation
+--------------
+
+The reserved M7 tracks lie at 0.144 um plus multiples of 0.192 um from the die's west edge, as the
+floorplan document gives them. A shape must keep half the M7 width plus the M7 spacing (0.048 um)
+clear of a reserved track's centre line, so that a wire of the top can be drawn there. The check
+reads every M7 wire, via and patch of the DEF's regular and special nets, and the pins, and it
+fails on a wiring statement that it cannot read. Supply landings are held to the same rule. No
+signal wire or via may lie on M8 or M9, and the sign-off routing check already fails that case
+with ``top_layer = "M7"``, so this check does not repeat it.
+
+Macro power
+-----------
+
+The sign-off power table (``power/instances.tsv``) gives each macro the power of its Liberty at the
+workload's activity. The sign-off run then adds ``power.macro_mw`` for each macro master, and the
+check adds the same figure from the sign-off configuration and its included files. The
+configuration has no ``power.macro_mw`` yet, so each macro counts only its Liberty figure until
+that table is set.
+
+IR maps
+-------
+
+``scripts/render_ir_map.py`` bins the nodes of ``ir/NET.voltage.csv`` into 2 um cells, shows the
+worst node of each cell, and marks the worst instance pin, which is the figure that sign-off
+reports. The drop is taken from 0.7 V on VDD and from 0 V on VSS. It draws with matplotlib, which
+the build machine lacks by default, so it is installed with ``python3 -m pip install matplotlib``.

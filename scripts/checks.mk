@@ -1,0 +1,89 @@
+# The project's own checks, beside the sign-off command
+
+CHECKS_WORK ?= build/checks
+CHECK_EXE ?= openroad
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+VT_DESIGN ?= $(PLACED_NETLIST)
+UTILIZATION_DEF ?= $(PLACED_DEF)
+ROUTED_DEF ?= $(FINAL_DEF)
+SIGNOFF_OUT ?= build/signoff/algedi_sdc
+SUPPLY_VOLTS ?= 0.7
+
+.PHONY: checks checks-bad scan-flush scan-flush-bad check-vt-mix check-vt-mix-bad \
+        check-utilization check-utilization-bad check-m7-reservation check-m7-reservation-bad \
+        check-macro-power check-macro-power-bad ir-maps ir-maps-bad
+
+checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps
+
+checks-bad: scan-flush-bad check-vt-mix-bad check-utilization-bad check-m7-reservation-bad \
+            check-macro-power-bad ir-maps-bad
+
+# Scan shift through every chain
+scan-flush:
+	tools/sim/scan_flush.sh $(SCAN_NETLIST) $(CHECKS_WORK)/scan_flush
+
+# Chain 7 is cut at its 400th flop, and the flush runs with the uncut lengths.
+scan-flush-bad:
+	mkdir -p $(CHECKS_WORK)/scan_flush_bad
+	python3 scripts/cut_scan_chain.py $(SCAN_NETLIST) $(CHECKS_WORK)/scan_flush_bad/cut.v \
+	  --chain 7 --position 400 --chains-out $(CHECKS_WORK)/scan_flush_bad/chains.txt
+	tools/sim/scan_flush.sh $(CHECKS_WORK)/scan_flush_bad/cut.v $(CHECKS_WORK)/scan_flush_bad/run \
+	  $(CHECKS_WORK)/scan_flush_bad/chains.txt > $(CHECKS_WORK)/scan_flush_bad.log 2>&1; test $$? -eq 1
+	grep -q "^chain 7: .*, 128 wrong" $(CHECKS_WORK)/scan_flush_bad.log
+	! grep -q "^chain [0-68-9][0-9]*: .*, [1-9][0-9]* wrong" $(CHECKS_WORK)/scan_flush_bad.log
+
+# SLVT share
+check-vt-mix:
+	python3 scripts/check_vt_mix.py $(VT_DESIGN)
+
+check-vt-mix-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt/netlist.v > $(CHECKS_WORK)/vt_mix_bad.log 2>&1; test $$? -eq 1
+	grep -q "FAIL: SLVT 60.0%" $(CHECKS_WORK)/vt_mix_bad.log
+
+# Utilization
+CHECK_UTILIZATION = LAYOUT_CONFIG=flow/config.mk $(CHECK_EXE) -exit -no_init scripts/check_utilization.tcl
+
+check-utilization:
+	DEF=$(UTILIZATION_DEF) $(CHECK_UTILIZATION)
+
+check-utilization-bad:
+	mkdir -p $(CHECKS_WORK)
+	DEF=tests/cases/utilization_over/placed.def $(CHECK_UTILIZATION) > $(CHECKS_WORK)/utilization_bad.log 2>&1; test $$? -eq 1
+	grep -q "utilization: FAIL: 59.3%" $(CHECKS_WORK)/utilization_bad.log
+
+# M7 reservation on the routed layout
+check-m7-reservation:
+	python3 scripts/check_m7_reservation.py $(ROUTED_DEF)
+
+check-m7-reservation-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/check_m7_reservation.py tests/cases/m7_reserved_track/routed.def > $(CHECKS_WORK)/m7_bad.log 2>&1; test $$? -eq 1
+	grep -q "signal net reserved_track_net: .* on the reserved track at 1.104 um" $(CHECKS_WORK)/m7_bad.log
+	! grep -q "block_track_net\|supply net" $(CHECKS_WORK)/m7_bad.log
+
+# SRAM power in the sign-off power table
+check-macro-power:
+	python3 scripts/check_macro_power.py $(SIGNOFF_OUT)/power/instances.tsv --config $(SIGNOFF_CONFIG)
+
+check-macro-power-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/check_macro_power.py tests/cases/macro_power_short/instances.tsv \
+	  --config tests/cases/macro_power_short/power.toml > $(CHECKS_WORK)/macro_power_bad.log 2>&1; test $$? -eq 1
+	test "$$(grep -c '^FAIL u_tag_pipe' $(CHECKS_WORK)/macro_power_bad.log)" -eq 2
+	! grep -q "^FAIL u_data_bank" $(CHECKS_WORK)/macro_power_bad.log
+
+# IR drop maps, one a rail
+ir-maps:
+	mkdir -p $(CHECKS_WORK)/ir
+	for net in VDD VSS; do \
+	  python3 scripts/render_ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv $(CHECKS_WORK)/ir/$$net.png \
+	    --net $$net --supply $(SUPPLY_VOLTS) || exit 1; \
+	done
+
+ir-maps-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/render_ir_map.py tests/cases/ir_map_truncated/VDD.voltage.csv $(CHECKS_WORK)/ir_bad.png \
+	  > $(CHECKS_WORK)/ir_maps_bad.log 2>&1; test $$? -eq 1
+	grep -q "line 4 is incomplete" $(CHECKS_WORK)/ir_maps_bad.log
+	test ! -e $(CHECKS_WORK)/ir_bad.png
