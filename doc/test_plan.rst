@@ -11,7 +11,9 @@ Testbench
 ---------
 
 ``core_clk`` runs at the period given by ``+period_ns=`` (0.909 ns at sign-off). ``reg_clk`` runs at 10 ns with its
-first edge at 3.7 ns, so the two clocks drift through every phase against each other.
+first edge at 3.7 ns, so the two clocks drift through every phase against each other. The bench samples outputs on
+the rising edge and changes its inputs an eighth of a period after it. Flops behind a clock gate see the edge a delta
+cycle late, and inputs that changed on the edge itself would reach them one cycle early.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +158,7 @@ Directed tests
    * - lookups around a fill
      - directed_a
      - a miss's fill is released with both beats back to back and three cores load the line from 4 cycles before to
-       14 cycles after; the line is requested once and every load returns its data
+       17 cycles after; the line is requested once and every load returns its data
    * - interleaved fills
      - directed_a
      - two misses to one full set with their four beats in four orders (for example beat 0 of X, beat 0 of Y,
@@ -190,7 +192,7 @@ Directed tests
      - directed_c
      - reset values, writable bits of ``CTRL``, ``INV_ADDR_LO`` and ``INV_ADDR_HI``, ``COMMAND`` reads 0, writes
        to ``ID`` change nothing, five unlisted addresses give an error both ways and change nothing, ``COMMAND``
-       values 0 and 8 invalidate nothing, an invalidate written twice causes one miss, and counters clear on
+       values 0, 3 and 8 invalidate nothing, an invalidate written twice causes one miss, and counters clear on
        command and not on read
    * - invalidate of an outstanding miss
      - directed_c

@@ -25,12 +25,14 @@ module algedi_sdc_tb;
 
   // clocks
   real period_ns;
+  real skew;
   bit  core_clk;
   bit  reg_clk;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
+    skew = period_ns / 8.0;
     core_clk = 0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
@@ -59,6 +61,18 @@ module algedi_sdc_tb;
   wire [3:0]   ret_count  [4];
   wire [5:0]   ret_wave   [4];
   wire [4:0]   ret_pending[4];
+
+  logic        next_req_valid  [4];
+  logic [47:0] next_req_addr   [4];
+  logic [2:0]  next_req_size   [4];
+  logic [7:0]  next_req_dest   [4];
+  logic [5:0]  next_req_wave   [4];
+  logic        next_ret_credit [4];
+  logic        next_l2_req_ready;
+  logic        next_l2_fill_valid;
+  logic [3:0]  next_l2_fill_id;
+  logic        next_l2_fill_beat;
+  logic [255:0] next_l2_fill_data;
 
   wire         l2_req_valid;
   wire [41:0]  l2_req_addr;
@@ -211,6 +225,7 @@ module algedi_sdc_tb;
   int        core_high_edges;
   bit        core_reset_seen;
   int        reg_low_edges;
+  bit        reg_reset_seen;
   bit        reg_prev_ack;
   bit        reg_prev_req;
   realtime   core_reset_fall_time;
@@ -328,11 +343,14 @@ module algedi_sdc_tb;
       core_high_edges++;
     end
 
+    // Outputs mean nothing until the first reset has acted.
     check_reset_outputs();
-    monitor_returns();
-    monitor_credits();
-    monitor_accepts();
-    monitor_l2();
+    if (core_reset_seen) begin
+      monitor_returns();
+      monitor_credits();
+      monitor_accepts();
+      monitor_l2();
+    end
 
     if (core_low_edges == 3)
       enter_reset();
@@ -425,7 +443,7 @@ module algedi_sdc_tb;
         model.credit_given(c);
   endtask
 
-  // A transfer on the first two edges after the fall is legal; the model drops it at the third.
+  // A transfer on the first two edges after the fall is legal, and the model drops it at the third.
   task automatic monitor_accepts();
     for (int c = 0; c < 4; c++) begin
       if (req_valid[c] && req_ready[c] === 1'b1) begin
@@ -483,10 +501,10 @@ module algedi_sdc_tb;
     for (int c = 0; c < 4; c++) begin
       bit go;
       if (!core_rst_n || core_high_edges < 3) begin
-        req_valid[c] <= probe_in_reset && core_low_edges >= 3;
-        req_addr[c] <= {$urandom, $urandom};
-        req_size[c] <= 3'($urandom_range(4));
-        ret_credit[c] <= 0;
+        next_req_valid[c] = probe_in_reset && core_low_edges >= 3;
+        next_req_addr[c] = {$urandom, $urandom};
+        next_req_size[c] = 3'($urandom_range(4));
+        next_ret_credit[c] = 0;
         continue;
       end
 
@@ -497,9 +515,9 @@ module algedi_sdc_tb;
       end
       if (credit_due[c].size() > 0 && credit_due[c][0] <= edge_count) begin
         void'(credit_due[c].pop_front());
-        ret_credit[c] <= 1;
+        next_ret_credit[c] = 1;
       end else begin
-        ret_credit[c] <= 0;
+        next_ret_credit[c] = 0;
       end
 
       // request
@@ -520,18 +538,18 @@ module algedi_sdc_tb;
             go = head.force_valid || $urandom_range(99) < valid_pct[c];
         end
         if (go) begin
-          req_addr[c] <= head.addr;
-          req_size[c] <= head.size;
-          req_wave[c] <= head.wave;
-          req_dest[c] <= offer_dest[c];
+          next_req_addr[c] = head.addr;
+          next_req_size[c] = head.size;
+          next_req_wave[c] = head.wave;
+          next_req_dest[c] = offer_dest[c];
         end
       end
-      req_valid[c] <= go;
+      next_req_valid[c] = go;
       if (!go) begin
-        req_addr[c] <= {$urandom, $urandom};
-        req_size[c] <= 3'($urandom_range(7));
-        req_dest[c] <= 8'($urandom);
-        req_wave[c] <= 6'($urandom);
+        next_req_addr[c] = {$urandom, $urandom};
+        next_req_size[c] = 3'($urandom_range(7));
+        next_req_dest[c] = 8'($urandom);
+        next_req_wave[c] = 6'($urandom);
       end
     end
     if (core_rst_n && core_high_edges >= 3)
@@ -540,11 +558,11 @@ module algedi_sdc_tb;
 
   task automatic drive_l2();
     if (!core_rst_n || core_high_edges < 3) begin
-      l2_req_ready <= probe_in_reset;
-      l2_fill_valid <= 0;
+      next_l2_req_ready = probe_in_reset;
+      next_l2_fill_valid = 0;
       return;
     end
-    l2_req_ready <= $urandom_range(99) < l2_ready_pct;
+    next_l2_req_ready = $urandom_range(99) < l2_ready_pct;
 
     begin
       int pick;
@@ -568,20 +586,39 @@ module algedi_sdc_tb;
         if (forced_order.size() > 0)
           void'(forced_order.pop_front());
         l2_credits--;
-        l2_fill_valid <= 1;
-        l2_fill_id <= fill.id;
-        l2_fill_beat <= fill.beat;
-        l2_fill_data <= model.line_half(fill.line, fill.version, fill.beat);
+        next_l2_fill_valid = 1;
+        next_l2_fill_id = fill.id;
+        next_l2_fill_beat = fill.beat;
+        next_l2_fill_data = model.line_half(fill.line, fill.version, fill.beat);
         model.fill_beat_sent(fill.id);
         last_progress = edge_count;
       end else begin
-        l2_fill_valid <= 0;
-        l2_fill_id <= 4'($urandom);
-        l2_fill_beat <= 1'($urandom);
-        l2_fill_data <= {8{$urandom}};
+        next_l2_fill_valid = 0;
+        next_l2_fill_id = 4'($urandom);
+        next_l2_fill_beat = 1'($urandom);
+        next_l2_fill_data = {8{$urandom}};
       end
     end
   endtask
+
+  // Inputs change a little after the edge, so flops on gated clocks, which see the edge a delta later,
+  // still take the old values.
+  always @(posedge core_clk) begin
+    #(skew);
+    for (int c = 0; c < 4; c++) begin
+      req_valid[c] = next_req_valid[c];
+      req_addr[c] = next_req_addr[c];
+      req_size[c] = next_req_size[c];
+      req_dest[c] = next_req_dest[c];
+      req_wave[c] = next_req_wave[c];
+      ret_credit[c] = next_ret_credit[c];
+    end
+    l2_req_ready = next_l2_req_ready;
+    l2_fill_valid = next_l2_fill_valid;
+    l2_fill_id = next_l2_fill_id;
+    l2_fill_beat = next_l2_fill_beat;
+    l2_fill_data = next_l2_fill_data;
+  end
 
   // register port monitor
   always @(posedge reg_clk) begin
@@ -591,16 +628,23 @@ module algedi_sdc_tb;
       reg_low_edges++;
     else
       reg_low_edges = 0;
-    if (!reg_rst_n && prior_low >= 3 && reg_ack !== 1'b0)
-      fail("reg_ack not low in register reset");
-    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_rst_n && prior_low == 0 && edge_count > 40)
-      fail("reg_ack unknown");
-    if (reg_ack === 1'b1 && !reg_prev_ack && !reg_prev_req && reg_rst_n && prior_low == 0)
-      fail("reg_ack rose with no request");
-    if (reg_ack === 1'b0 && reg_prev_ack && reg_prev_req && reg_rst_n)
-      fail("reg_ack fell while the request was still high");
-    reg_prev_ack = reg_ack === 1'b1;
-    reg_prev_req = reg_req;
+    if (!reg_rst_n && prior_low >= 2)
+      reg_reset_seen = 1;
+    if (!reg_reset_seen) begin
+      reg_prev_ack = 0;
+      reg_prev_req = reg_req;
+    end else begin
+      if (!reg_rst_n && prior_low >= 3 && reg_ack !== 1'b0)
+        fail("reg_ack not low in register reset");
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_rst_n && prior_low == 0 && edge_count > 40)
+        fail("reg_ack unknown");
+      if (reg_ack === 1'b1 && !reg_prev_ack && !reg_prev_req && reg_rst_n && prior_low == 0)
+        fail("reg_ack rose with no request");
+      if (reg_ack === 1'b0 && reg_prev_ack && reg_prev_req && reg_rst_n)
+        fail("reg_ack fell while the request was still high");
+      reg_prev_ack = reg_ack === 1'b1;
+      reg_prev_req = reg_req;
+    end
   end
 
   // watchdog
@@ -616,7 +660,7 @@ module algedi_sdc_tb;
     end
   end
 
-  // test-side helpers, run on falling core edges
+  // test-side tasks, run on falling core edges
 
   task automatic tick(int n = 1);
     repeat (n) @(negedge core_clk);
@@ -721,16 +765,16 @@ module algedi_sdc_tb;
     @(posedge reg_clk);
     while (reg_ack !== 1'b0 || !reg_rst_n)
       @(posedge reg_clk);
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-    reg_req <= 1;
+    reg_write <= #(skew) write;
+    reg_addr <= #(skew) address;
+    reg_wdata <= #(skew) data;
+    reg_req <= #(skew) 1;
     reg_raised_time = $realtime;
     waited = 0;
     forever begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
-        reg_req <= 0;
+        reg_req <= #(skew) 0;
         return;
       end
       if (reg_ack === 1'b1) begin
@@ -741,11 +785,11 @@ module algedi_sdc_tb;
       waited++;
       if (waited > limit_cycles) begin
         fail($sformatf("register access to %h not acknowledged", address));
-        reg_req <= 0;
+        reg_req <= #(skew) 0;
         return;
       end
     end
-    reg_req <= 0;
+    reg_req <= #(skew) 0;
     waited = 0;
     while (reg_ack !== 1'b0) begin
       @(posedge reg_clk);
@@ -785,7 +829,7 @@ module algedi_sdc_tb;
       fail($sformatf("read of unlisted %h had no error", address));
   endtask
 
-  // Checks a register against the model; only valid on a quiet cache.
+  // Checks a register against the model, so the cache must be quiet.
   task automatic reg_expect(bit [7:0] address);
     bit [31:0] value;
     reg_read32(address, value);
@@ -1724,13 +1768,14 @@ module algedi_sdc_tb;
     reg_expect(8'h08);
     reg_expect(8'h0C);
 
-    // commands other than 1, 2 and 4 do nothing, and a repeated command acts once
+    // values other than 1, 2 and 4 do nothing, and a repeated command acts once
     line = make_line(64'h7000, 5);
     load_and_wait(0, line_address(line), 4);
     reg_write32(8'h08, {line[25:0], 6'h0});
     reg_write32(8'h0C, {16'h0, line[41:26]});
     earlier = requests_for(line);
     reg_write32(8'h10, 32'h0);
+    reg_write32(8'h10, 32'h3);
     reg_write32(8'h10, 32'h8);
     load_and_wait(1, line_address(line), 4);
     if (requests_for(line) != earlier)
@@ -1927,10 +1972,23 @@ module algedi_sdc_tb;
     reg_prev_ack = 0;
     reg_prev_req = 0;
     reg_low_edges = 0;
+    reg_reset_seen = 0;
+    core_reset_fall_time = 0;
+    core_reset_rise_time = 0;
+    reg_raised_time = 0;
+    last_latency = 0;
+    background_on = 0;
+    for (int c = 0; c < 4; c++)
+      max_load_latency[c] = 0;
     core_low_edges = 0;
     core_high_edges = 0;
     l2_req_ready = 0;
     l2_fill_valid = 0;
+    next_l2_req_ready = 0;
+    next_l2_fill_valid = 0;
+    next_l2_fill_id = 0;
+    next_l2_fill_beat = 0;
+    next_l2_fill_data = 0;
     l2_fill_id = 0;
     l2_fill_beat = 0;
     l2_fill_data = 0;
@@ -1941,6 +1999,12 @@ module algedi_sdc_tb;
       req_dest[c] = 0;
       req_wave[c] = 0;
       ret_credit[c] = 0;
+      next_req_valid[c] = 0;
+      next_req_addr[c] = 0;
+      next_req_size[c] = 0;
+      next_req_dest[c] = 0;
+      next_req_wave[c] = 0;
+      next_ret_credit[c] = 0;
       held_known[c] = 0;
       beats_seen[c] = 0;
       dwords_seen[c] = 0;

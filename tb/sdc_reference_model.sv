@@ -67,6 +67,11 @@ package sdc_reference_pkg;
       alternate_data = 0;
       errors = 0;
       next_serial = 1;
+      loads_accepted = 0;
+      loads_completed = 0;
+      line_requests = 0;
+      last_beat_index = 0;
+      last_beat_accept_edge = 0;
       reset_core_domain();
     endfunction
 
