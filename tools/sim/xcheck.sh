@@ -4,7 +4,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${XCHECK_DIR:-/var/cache/algedi-sdc/xcheck}
+work=${XCHECK_DIR:-$root/build/xcheck}
 mkdir -p "$work"
 cd "$root"
 
@@ -12,10 +12,7 @@ command -v poppy >/dev/null || { echo "xcheck: poppy not found" >&2; exit 2; }
 [ -f "${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/fakeram_256x128.v" ] || { echo "xcheck: kit SRAM model missing" >&2; exit 2; }
 
 {
-  ls rtl/*.sv
-  echo models/fakeram7_64x256.v
-  echo models/ICGx1_ASAP7_75t_L.v
-  echo models/AO22x1_ASAP7_75t_L.v
+  ls rtl/*.sv models/*.v
   echo "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"
   echo tb/algedi_sdc_xcheck_tb.sv
 } > "$work/files.f"
