@@ -31,11 +31,12 @@ cycles from it, so nothing after the grant can stall.
      - the queue's oldest ready entry for each tag half, in the queue's pick register
    * - 2
      - grant
-     - the arbiter's grant register of the half: line, primary pick and merged members, fill slot; the queue marks the
-       granted entries as in flight
+     - the arbiter's grant register of the half: line, primary pick and merged members, fill slot; each queue
+       registers its own grant
    * - 3
      - tag read
-     - the tag macro samples row ``set[6:1]``; the line and members move to the tag read register
+     - the tag macro samples row ``set[6:1]``, and the valid and pseudo-LRU bits of that set are registered beside
+       it; the line and members move to the tag read register; the queue marks the granted entries as in flight
    * - 4
      - compare
      - hit, hit way and failing ways from the macro output; beside them the miss table registers its match,
@@ -116,7 +117,7 @@ entry. Its payload is written only at acceptance, behind a clock gate per entry.
      - a load is accepted
    * - ready
      - may be picked
-     - the arbiter grants or merges it (the edge of the grant)
+     - one edge after the arbiter grants or merges it
    * - flight
      - granted, outcome not yet known
      - the outcome arrives at edge 5: a hit frees the entry, a wait parks it, a replay makes it ready and woken
@@ -128,14 +129,27 @@ Each cycle the queue offers, for each tag half, its oldest ready entry of that h
 first. The pick is a register, so the arbiter sees the queue state of the edge before. A wake-up and a wait outcome
 for the same entry in one cycle make the entry ready at once, so no wake-up is lost.
 
+The grant comes from the middle of the die, so the queue registers it before it acts on it and marks the entry as
+in flight one edge after the grant. In the cycle between, the registered grant keeps the entry out of the pick. The
+pick loaded at the grant edge can still show the entry, so the queue flags a pick that shows the same entry as the
+one before (``pick_repeat``), and the arbiter drops it when it granted that entry. ``corei_req_ready`` is formed
+from the registered entry states, the acceptance and the hit outcomes, which are the only events that free or take
+an entry.
+
 Arbiter
 -------
 
 The arbiter decides both halves in one cycle from the eight pick registers. For each half it first gives the fill
-path its slots, then chooses a primary pick round robin over the cores, starting after the last one, and
-then merges other picks into it. Half 0 decides first, and half 1 considers only cores that half 0 left
-alone, so a core gets at most one grant a cycle. The decision goes back to the queues combinationally, and they
-mark the granted entries at the grant edge.
+path its slots, then chooses a primary pick round robin over the cores, starting after the last one, and then
+merges other picks into it. Both halves choose at once. Half 1 also finds its second choice and takes it when its
+first choice is the core that half 0 chose. A core that is primary in one half is not merged in the other, and a
+core merged in half 0 is not merged in half 1, so a core gets at most one grant a cycle. A pick of half 1 whose
+core is half 0's primary counts as held back (see the fairness bound).
+
+Everything that the decision needs from the arbiter's own state is read from registers, and each pick is checked
+against both banks of its half at once, so that its own bank only selects the answer. Whether another core's pick
+can merge is worked out for each possible primary before the primary is known. The grant is registered twice: in
+the arbiter, for its own state, and in each queue, so that the long wires between them carry only the grant bits.
 
 Reservations
 ~~~~~~~~~~~~
@@ -168,8 +182,12 @@ A grant at edge ``g`` uses resources at fixed offsets, so the arbiter keeps thes
      - no lookup in a cycle that the fill path's tag read or write takes
 
 The credit counter of core ``i`` is 0 after reset. It counts up by one at every edge that samples
-``corei_ret_credit`` high, down by the beats of a grant at the grant edge, and up by the beats of a missed lookup at
-edge 5. A pick is feasible when its first bank is free, its core's first return slot is free, its core holds enough
+``corei_ret_credit`` high, down by the beats of a grant one edge after the grant, and up by the beats of a missed
+lookup at edge 5. Because the counter is one grant behind, the check at a grant takes the beats of the previous
+cycle's grant off first, from registered flags that tell whether the counter holds at least 1, 2, 3 or 4 credits.
+The credits that a grant can use are therefore the same as with a counter that loses them at the grant edge, and a
+credit counted at edge ``G + 8`` still serves the grant at ``G + 9`` (see the specification, section Return
+credits). A pick is feasible when its first bank is free, its core's first return slot is free, its core holds enough
 credits, and its half is not closed for a tag slot.
 
 Merging
@@ -324,8 +342,9 @@ The miss table has 16 entries. An entry's index is its L2 request ID.
      - ``filled_one``
      - matchable until ``filled_two``; freed once ``filled_two`` is set and ``waiters`` is 0
 
-At most one entry is freed a cycle. When a marked entry is freed, the valid bit of its way is cleared at the same
-edge.
+At most one entry is freed a cycle. When a marked entry is freed, the valid bit of its way is cleared one edge
+later, from registers. A load that hits that way in between was accepted before the command's acknowledge, so it
+may return the old line.
 
 Decision at edge 5
 ~~~~~~~~~~~~~~~~~~
@@ -366,8 +385,12 @@ when its lookup passes the compare, whatever the outcome. A miss returns the cre
 L2 request
 ~~~~~~~~~~
 
-``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` are registers. When the register is empty or its request is
-taken, it loads the lowest valid entry that is not yet sent. ``MISS_COUNT`` counts the transfers.
+``l2_req_valid``, ``l2_req_addr`` and ``l2_req_id`` are registers. When the register is empty, it loads the lowest
+valid entry that is not yet sent. After a transfer it stays empty for one cycle, so ``l2_req_ready`` only clears
+the valid bit and a request goes out at most every second cycle. That is the rate at which the fill link, one beat
+a cycle, returns lines. ``MISS_COUNT`` counts the transfers one edge after they happen. Its upper 16 bits take the
+carry of the lower 16 one edge later still, and a read adds a carry that is pending, so a read always sees a whole
+count.
 
 Invalidate commands
 ~~~~~~~~~~~~~~~~~~~
@@ -375,17 +398,22 @@ Invalidate commands
 The register block passes one command at a time while ``command_ready`` is high. At the edge that takes the command
 the miss table marks every valid entry (invalidate all) or every valid entry of the line (invalidate line). It then
 clears valid bits: for invalidate all it walks the 64 rows of both halves, one row a cycle, and for invalidate line it
-clears the line's set in one cycle. In each row it clears every way that no valid entry holds. Ways held by entries
-are left to those entries, so a marked entry's fill still serves its waiters, and the way is cleared when the entry
-is freed. Once the walk is done and no marked entry is left, ``command_done`` is pulsed and the register access is
-acknowledged. Clearing the other ways of the set only costs misses, since the cache holds no dirty data.
+clears the line's set in one cycle. In each row it clears every way that no valid entry holds. Each row of the walk,
+with the ways to keep, is registered before it reaches the valid bits, so the clear lands one edge after the row is
+formed. An entry allocated meanwhile has already cleared its way, and one freed meanwhile has cleared its own way if
+it was marked or holds a line fetched after the command. Ways held by entries are left to those entries, so a
+marked entry's fill still serves its waiters, and the way is cleared when the entry is freed. Once the walk is done
+and no marked entry is left, ``command_done`` is pulsed and the register access is acknowledged. Clearing the other ways of the set only costs misses, since the cache holds no dirty data.
 
 Fill path
 ---------
 
 The fill buffer has four slots of 256 bits, and the L2 holds 4 fill credits after reset. A beat arriving at edge
-``a`` takes the lowest free slot, with the row ``{set[6:1], way}`` of its entry, and its data is written behind a clock
-gate. The sequence of one line is as follows.
+``a`` takes the lowest free slot and its data is written behind a clock gate. The slot stores the beat's ID as it
+comes from the port, and the slot's half and bank row ``{set[6:1], way}`` are looked up in the entry from the stored
+ID, because the L2 inputs leave too little of the cycle for the lookup. An entry keeps its line and way until it is
+freed, which is after both beats are written. The tag request reads the line and way from its entry in the same
+way. The sequence of one line is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -441,10 +469,11 @@ own state before that update. Three bypasses cover this, all in the miss table a
      - where
      - effect
    * - pending valid clears
-     - tag pipeline, compare cycle
-     - when the previous lookup of the half read the same set, its victim way and failing ways are masked from the
-       valid bits used by this compare and by the victim choice, so they count as invalid from the previous
-       lookup's compare edge on
+     - tag pipeline, grant and compare cycles
+     - the valid bits of the set are read in the grant cycle, beside the tag macro; there the victim and failing
+       ways of the lookup two ahead are masked, and in the compare cycle those of the lookup one ahead, when it has
+       the same set; they count as invalid from that lookup's compare edge on, for the compare and the victim
+       choice
    * - allocation of the same line
      - miss table, compare cycle
      - when the previous lookup allocates an entry for the same line, this lookup registers a match on that entry,
@@ -454,8 +483,8 @@ own state before that update. Three bypasses cover this, all in the miss table a
      - the previous lookup's victim way counts as held, and the entries allocated at edge 5 by either half are not
        offered as free
 
-The pseudo-LRU bits have no bypass. Two back-to-back lookups of one set may therefore see the older bits, which only
-changes the replacement choice.
+The pseudo-LRU bits have no bypass. A lookup that follows another of the same set within two cycles may therefore
+see the older bits, which only changes the replacement choice.
 
 Ordering rules
 --------------
@@ -466,8 +495,8 @@ Ordering rules
    * - rule
      - how it is met
    * - 1, no double grant
-     - the arbiter registers each core's granted entry per half and drops a pick of the same entry in the next
-       cycle; the queue marks the entry at the grant edge, so later picks never show it
+     - the queue registers the grant, keeps the entry out of the next pick and marks it one edge after the grant;
+       the pick loaded at the grant edge is flagged when it shows the same entry, and the arbiter drops it
    * - 2, victim invalidated at the miss
      - the valid bit is cleared at edge 5, and the pending valid clears bypass makes it invalid for every compare
        after the miss's own; the first fill write comes many cycles later

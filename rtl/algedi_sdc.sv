@@ -1,6 +1,6 @@
 // algedi-sdc: scalar data cache of four compute cores.
 module algedi_sdc #(
-  parameter int REQ_QUEUE_DEPTH = 8
+  parameter int REQ_QUEUE_DEPTH = 4
 ) (
   input  logic         core0_req_valid,
   input  logic [47:0]  core0_req_addr,
@@ -142,6 +142,8 @@ module algedi_sdc #(
 
   // picks and grants
   logic [3:0][1:0]       pick_valid;
+  logic [3:0][1:0]       pick_repeat;
+  logic [3:0][1:0]       pick_long;
   logic [3:0][1:0][3:0]  pick_index;
   logic [3:0][1:0][41:0] pick_line;
   logic [3:0][1:0]       pick_half;
@@ -241,7 +243,7 @@ module algedi_sdc #(
   logic        command_ready;
   logic        command_done;
   logic [3:0]  hit_add;
-  logic [1:0]  miss_add;
+  logic        miss_add;
   logic [3:0]  tag_error_add;
 
   sdc_request_queue #(
@@ -258,6 +260,8 @@ module algedi_sdc #(
     .req_ready(req_ready[0]),
     .accepted(accepted[0]),
     .pick_valid(pick_valid[0]),
+    .pick_repeat(pick_repeat[0]),
+    .pick_long(pick_long[0]),
     .pick_index(pick_index[0]),
     .pick_line(pick_line[0]),
     .pick_half(pick_half[0]),
@@ -289,6 +293,8 @@ module algedi_sdc #(
     .req_ready(req_ready[1]),
     .accepted(accepted[1]),
     .pick_valid(pick_valid[1]),
+    .pick_repeat(pick_repeat[1]),
+    .pick_long(pick_long[1]),
     .pick_index(pick_index[1]),
     .pick_line(pick_line[1]),
     .pick_half(pick_half[1]),
@@ -320,6 +326,8 @@ module algedi_sdc #(
     .req_ready(req_ready[2]),
     .accepted(accepted[2]),
     .pick_valid(pick_valid[2]),
+    .pick_repeat(pick_repeat[2]),
+    .pick_long(pick_long[2]),
     .pick_index(pick_index[2]),
     .pick_line(pick_line[2]),
     .pick_half(pick_half[2]),
@@ -351,6 +359,8 @@ module algedi_sdc #(
     .req_ready(req_ready[3]),
     .accepted(accepted[3]),
     .pick_valid(pick_valid[3]),
+    .pick_repeat(pick_repeat[3]),
+    .pick_long(pick_long[3]),
     .pick_index(pick_index[3]),
     .pick_line(pick_line[3]),
     .pick_half(pick_half[3]),
@@ -374,6 +384,8 @@ module algedi_sdc #(
     .merge_enable(merge_enable),
     .credit_in(ret_credit),
     .pick_valid(pick_valid),
+    .pick_repeat(pick_repeat),
+    .pick_long(pick_long),
     .pick_index(pick_index),
     .pick_line(pick_line),
     .pick_half(pick_half),

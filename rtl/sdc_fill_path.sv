@@ -39,7 +39,6 @@ module sdc_fill_path (
   logic [3:0][3:0]    slot_entry;
   logic [3:0]         slot_beat;
   logic [3:0]         slot_half;
-  logic [3:0][7:0]    slot_row;
   logic [3:0][255:0]  slot_data;
 
   // arrival into the lowest free slot
@@ -80,6 +79,8 @@ module sdc_fill_path (
   logic [1:0][1:0] stage_one_slot;
   logic [1:0]      stage_two;
   logic [1:0][1:0] stage_two_slot;
+  logic [1:0]      stage_two_beat;
+  logic [1:0][7:0] stage_two_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,16 +94,21 @@ module sdc_fill_path (
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
+      logic [3:0] entry;
+
+      entry = slot_entry[stage_one_slot[h]];
       stage_one_slot[h] <= bank_select_slot[h];
       stage_two_slot[h] <= stage_one_slot[h];
+      stage_two_beat[h] <= slot_beat[stage_one_slot[h]];
+      stage_two_row[h] <= {entry_line[entry][6:1], entry_way[entry]};
     end
   end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      bank_write[h][0] = stage_two[h] & ~slot_beat[stage_two_slot[h]];
-      bank_write[h][1] = stage_two[h] & slot_beat[stage_two_slot[h]];
-      bank_row[h] = slot_row[stage_two_slot[h]];
+      bank_write[h][0] = stage_two[h] & ~stage_two_beat[h];
+      bank_write[h][1] = stage_two[h] & stage_two_beat[h];
+      bank_row[h] = stage_two_row[h];
       bank_data[h] = slot_data[stage_two_slot[h]];
     end
   end
@@ -158,14 +164,20 @@ module sdc_fill_path (
     end
   end
 
+  // The fill port's ID and beat are stored as they come, and the slot's half and row are looked up from the
+  // stored ID, because the L2 ports leave too little of the cycle for the lookup.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (arrive[s]) begin
         slot_entry[s] <= l2_fill_id;
         slot_beat[s] <= l2_fill_beat;
-        slot_half[s] <= entry_line[l2_fill_id][0];
-        slot_row[s] <= {entry_line[l2_fill_id][6:1], entry_way[l2_fill_id]};
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_half[s] = entry_line[slot_entry[s]][0];
     end
   end
 
@@ -224,12 +236,18 @@ module sdc_fill_path (
           for (int e = 15; e >= 0; e--) begin
             if (complete[e]) begin
               tag_entry[h] <= 4'(e);
-              tag_line[h] <= entry_line[e];
-              tag_way[h] <= entry_way[e];
             end
           end
         end
       end
+    end
+  end
+
+  // The line and way of a tag request are read from its entry, which holds them until it is freed.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      tag_line[h] = entry_line[tag_entry[h]];
+      tag_way[h] = entry_way[tag_entry[h]];
     end
   end
 

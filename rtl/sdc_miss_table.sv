@@ -52,7 +52,7 @@ module sdc_miss_table (
   output logic                  command_done,
 
   output logic [3:0]            hit_add,
-  output logic [1:0]            miss_add,
+  output logic                  miss_add,
   output logic [3:0]            tag_error_add
 );
 
@@ -86,6 +86,28 @@ module sdc_miss_table (
       end
     end
     return index;
+  endfunction
+
+  // at least two bits set, from pairs within and across groups of four
+  function automatic logic several(input logic [15:0] vector);
+    logic [3:0] any;
+    logic       pair;
+
+    pair = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      any[g] = |vector[4 * g +: 4];
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          pair = pair | (vector[4 * g + a] & vector[4 * g + b]);
+        end
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        pair = pair | (any[a] & any[b]);
+      end
+    end
+    return pair;
   endfunction
 
   function automatic logic [1:0] lowest_way(input logic [3:0] ways);
@@ -172,7 +194,7 @@ module sdc_miss_table (
 
   always_ff @(posedge clk) begin
     free_ok[0] <= |free_mask;
-    free_ok[1] <= |free_mask && lowest(free_mask) != highest(free_mask);
+    free_ok[1] <= several(free_mask);
     free_entry[0] <= lowest(free_mask);
     free_entry[1] <= highest(free_mask);
 
@@ -229,36 +251,45 @@ module sdc_miss_table (
     end
   end
 
-  // waiter counts
+  // Waiter counts
+  // Gains and losses of each entry are summed apart and meet in one add at the end, to keep the carry chains short.
+  logic [1:0][2:0]  member_total;
+  logic [1:0][15:0] waits_on;
   logic [15:0][5:0] waiters_next;
   logic [15:0]      waiters_underflow;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      logic [5:0] added;
-      logic [5:0] removed;
+    for (int h = 0; h < 2; h++) begin
+      member_total[h] = 3'(compare_member[h][0]) + 3'(compare_member[h][1]) + 3'(compare_member[h][2])
+                      + 3'(compare_member[h][3]);
+      for (int e = 0; e < 16; e++) begin
+        waits_on[h][e] = compare_lookup[h] && !compare_hit[h] && outcome_kind[h] == OUTCOME_WAIT
+                      && outcome_entry[h] == 4'(e);
+      end
+    end
 
-      added = '0;
-      removed = '0;
+    for (int e = 0; e < 16; e++) begin
+      logic [1:0][3:0] leaving;
+      logic [3:0]      gain;
+      logic [3:0]      loss;
+
       for (int h = 0; h < 2; h++) begin
-        if (compare_lookup[h] && !compare_hit[h] && outcome_kind[h] == OUTCOME_WAIT && outcome_entry[h] == 4'(e)) begin
-          for (int c = 0; c < 4; c++) begin
-            added = added + 6'(compare_member[h][c]);
-          end
-        end
         for (int c = 0; c < 4; c++) begin
-          if (compare_lookup[h] && compare_member[h][c] && compare_counted[h][c]
-              && compare_wait_entry[h][c] == 4'(e)) begin
-            removed = removed + 6'd1;
-          end
+          leaving[h][c] = compare_lookup[h] && compare_member[h][c] && compare_counted[h][c]
+                       && compare_wait_entry[h][c] == 4'(e);
         end
       end
-      waiters_next[e] = waiters[e] + added - removed;
-      waiters_underflow[e] = 7'(waiters[e]) + 7'(added) < 7'(removed);
+      gain = (waits_on[0][e] ? 4'(member_total[0]) : 4'd0) + (waits_on[1][e] ? 4'(member_total[1]) : 4'd0);
+      loss = (4'(leaving[0][0]) + 4'(leaving[0][1])) + (4'(leaving[0][2]) + 4'(leaving[0][3]))
+           + (4'(leaving[1][0]) + 4'(leaving[1][1])) + (4'(leaving[1][2]) + 4'(leaving[1][3]));
+      waiters_next[e] = waiters[e] + 6'(gain) - 6'(loss);
+      waiters_underflow[e] = 7'(waiters[e]) + 7'(gain) < 7'(loss);
     end
   end
 
-  // release of one finished entry a cycle
+  // Release of one finished entry a cycle
+  // A marked entry's way is cleared in the tag pipeline one edge after the entry is freed, from registers. A
+  // load that hits the way in between was accepted before the command's acknowledge.
   logic [15:0] finished;
   logic        release_any;
   logic [3:0]  release_entry;
@@ -269,10 +300,22 @@ module sdc_miss_table (
     end
     release_any = |finished;
     release_entry = lowest(finished);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        release_valid[h] <= release_any & marked[release_entry] & (entry_line[release_entry][0] == h[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      release_valid[h] = release_any & marked[release_entry] & (entry_line[release_entry][0] == h[0]);
-      release_set[h] = entry_line[release_entry][6:1];
-      release_way[h] = way[release_entry];
+      release_set[h] <= entry_line[release_entry][6:1];
+      release_way[h] <= way[release_entry];
     end
   end
 
@@ -280,17 +323,23 @@ module sdc_miss_table (
   assign wake = valid & filled & ~filled_one;
 
   // L2 request, held until taken
+  // The register loads only while it is empty, so l2_req_ready reaches nothing but the valid bit and the
+  // transfer flag. It stays empty for the cycle after a transfer, which still sends a line every second cycle,
+  // as fast as the fill link brings lines back.
   logic [15:0] unsent;
   logic        request_load;
+  logic        request_taken;
 
   assign unsent = valid & ~sent;
-  assign request_load = ~l2_req_valid | l2_req_ready;
+  assign request_load = ~l2_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_req_valid <= 1'b0;
-    end else if (request_load) begin
-      l2_req_valid <= |unsent;
+      request_taken <= 1'b0;
+    end else begin
+      l2_req_valid <= l2_req_valid ? ~l2_req_ready : |unsent;
+      request_taken <= l2_req_valid & l2_req_ready;
     end
   end
 
@@ -308,15 +357,28 @@ module sdc_miss_table (
   logic [5:0] walk_index;
 
   assign command_ready = command_state == COMMAND_IDLE;
-  assign walk_set = walk_index;
 
-  always_comb begin
+  // Walk register
+  // Each row of the walk is registered before it reaches the valid bits at the far end. The ways that it keeps
+  // are then one cycle old, which is safe: an entry allocated meanwhile has already cleared its way, and one
+  // freed meanwhile either cleared its way itself or holds a line fetched after the command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        walk_valid[h] <= command_state == COMMAND_WALK && walk_halves[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_set <= walk_index;
     for (int h = 0; h < 2; h++) begin
-      walk_valid[h] = command_state == COMMAND_WALK && walk_halves[h];
-      walk_keep[h] = '0;
+      walk_keep[h] <= '0;
       for (int e = 0; e < 16; e++) begin
         if (valid[e] && entry_line[e][6:0] == {walk_index, h[0]}) begin
-          walk_keep[h][way[e]] = 1'b1;
+          walk_keep[h][way[e]] <= 1'b1;
         end
       end
     end
@@ -422,7 +484,7 @@ module sdc_miss_table (
   // event counts
   assign hit_add = 4'(hit_count[0]) + 4'(hit_count[1]);
   assign tag_error_add = 4'(error_count[0]) + 4'(error_count[1]);
-  assign miss_add = {1'b0, l2_req_valid & l2_req_ready};
+  assign miss_add = request_taken;
 
   // invariants
   always_ff @(posedge clk) begin

@@ -23,7 +23,7 @@ module sdc_register_block (
   input  logic        command_ready,
   input  logic        command_done,
   input  logic [3:0]  hit_add,
-  input  logic [1:0]  miss_add,
+  input  logic        miss_add,
   input  logic [3:0]  tag_error_add
 );
 
@@ -83,6 +83,9 @@ module sdc_register_block (
   logic [41:0]   invalidate_line;
   logic [31:0]   hit_count;
   logic [31:0]   miss_count;
+  logic [15:0]   miss_count_low;
+  logic [15:0]   miss_count_high;
+  logic          miss_carry;
   logic [31:0]   tag_error_count;
 
   // Synchronizers
@@ -298,17 +301,25 @@ module sdc_register_block (
   assign command_line = invalidate_line;
 
   // Event counters
-  // Events in the cycle of a clear are dropped with the old counts.
+  // Events in the cycle of a clear are dropped with the old counts. MISS_COUNT is kept in two halves with the
+  // carry between them registered, because its increment otherwise ripples through all 32 bits. A read adds
+  // the carry that is still pending, so it sees the full count.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || clear_counters) begin
       hit_count <= '0;
-      miss_count <= '0;
+      miss_count_low <= '0;
+      miss_count_high <= '0;
+      miss_carry <= 1'b0;
       tag_error_count <= '0;
     end else begin
       hit_count <= hit_count + 32'(hit_add);
-      miss_count <= miss_count + 32'(miss_add);
+      miss_count_low <= miss_count_low + 16'(miss_add);
+      miss_carry <= miss_add & (&miss_count_low);
+      miss_count_high <= miss_count_high + 16'(miss_carry);
       tag_error_count <= tag_error_count + 32'(tag_error_add);
     end
   end
+
+  assign miss_count = {miss_count_high + 16'(miss_carry), miss_count_low};
 
 endmodule

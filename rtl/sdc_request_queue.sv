@@ -1,9 +1,9 @@
 // Request queue of one core.
 //
 // Every accepted load gets an entry that it keeps until it has hit. Each cycle the queue offers its oldest ready
-// entry for each tag half to the arbiter, woken entries ahead of the others. A granted entry waits for its lookup's
-// outcome, which either frees it, parks it on a miss-table entry until that entry's fill wakes it, or makes it ready
-// again at once.
+// entry for each tag half to the arbiter, woken entries ahead of the others. The arbiter's grant is registered here
+// and marks the entry one edge later. A granted entry waits for its lookup's outcome, which either frees it, parks it
+// on a miss-table entry until that entry's fill wakes it, or makes it ready again at once.
 module sdc_request_queue #(
   parameter int REQ_QUEUE_DEPTH = 8
 ) (
@@ -20,6 +20,8 @@ module sdc_request_queue #(
   output logic             accepted,
 
   output logic [1:0]       pick_valid,
+  output logic [1:0]       pick_repeat,
+  output logic [1:0]       pick_long,
   output logic [1:0][3:0]  pick_index,
   output logic [1:0][41:0] pick_line,
   output logic [1:0]       pick_half,
@@ -72,6 +74,7 @@ module sdc_request_queue #(
 
   logic [DEPTH-1:0] free;
   logic [DEPTH-1:0] allocate;
+  logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] free_next;
 
   // allocation, lowest free entry
@@ -135,6 +138,33 @@ module sdc_request_queue #(
     assign wave[i] = entry_wave;
   end
 
+  // Grant register
+  // The grant comes from the middle of the die, so it is registered here before it marks the entry. The pick
+  // register of the next cycle may still show that entry, and the arbiter drops it by pick_repeat.
+  logic [1:0]            granted;
+  logic [1:0][3:0]       granted_index;
+  logic [1:0][DEPTH-1:0] granted_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_index <= pick_index;
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        granted_entry[h][i] = granted[h] && granted_index[h] == 4'(i);
+      end
+    end
+  end
+
   // entry transitions
   always_comb begin
     state_next = state;
@@ -150,7 +180,7 @@ module sdc_request_queue #(
       end
 
       for (int h = 0; h < 2; h++) begin
-        if (grant[h] && pick_index[h] == 4'(i)) begin
+        if (granted_entry[h][i]) begin
           state_next[i] = FLIGHT;
         end
 
@@ -176,9 +206,18 @@ module sdc_request_queue #(
         woken_next[i] = 1'b1;
       end
     end
+  end
 
+  // Free entries after the edge
+  // Only an acceptance takes an entry and only a hit frees one, so the grant stays off this path.
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_next[i] = state_next[i] == FREE;
+      released[i] = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        released[i] = released[i]
+                    | (outcome_valid[h] && outcome_kind[h] == OUTCOME_HIT && outcome_index[h] == 4'(i));
+      end
+      free_next[i] = (free[i] & ~allocate[i]) | released[i];
     end
   end
 
@@ -213,6 +252,11 @@ module sdc_request_queue #(
   // oldest eligible entry of each half, woken first
   logic [1:0][DEPTH-1:0] candidate;
   logic [1:0][DEPTH-1:0] select;
+  logic [1:0][DEPTH-1:0] pick_select;
+
+  always_ff @(posedge clk) begin
+    pick_select <= select;
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -220,7 +264,7 @@ module sdc_request_queue #(
       logic [DEPTH-1:0] eligible_woken;
 
       for (int i = 0; i < DEPTH; i++) begin
-        eligible[i] = state[i] == READY && line[i][0] == h[0];
+        eligible[i] = state[i] == READY && line[i][0] == h[0] && !granted_entry[0][i] && !granted_entry[1][i];
         eligible_woken[i] = eligible[i] & woken[i];
       end
       candidate[h] = (|eligible_woken) ? eligible_woken : eligible;
@@ -245,6 +289,13 @@ module sdc_request_queue #(
       for (int h = 0; h < 2; h++) begin
         pick_valid[h] <= |candidate[h];
       end
+    end
+  end
+
+  // the pick shows the same entry as in the cycle before
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      pick_repeat[h] <= |(select[h] & pick_select[h]);
     end
   end
 
@@ -288,6 +339,7 @@ module sdc_request_queue #(
       pick_half[h] <= select_half;
       pick_offset[h] <= select_offset;
       pick_size[h] <= select_size;
+      pick_long[h] <= select_size == 3'd4;
       pick_dest[h] <= select_dest;
       pick_wave[h] <= select_wave;
       pick_counted[h] <= select_counted;
@@ -300,7 +352,7 @@ module sdc_request_queue #(
     if (rst_n) begin
       for (int h = 0; h < 2; h++) begin
         assert (!grant[h] || pick_valid[h]);
-        assert (!grant[h] || state[pick_index[h]] == READY);
+        assert (!granted[h] || state[granted_index[h]] == READY);
         assert (!outcome_valid[h] || state[outcome_index[h]] == FLIGHT);
       end
       assert (!accepted || |free);

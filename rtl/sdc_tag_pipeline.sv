@@ -91,6 +91,10 @@ module sdc_tag_pipeline (
   // tag read stage
   logic            read_lookup;
   logic            read_fill;
+  logic [5:0]      read_set;
+  logic [3:0]      read_valid_held;
+  logic [6:0]      read_check;
+  logic [2:0]      read_lru_held;
   logic [1:0]      read_fill_way;
   logic [3:0]      read_fill_entry;
   logic            read_first;
@@ -134,10 +138,7 @@ module sdc_tag_pipeline (
 
   // fill tag word, check bit 0 flipped on request
   always_comb begin
-    logic [6:0] check;
-
-    check = check_bits(read_line[41:7]);
-    fill_word = {22'd0, check[6:1], check[0] ^ inject_error, read_line[41:7]};
+    fill_word = {22'd0, read_check[6:1], read_check[0] ^ inject_error, read_line[41:7]};
     macro_write_data = macro_read_data;
     macro_write_data[64 * read_fill_way +: 64] = fill_word;
   end
@@ -164,6 +165,10 @@ module sdc_tag_pipeline (
 
   always_ff @(posedge clk) begin
     read_line <= lookup_line;
+    read_set <= lookup_line[6:1];
+    read_check <= check_bits(lookup_line[41:7]);
+    read_valid_held <= valid[lookup_line[6:1]] & ~early_clear;
+    read_lru_held <= lru[lookup_line[6:1]];
     read_fill_way <= lookup_fill_way;
     read_fill_entry <= lookup_fill_entry;
     read_first <= lookup_first;
@@ -181,20 +186,23 @@ module sdc_tag_pipeline (
     read_wait_entry <= member_wait_entry;
   end
 
-  // Bypass: the previous lookup's victim and failing ways are cleared at the next edge, so we mask them here
-  // when it read the same set. This makes them invalid from the compare edge of that lookup on.
+  // Bypass: a lookup's victim and failing ways are cleared at the edge after its compare. The valid bits are
+  // read at the tag read edge, beside the macro, so the clears of the lookup two ahead are masked there and those
+  // of the lookup one ahead in the compare cycle, when it has the same set. This makes them invalid from the
+  // compare edge of that lookup on.
+  logic [3:0] clear_ways;
+  logic [3:0] early_clear;
   logic [3:0] pending_clear;
 
   always_comb begin
-    pending_clear = '0;
-    if (compare_lookup && compare_line[6:1] == read_line[6:1]) begin
-      pending_clear = compare_errors;
-      if (victim_clear) begin
-        pending_clear[victim_way] = 1'b1;
-      end
+    clear_ways = compare_lookup ? compare_errors : 4'd0;
+    if (victim_clear) begin
+      clear_ways[victim_way] = 1'b1;
     end
-    read_valid_ways = valid[read_line[6:1]] & ~pending_clear;
-    read_lru = lru[read_line[6:1]];
+    early_clear = compare_line[6:1] == lookup_line[6:1] ? clear_ways : 4'd0;
+    pending_clear = compare_line[6:1] == read_line[6:1] ? clear_ways : 4'd0;
+    read_valid_ways = read_valid_held & ~pending_clear;
+    read_lru = read_lru_held;
   end
 
   // compare
@@ -284,12 +292,12 @@ module sdc_tag_pipeline (
       end
 
       if (read_fill) begin
-        valid[read_line[6:1]][read_fill_way] <= 1'b1;
-        lru[read_line[6:1]][0] <= ~read_fill_way[1];
+        valid[read_set][read_fill_way] <= 1'b1;
+        lru[read_set][0] <= ~read_fill_way[1];
         if (read_fill_way[1]) begin
-          lru[read_line[6:1]][2] <= ~read_fill_way[0];
+          lru[read_set][2] <= ~read_fill_way[0];
         end else begin
-          lru[read_line[6:1]][1] <= ~read_fill_way[0];
+          lru[read_set][1] <= ~read_fill_way[0];
         end
       end
 
