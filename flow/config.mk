@@ -44,3 +44,25 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Corners
+# Setup is repaired at the slow corner and hold at both. The SRAMs have one typical view, which both
+# corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# Repair waits for POST_CTS_TCL, which reads the constraints again with the tree built.
+export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -no_inverters \
+                  -max_skew 30 -sink_clustering_enable -repair_clock_nets
+# A scan flop's SI input, fed straight from its neighbour on the same leaf, meets hold by about
+# 17 ps at the fast corner. A larger margin buffers nearly every chain link.
+export HOLD_SLACK_MARGIN = 5
+
+# Fill
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,4 +1,4 @@
-# Layout through detailed placement, on the flow scripts in $(FLOW_HOME)
+# Layout flow, on the flow scripts in $(FLOW_HOME)
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)..)
@@ -7,6 +7,7 @@ LAYOUT_CONFIG ?= $(FLOW_DIR)config.mk
 LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/algedi_sdc_func.sdc
 LAYOUT_CORES ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/algedi_sdc/base
+FLOW_RESULTS := $(LAYOUT_RESULTS)
 
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command line.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -17,16 +18,21 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
   SDC_FILE=$(LAYOUT_SDC) \
+  FUNC_SDC_FILE=$(LAYOUT_SDC) \
   NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts grt route eco finish
 
-# The flow is told to ignore the dates of the netlist and SDC, so a change to them or to the
-# layout scripts clears every stage here.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(wildcard $(FLOW_DIR)*.tcl)
+# The flow is told to ignore the dates of the netlist and SDC, so a change to them, to the settings
+# or to the scripts of the floorplan and placement clears every stage here.
+PLACE_SCRIPTS := $(addprefix $(FLOW_DIR),floorplan.tcl pins.tcl tracks.tcl pdn.tcl pdn_post.tcl \
+  layer_rc.tcl scan_swap.tcl scan_stitch.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl)
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(PLACE_SCRIPTS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/[1-9]_*
 	cp $(SYNTH_NETLIST) $@
@@ -35,12 +41,42 @@ $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) floorplan
 
-# The placed DEF is what the early sign-off run and the floorplan check read.
-place: floorplan
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) place
-	rm -f $(LAYOUT_RESULTS)/3_place.def
-	printf 'read_db %s\nwrite_def %s\n' $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.def | $(PNR_EXE) -no_init
-	test -s $(LAYOUT_RESULTS)/3_place.def
+
+# The placed DEF is what the early sign-off run and the floorplan check read.
+$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
+	rm -f $@
+	printf 'read_db %s\nwrite_def %s\n' $< $@ | $(PNR_EXE) -no_init
+	test -s $@
+
+place: $(LAYOUT_RESULTS)/3_place.def
+
+# Stages after placement
+# Each stage runs again when the one before it or its own script changes. The ECO stage turns the
+# filled route into 5_route.odb, which the final stage takes as it stands.
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(LAYOUT_MAKE) do-cts
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_MAKE) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) -o $(LAYOUT_RESULTS)/5_route.odb -o $(LAYOUT_RESULTS)/5_route.sdc finish
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_3_fillcell.odb
+eco: $(LAYOUT_RESULTS)/5_route.odb
+finish: $(LAYOUT_RESULTS)/6_final.odb
 
 # Floorplan and scan check
 CHECK_EXE ?= openroad

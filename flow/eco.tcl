@@ -1,0 +1,60 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+
+# Pins and their places for every net, to find the wires that an edit breaks
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Repair
+# Only a routed setup or hold miss starts a round. Nets whose pins changed or moved lose their wires,
+# and the router then connects them again around the rest.
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  set block [ord::get_db_block]
+  set rewired 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] != $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+      }
+    }
+  }
+  puts "ECO: $rewired nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  puts "ECO: no timing miss on the routed database"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
