@@ -21,53 +21,53 @@ that covers the row, as it stands in the testbench and run records now.
      - serious
      - Bank ``{set[0], addr[5]}`` at row ``{set[6:1], way}``. A line's halves sit in the two banks of its tag half, so
        each bank is busy one cycle per grant and a half can grant every cycle.
-     - TESTS_R1
+     - ``+test=peak``: 32 dwords a cycle at exactly 10 credits (goal bench_peak_dwords_per_cycle at least 32)
    * - R2
      - The pick registered at edge 2 still showed the entry granted the cycle before, so a lone 4-dword load was granted
        twice, returned twice and wrapped its wave counter.
      - serious
      - Ordering rule 1: the grant stage drops a pick whose entry it granted or merged in the previous cycle.
-     - TESTS_R2
+     - lone loads of each size on an idle cache, one return each and the right count (``+test=directed_a``); pipeline model
    * - R3
      - The victim's valid bit stayed set until the tag write, so a hit on the old line granted just before the fill read
        the new line's data.
      - serious
      - Ordering rule 2: the victim way is invalidated at the compare of the miss that reserves it.
-     - TESTS_R3
+     - hit stream on a line while a miss evicts its way (``+test=directed_a``); pipeline model
    * - R4
      - A lookup that read the tag row just before a fill's tag write either waited on an entry that had already woken
        its waiters, or allocated a second entry and filled the line into a second way.
      - serious
      - Ordering rule 3: an entry stays matchable for two cycles after its tag write, and a compare that matches a filled
        entry replays the request at once.
-     - TESTS_R4
+     - lookups of a filling line in each cycle around the tag write (``+test=directed_a``); pipeline model
    * - R5
      - Two fills to one set overlapped their tag read-modify-writes, and the second wrote back the first way's old tag
        as valid.
      - serious
      - Ordering rule 4: one tag read-modify-write at a time in each tag half.
-     - TESTS_R5
+     - two fills to one set with interleaved beats (``+test=directed_a``); pipeline model
    * - R6
      - With all four ways reserved, retrying misses took each freshly filled way before its own waiters compared, so no
        load to that set completed.
      - serious
      - Ordering rule 5: a filled way is protected until its waiters have compared once, woken requests go first, and a
        miss with no free way or entry waits on a named entry.
-     - TESTS_R6
+     - five lines in one set from all cores, and more outstanding lines than miss-table entries (``+test=directed_a``); pipeline model
    * - R7
      - Tag macros hold random data after reset. Treating any failing way as a miss refilled one line into every way and
        counted false errors.
      - serious
      - Only valid ways are checked and compared. A failing valid way is invalidated and counted, and the access hits if
        another valid way matches.
-     - TESTS_R7
+     - check-bit error injection through ``CTRL`` bit 1 (``+test=directed_b``); the start from random and all-ones memories is the sign-off gate simulation, which has not run yet
    * - R8
      - Every tag and bank slot went to lookups at peak, the fill buffer filled, the L2 stopped and the power-virus run
        hung.
      - serious
      - Ordering rule 6: the fill path asks each half's arbiter for its bank-write and tag slots and wins after a bounded
        wait.
-     - TESTS_R8
+     - ``+test=power_virus`` and fills under a full hit stream (``+test=directed_b``)
    * - R9
      - The register side could not see a core reset, so ``reg_ack`` stayed low through it and the command ran late,
        possibly twice.
@@ -75,36 +75,36 @@ that covers the row, as it stands in the testbench and run records now.
      - The core reset state is synchronized into ``reg_clk``. An access started during it ends with ``reg_error`` and
        no effect, a raised access waits and runs after it, every command is idempotent, and ``core_rst_n`` lasts at
        least four ``reg_clk`` periods.
-     - TESTS_R9
+     - core reset in each cycle of a register handshake and an access in the first cycle after each reset (``+test=resets``)
    * - R10
      - With M1 to M4 blocked over the macros, M6 carried about 84% of its usable tracks at a cut through a tag macro and
        the bank row, and hot-spot straps on M6 overflowed it.
      - serious
      - Half the crossing bus runs through a north strip sized for it, M6 straps stay sparse over the bank row, and
        hot-spot work uses M5, M8 and vias.
-     - TESTS_R10
+     - the track table of the floorplan document and the global-route overflow and congestion map of the first placed runs (runs/)
    * - R11
      - A 16-dword grant reserved one credit for two beats, and a miss kept its reservation.
      - minor
      - One credit per beat is reserved at the grant and released at the compare on a miss.
-     - TESTS_R11
+     - a core with one credit and a stream of misses (``+test=directed_b``)
    * - R12
      - The credit loop length was not stated, so a core with fewer than about ten credits capped throughput unnoticed.
      - minor
      - The specification derives the minimum of 10 credits, the interface states it, and the peak test runs with
        exactly 10.
-     - TESTS_R12
+     - ``+test=peak`` at exactly 10 credits; the derivation is in the specification, section Return credits
    * - R13
      - Core outputs stay live for two or three cycles after ``core_rst_n`` falls, because the reset is synchronized.
      - minor
      - The interface states that the outputs are low from the third edge that samples the reset low.
-     - TESTS_R13
+     - every run checks the core outputs on each edge after each fall of ``core_rst_n``
    * - R14
      - A VDD bump at (25, 25) on a 280 by 175 um outline cut nine pads at the edges, and abutted copies changed phase.
      - minor
      - The bump phase is chosen from the final outline so that every pad is whole, and copies step by multiples of
        100 um.
-     - TESTS_R14
+     - the bump lattice of the floorplan document; the IR run has not been made yet
    * - S1
      - Core 0 misses on line X and the L2 reads the old data. Memory changes, and an invalidate of X marks the entry and
        is acknowledged at once. Core 1 then loads X, joins the marked entry and receives the old data. Waiters had no path
@@ -112,28 +112,28 @@ that covers the row, as it stands in the testbench and run records now.
      - serious
      - A marked entry's fill installs the line for its waiters, the valid bit is cleared when the last waiter has
        compared, and either kind of invalidate is acknowledged only then.
-     - TESTS_S1
+     - invalidate of an outstanding miss (``+test=directed_c``)
    * - S2
      - ``ret_pending`` showed 0 for a wave whose load B was accepted on the edge that loaded the last beat of its load A,
        so the core could read B's register early. The cut-off edge was not stated.
      - serious
      - The count includes loads accepted on the edge that loads the port register. A load accepted on the core's
        sampling edge is not counted, and the core adds it.
-     - TESTS_S2
+     - pending cut-off, load B swept from 1 to 16 edges after load A (``+test=directed_c``)
    * - S3
      - Two cores streaming 16-dword hits to even sets in alternate cycles always reserved bank 1 ahead of a one-dword
        load of a third core, which starved. Singly returned credits starved a 16-dword load the same way.
      - serious
      - A pick that loses its turn four times in a row for want of a bank, a return slot or credits blocks the grants
        that would take them until it is granted.
-     - TESTS_S3
+     - bank fairness and credit fairness (``+test=directed_b``)
    * - S4
      - Stepping copies by 100 um moves the tile's reserved M7 tracks off the top's track grid, because 100 um is not a
        multiple of the 192 nm reservation period. Block sign-off sees one copy and passes.
      - serious
      - The integration notes require a step in x that is a multiple of 0.192 um, and a check of pad overlap and IR drop
        at the largest bump offset that this gives.
-     - TESTS_S4
+     - the integration notes of the floorplan document; the outline width is a multiple of 0.192 um. No check of pad overlap and IR at the largest bump offset has been run yet
    * - S5
      - An invalidate-all waits on fills. A ``reg_rst_n`` alone drops the request, software starts an invalidate by
        address, and the old command's acknowledge completes the new one, which never ran.
@@ -141,4 +141,4 @@ that covers the row, as it stands in the testbench and run records now.
      - When the synchronized request falls before the acknowledge, the core side abandons the command and never
        acknowledges it. The next access waits for the abandoned one to clear. ``reg_rst_n`` lasts long enough for the
        fall to be seen.
-     - TESTS_S5
+     - abandoned command after ``reg_rst_n`` alone (``+test=directed_c``)

@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS with 5% derates and 27 ps of setup uncertainty. Overflow is
+the global router's count of tracks short at the end of its stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``queue_depth`` (four syntheses)
+     - 0020ddb
+     - synthesis
+     - -136 to -183 (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 21,872 to 23,280
+   * - floorplan trial, depth 8
+     - 70cf6b6
+     - detailed placement
+     - -224
+     - -47.6
+     - 
+     - 
+     - 
+     - 22,640
+   * - ``grt_first``
+     - 0020ddb netlist, a433ee2 flow
+     - global route
+     - +3.6
+     - 0
+     - +1.7 before global route
+     - 1,036
+     - 
+     - 
+   * - ``place_679b63c``
+     - 679b63c
+     - detailed placement
+     - -45.0
+     - -1.67
+     - 
+     - 
+     - 
+     - 21,739 (synthesis)
+
+The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``. Pictures are in ``pictures/``. The
+floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_679b63c.rst``.
