@@ -70,7 +70,11 @@ Request queue
 
 Each core has a queue of ``REQ_QUEUE_DEPTH`` entries (8 by default, 4 to 12 allowed). ``corei_req_ready`` is a
 register that is high when the queue will have a free entry after the edge. An accepted load takes the lowest free
-entry. Its payload is written only at acceptance, behind a clock gate per entry.
+entry. Its payload sits behind a clock gate per entry. The gate of the lowest free entry is opened from the entry
+states alone, because a clock gate sits at the root of its branch and takes the clock well before the flops, and
+``corei_req_valid`` would arrive too late for it. That entry's payload therefore loads the request fields at every
+edge while it stays free, and only an acceptance sets its state to ready. Once taken, the entry's gate stays closed
+until it is free again.
 
 .. list-table:: Queue entry fields
    :header-rows: 1
@@ -409,11 +413,13 @@ Fill path
 ---------
 
 The fill buffer has four slots of 256 bits, and the L2 holds 4 fill credits after reset. A beat arriving at edge
-``a`` takes the lowest free slot and its data is written behind a clock gate. The slot stores the beat's ID as it
-comes from the port, and the slot's half and bank row ``{set[6:1], way}`` are looked up in the entry from the stored
-ID, because the L2 inputs leave too little of the cycle for the lookup. An entry keeps its line and way until it is
-freed, which is after both beats are written. The tag request reads the line and way from its entry in the same
-way. The sequence of one line is as follows.
+``a`` takes the lowest free slot and its data is written behind a clock gate. As in the request queue, the gate of
+the lowest free slot is opened from the slot states and not from ``l2_fill_valid``, so that slot's data follows the
+port until a beat arrives and marks it valid. The slot stores the beat's ID as it comes from the port, and the slot's
+half and bank row ``{set[6:1], way}`` are looked up in the entry from the stored ID, because the L2 inputs leave too
+little of the cycle for the lookup. An entry keeps its line and way until it is freed, which is after both beats are
+written. The tag request reads the line and way from its entry in the same way. The sequence of one line is as
+follows.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,10 @@ module sdc_fill_path (
   logic [3:0]         slot_half;
   logic [3:0][255:0]  slot_data;
 
-  // arrival into the lowest free slot
+  // Arrival into the lowest free slot
+  // The slot's clock gate opens from slot_valid alone, because l2_fill_valid is too late for the gate's early
+  // clock. A free slot's data may change, and only an arriving beat marks the slot valid.
+  logic [3:0] next_slot;
   logic [3:0] arrive;
 
   always_comb begin
@@ -49,10 +52,12 @@ module sdc_fill_path (
 
     found = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      arrive[s] = l2_fill_valid & ~slot_valid[s] & ~found;
+      next_slot[s] = ~slot_valid[s] & ~found;
       found = found | ~slot_valid[s];
     end
   end
+
+  assign arrive = {4{l2_fill_valid}} & next_slot;
 
   for (genvar s = 0; s < 4; s++) begin : g_slot_data
     logic         gated_clk;
@@ -60,7 +65,7 @@ module sdc_fill_path (
 
     sdc_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(arrive[s]),
+      .enable(next_slot[s]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );

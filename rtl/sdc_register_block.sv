@@ -49,6 +49,7 @@ module sdc_register_block (
   // reg_clk side
   port_state_t   port_state;
   logic          access_start;
+  logic          port_open;
   logic          forward_request;
   logic          hold_clk;
   logic          hold_write;
@@ -109,12 +110,14 @@ module sdc_register_block (
 
   // Access hold on reg_clk
   // An access starts only once the acknowledge of the one before has fallen, which also covers an
-  // access abandoned by a reset of the register port.
-  assign access_start = (port_state == PortIdle) && reg_req && !acknowledge_sync;
+  // access abandoned by a reset of the register port. The hold registers follow the port while it is
+  // open and freeze when the access starts, so reg_req stays off the clock gate's enable.
+  assign port_open = (port_state == PortIdle) && !acknowledge_sync;
+  assign access_start = port_open && reg_req;
 
   sdc_clock_gate u_hold_gate (
     .clk       (reg_clk),
-    .enable    (access_start),
+    .enable    (port_open),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );

@@ -73,22 +73,27 @@ module sdc_request_queue #(
   logic [DEPTH-1:0][3:0] wait_entry_next;
 
   logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] next_entry;
   logic [DEPTH-1:0] allocate;
   logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] free_next;
 
-  // allocation, lowest free entry
+  // Allocation
+  // The clock gate of the lowest free entry opens from the entry states and not from req_valid, because the
+  // gate sees its clock early and the port arrives too late for it. The payload follows the port until a load
+  // is accepted.
   always_comb begin
     logic found;
 
     found = 1'b0;
-    allocate = '0;
     for (int i = 0; i < DEPTH; i++) begin
       free[i] = state[i] == FREE;
-      allocate[i] = accepted & free[i] & ~found;
+      next_entry[i] = free[i] & ~found;
       found = found | free[i];
     end
   end
+
+  assign allocate = {DEPTH{accepted}} & next_entry;
 
   assign accepted = req_valid & req_ready;
 
@@ -104,7 +109,7 @@ module sdc_request_queue #(
     endcase
   end
 
-  // payload, written only at acceptance
+  // payload of the next entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_payload
     logic        gated_clk;
     logic [41:0] entry_line;
@@ -116,7 +121,7 @@ module sdc_request_queue #(
 
     sdc_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(allocate[i]),
+      .enable(next_entry[i]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
