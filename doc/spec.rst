@@ -133,9 +133,12 @@ register handshake (request and acknowledge through two-flop synchronizers, with
 stable while the handshake is up) and the state of the core reset seen in ``reg_clk``. In scan shift both clocks run at
 10 ns.
 
-Clock gates sit in front of the wide registers that load rarely: request queue entries, the bank output registers, the
-crossbar and port registers, and the fill buffer. Each is a kit ICG cell behind the wrapper ``sdc_clock_gate``, with its
-test enable on ``scan_en``, so scan shift reaches every flop.
+Clock gates sit in front of the wide registers: request queue entries, the bank output registers, the crossbar and
+port registers, and the fill buffer slots. Each is a kit ICG cell behind the wrapper ``sdc_clock_gate``, with its test
+enable on ``scan_en``, so scan shift reaches every flop. No gate's enable comes from an input port, because a gate's
+clock pin is about 190 ps earlier than the registers that the port budgets count from. A queue entry or fill slot is
+therefore clocked while it is the next free one, loads whatever the port shows, and is marked taken only on a
+transfer.
 
 Resets
 ------
