@@ -101,6 +101,11 @@ module algedi_sdc #(
     .rst_n_sync(reg_rst_n_sync)
   );
 
+  // The synchronizer holds no known value before its second edge, so the assertions also wait for the port reset.
+  logic check_enable;
+
+  assign check_enable = rst_n & core_rst_n;
+
   // core request ports as vectors
   logic [3:0]        req_valid;
   logic [3:0][47:0]  req_addr;
@@ -251,6 +256,7 @@ module algedi_sdc #(
   ) u_request_queue_0 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .req_valid(req_valid[0]),
     .req_addr(req_addr[0]),
@@ -284,6 +290,7 @@ module algedi_sdc #(
   ) u_request_queue_1 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .req_valid(req_valid[1]),
     .req_addr(req_addr[1]),
@@ -317,6 +324,7 @@ module algedi_sdc #(
   ) u_request_queue_2 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .req_valid(req_valid[2]),
     .req_addr(req_addr[2]),
@@ -350,6 +358,7 @@ module algedi_sdc #(
   ) u_request_queue_3 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .req_valid(req_valid[3]),
     .req_addr(req_addr[3]),
@@ -381,6 +390,7 @@ module algedi_sdc #(
   sdc_arbiter u_arbiter (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .merge_enable(merge_enable),
     .credit_in(ret_credit),
     .pick_valid(pick_valid),
@@ -428,6 +438,7 @@ module algedi_sdc #(
   sdc_tag_pipeline u_tag_pipe_0 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .inject_error(inject_error),
     .lookup_valid(lookup_valid[0]),
     .lookup_fill(lookup_fill[0]),
@@ -487,6 +498,7 @@ module algedi_sdc #(
   sdc_tag_pipeline u_tag_pipe_1 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .inject_error(inject_error),
     .lookup_valid(lookup_valid[1]),
     .lookup_fill(lookup_fill[1]),
@@ -546,6 +558,7 @@ module algedi_sdc #(
   sdc_miss_table u_miss_table (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .read_line(read_line),
     .read_valid_ways(read_valid_ways),
     .read_lru(read_lru),
@@ -590,6 +603,7 @@ module algedi_sdc #(
   sdc_fill_path u_fill_path (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .l2_fill_valid(l2_fill_valid),
     .l2_fill_id(l2_fill_id),
@@ -675,6 +689,7 @@ module algedi_sdc #(
   sdc_return_path u_return_path_0 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .bank_data_0(bank_data[0]),
     .bank_data_1(bank_data[1]),
@@ -700,6 +715,7 @@ module algedi_sdc #(
   sdc_return_path u_return_path_1 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .bank_data_0(bank_data[0]),
     .bank_data_1(bank_data[1]),
@@ -725,6 +741,7 @@ module algedi_sdc #(
   sdc_return_path u_return_path_2 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .bank_data_0(bank_data[0]),
     .bank_data_1(bank_data[1]),
@@ -750,6 +767,7 @@ module algedi_sdc #(
   sdc_return_path u_return_path_3 (
     .clk(core_clk),
     .rst_n(rst_n),
+    .check_enable(check_enable),
     .scan_en(scan_en),
     .bank_data_0(bank_data[0]),
     .bank_data_1(bank_data[1]),

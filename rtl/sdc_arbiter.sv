@@ -9,6 +9,7 @@
 module sdc_arbiter (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  merge_enable,
   input  logic [3:0]            credit_in,
 
@@ -464,7 +465,7 @@ module sdc_arbiter (
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int c = 0; c < 4; c++) begin
         assert (!(grant[c][0] && grant[c][1]));
         assert (credit[c] >= 5'(last_spent[c]));

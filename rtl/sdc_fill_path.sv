@@ -7,6 +7,7 @@
 module sdc_fill_path (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  scan_en,
 
   input  logic                  l2_fill_valid,
@@ -258,7 +259,7 @@ module sdc_fill_path (
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!l2_fill_valid || !(&slot_valid));
       for (int h = 0; h < 2; h++) begin
         assert (!bank_grant[h] || bank_request[h]);

@@ -8,6 +8,7 @@
 module sdc_miss_table (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
 
   input  logic [1:0][41:0]      read_line,
   input  logic [1:0][3:0]       read_valid_ways,
@@ -488,7 +489,7 @@ module sdc_miss_table (
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(allocate[0] && allocate[1] && free_entry[0] == free_entry[1]));
       for (int h = 0; h < 2; h++) begin
         assert (!allocate[h] || !valid[free_entry[h]]);

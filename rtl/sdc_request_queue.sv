@@ -9,6 +9,7 @@ module sdc_request_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_enable,
   input  logic             scan_en,
 
   input  logic             req_valid,
@@ -354,7 +355,7 @@ module sdc_request_queue #(
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       for (int h = 0; h < 2; h++) begin
         assert (!grant[h] || pick_valid[h]);
         assert (!granted[h] || state[granted_index[h]] == READY);

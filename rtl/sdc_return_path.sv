@@ -6,6 +6,7 @@
 module sdc_return_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic [255:0] bank_data_0,
   input  logic [255:0] bank_data_1,
@@ -160,7 +161,7 @@ module sdc_return_path (
 
   // Counter range
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(stage_valid && stage_last && beat_wave_count == 5'd0));
       assert (!(accept_valid && wave_count[accept_wave] == 5'd31 && wave_count_next[accept_wave] == 5'd0));
     end

@@ -8,6 +8,7 @@
 module sdc_tag_pipeline (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_enable,
   input  logic                  inject_error,
 
   input  logic                  lookup_valid,
@@ -140,7 +141,13 @@ module sdc_tag_pipeline (
   always_comb begin
     fill_word = {22'd0, read_check[6:1], read_check[0] ^ inject_error, read_line[41:7]};
     macro_write_data = macro_read_data;
-    macro_write_data[64 * read_fill_way +: 64] = fill_word;
+    // The way is chosen by a compare per way. Synthesis turns a variable part-select into a shift whose Verilog
+    // form indexes out of range, and the simulator then drops the word.
+    for (int w = 0; w < 4; w++) begin
+      if (read_fill_way == 2'(w)) begin
+        macro_write_data[64 * w +: 64] = fill_word;
+      end
+    end
   end
 
   sdc_sram_64x256 u_tag_sram (
@@ -464,7 +471,7 @@ module sdc_tag_pipeline (
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_enable) begin
       assert (!(lookup_valid && (lookup_fill || read_fill)));
       assert (!(bank_read[0] && bank_write[0]));
       assert (!(bank_read[1] && bank_write[1]));
