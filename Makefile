@@ -37,7 +37,7 @@ FINAL_DEF := build/final/$(TOP).def
 FLOW_FILES ?= $(shell find flow -type f 2>/dev/null | sort)
 STAMPS := build/stamps
 
-.PHONY: synth cells eqcheck equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
+.PHONY: xcheck synth cells eqcheck equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
 
 # Content stamps
 # A stamp holds the command and the hash of every input of a stage. It is rewritten only when that
@@ -128,6 +128,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
 check-layout: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=place --out build/signoff-layout
 
+# Four-state reset check: no control output is unknown once reset has acted
+xcheck:
+	XCHECK_DIR=$(abspath build/xcheck) sh tools/sim/xcheck.sh
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -141,7 +145,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) checks-bad
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) xcheck
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/*
