@@ -53,5 +53,15 @@ the global router's count of tracks short at the end of its stage.
      - 
      - 21,739 (synthesis)
 
-The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``. Pictures are in ``pictures/``. The
+   * - ``place_b892345``
+     - b892345
+     - detailed placement
+     - +18.8
+     - 0
+     - 
+     - 
+     - 
+     - 21,734 (synthesis)
+
+The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``. Pictures are in ``pictures/``. The
 floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_679b63c.rst``.
