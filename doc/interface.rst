@@ -375,7 +375,7 @@ on the new data.
    * - a load accepted after an invalidate's acknowledge
      - misses and returns data fetched after the invalidate
    * - a load accepted between the ``COMMAND`` write and its acknowledge
-     - may return the old or the new data
+     - may return the old or the new data, and a 16-dword load may return one half of each
    * - a register read of a counter during traffic
      - returns a value the counter held at some time during the access
    * - ``CTRL`` written during traffic
@@ -423,5 +423,6 @@ A reset of one domain alone affects the other only through the register handshak
 - An access already raised when the core domain enters reset waits until that reset has ended and then runs. Because
   every command is idempotent, a command that had already run may run again.
 - A ``reg_rst_n`` alone during an access abandons it. A command that had reached the core domain may have taken effect,
-  but it is never acknowledged, and the next access, started after the reset, waits until the abandoned one has
-  cleared the core domain before it runs.
+  or may still take effect, but it is never acknowledged, and the next access, started after the reset, waits until
+  the abandoned one has cleared the core domain before it runs. The reset does not clear the held address and data of
+  the abandoned access, so the core domain never runs a command that the host did not write.
