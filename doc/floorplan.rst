@@ -83,7 +83,10 @@ wave counters, crossbars and rotators, next to their core ports.
 The north strip lies between the bank row and the north edge. It holds the L2 request logic, the
 fill buffer and the miss table's request side, and the fill data drops from it into the four bank
 channels. It also carries about half of the crossing bus (see below). The two tag macros sit on the
-south edge of the core, 30 um apart, with the arbiter and the compare logic between them. The
+south edge of the core, 30 um apart, with the arbiter and the compare logic between them. A wider
+gap does not help. At 50, 56 and 77 um the placer moved the arbiter and most of the request queues
+to one side end, the nets between that end and the other side then crossed a tag macro on M6, and
+the overflow at global route grew instead of shrinking. The
 register block and the test logic take the rest of the south edge.
 
 Every macro has a keep-out of 2 um on each side, in which no row is made.
@@ -144,7 +147,19 @@ Had the whole bus taken the bank row, M6 there would be 85% full before any dera
 added there at a hot spot would overflow it (the design review, row R10). With half of the bus in the
 north strip, the bank row keeps room, and hot spots are mended with M5 straps, M8 straps and vias
 instead. The global route of each placed run shows whether the split holds, and its congestion map
-is kept with the run record.
+is kept with the run record. ``scripts/congestion_map.py`` draws that map from the router's
+congestion report and the DEF of the same stage, one panel for each direction, with the macros
+outlined:
+
+.. code-block:: text
+
+   python3 scripts/congestion_map.py congestion_post_recover_power.rpt 5_1_grt.def grt.png \
+     --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef
+
+Note that the router counts overflow against the derated capacity. In the first routed layout,
+1,303 tracks over that capacity, all on edges that still had free tracks, routed without a
+single violation.
 
 Pins
 ----
@@ -264,6 +279,19 @@ climbs the west half of its slice and comes down the east half, so that both of 
 the south edge. The core chains take ports 0 to 14 from west to east, and the ``reg_clk`` chain
 takes port 15, as the interface specification fixes. No chain ends on the first stage of a
 synchronizer, and ``scan_en`` reaches every SE pin, buffered later by the design repair.
+
+A chain link runs from one flop's QN straight to the next flop's SI, so it meets hold only when
+both flops hang on the same clock leaf. Within one leaf the link has about 17 ps to spare at the
+fast corner. Between two leaves the skew of the tree can take all of that, and the hold repair then
+puts a buffer on the link. Before the tree is built the leaves are unknown, and a walk by location
+alone keeps only 50 to 60% of the links within one leaf. ``flow/scan_order.tcl`` therefore walks each
+chain again once the tree stands, before the timing repair. Each chain keeps its flops, its ports
+and its slice. Its leaves are taken in the same serpentine, by the mean place of their flops, and
+inside a leaf each step goes to the nearest flop left. About 93% of the links then lie within one
+leaf, and the hold buffers on SI pins drop from about 1,800 to about 350. Buffers that the placement
+repair had put on an old link and that drive nothing afterwards are removed. The rule on
+synchronizer first stages is applied again to the new order, and the ``scan_en`` tree is left as
+the repair built it.
 
 Checks
 ------

@@ -1,4 +1,4 @@
-# SRAM clocks, constraints and timing repair after the tree
+# SRAM clocks, scan order, constraints and timing repair after the tree
 
 set block [ord::get_db_block]
 
@@ -69,6 +69,9 @@ foreach entry $::sram_clock_pins {
     [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
 detailed_placement
+
+# Scan chains leaf by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Port delays follow the tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1

@@ -29,8 +29,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The flow is told to ignore the dates of the netlist and SDC, so a change to them, to the settings
 # or to the scripts of the floorplan and placement clears every stage here.
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR),floorplan.tcl pins.tcl tracks.tcl pdn.tcl pdn_post.tcl \
-  layer_rc.tcl scan_swap.tcl scan_stitch.tcl)
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl)
+  layer_rc.tcl scan_swap.tcl scan_stitch.tcl scan_common.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl scan_order.tcl scan_common.tcl)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(PLACE_SCRIPTS)
 	mkdir -p $(LAYOUT_RESULTS)

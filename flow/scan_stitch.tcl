@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] scan_common.tcl]
 
 proc clock_port {net} {
   while {$net != "NULL"} {
@@ -25,43 +26,6 @@ proc clock_port {net} {
     set net [$input getNet]
   }
   return ""
-}
-
-proc output_net {flop} {
-  set output [$flop findITerm QN]
-  set net [$output getNet]
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create [$flop getBlock] "[$flop getName].scan_out"]
-    $output connect $net
-  }
-  return $net
-}
-
-# A synchronizer's first stage is the flop of an sdc_sync2 instance whose output feeds the other flop
-# there, directly or through inverters and buffers.
-proc first_sync_stage {flop} {
-  if {![regexp {^(.*\Wu_sync\w*\W)} [$flop getName] -> prefix]} {
-    return 0
-  }
-  set nets [list [output_net $flop]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$load == $flop || [$iterm isOutputSignal]} {
-        continue
-      }
-      if {$pin == "D" && [string first $prefix [$load getName]] == 0} {
-        return 1
-      }
-      set through [$load findITerm Y]
-      if {$pin == "A" && $through != "NULL" && [$through getNet] != "NULL"} {
-        lappend nets [$through getNet]
-      }
-    }
-  }
-  return 0
 }
 
 # Serpentine through bands of rows, upward or downward
@@ -123,18 +87,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 lappend chains [serpentine [dict get $domains reg_clk] 1 $band]
 
-# No chain may end on a synchronizer's first stage, where the scan output would start a second crossing.
-set ordered {}
-foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  while {$end >= 0 && [first_sync_stage [lindex $chain $end]]} {
-    incr end -1
-  }
-  if {$end < 0} {
-    error "a scan chain is empty or holds only synchronizer first stages"
-  }
-  lappend ordered [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
-}
+set ordered [lmap chain $chains {end_off_sync_stage $chain}]
 
 # Ports
 # The core_clk chains take ports 0 to 14 from west to east, as pins.tcl spreads them, and the
@@ -158,7 +111,7 @@ foreach chain $ordered {
   foreach flop $chain {
     [$flop findITerm SI] connect $net
     [$flop findITerm SE] connect $scan_en
-    set net [output_net $flop]
+    set net [scan_output_net $flop]
   }
 
   # The output was tied low until now. Its tie cell and any port buffer go with the old net.
