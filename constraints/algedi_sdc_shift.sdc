@@ -30,6 +30,9 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the test mode is held high for the whole test.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode: both resets are held inactive while the chains shift, because with the synchronizers
+# bypassed a reset would clear the shifted data.
+set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -23,15 +23,22 @@ proc net_pins {} {
 }
 
 # Repair
-# Only a routed setup or hold miss starts a round. Nets whose pins changed or moved lose their wires,
-# and the router then connects them again around the rest.
+# Only a routed setup, hold, slew or capacitance miss starts a round. Nets whose pins changed or moved
+# lose their wires, and the router then connects them again around the rest.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0} {
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "ECO: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
+if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
   repair_timing_helper
+
+  # Timing repair resizes cells down for area, which can leave long nets such as scan_en over the
+  # slew limit, so the electrical repair runs last.
+  repair_design
   detailed_placement
   set block [ord::get_db_block]
   set rewired 0

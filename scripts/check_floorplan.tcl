@@ -59,7 +59,7 @@ proc loads_through_buffers {net pin_name} {
       set pin [[$iterm getMTerm] getName]
       if {$pin == $pin_name} {
         lappend found $inst
-      } elseif {$pin == "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {$pin == "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -81,7 +81,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] == "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] == "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
