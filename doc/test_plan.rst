@@ -69,7 +69,9 @@ These checks run in every run, on every cycle.
   low, ``reg_ack`` is low.
 - A watchdog ends the run with a failure after 400,000 cycles, or after 20,000 cycles without any transfer.
 
-At the end of every run the cache is brought to rest and ``HIT_COUNT`` must equal the loads completed and
+At the end of every run the cache is brought to rest and an invalidate-all must be acknowledged within 60 register
+cycles, since no miss is outstanding for it to wait on. A miss-table entry whose waiter count never returns to 0 would
+hold that acknowledge back forever. ``HIT_COUNT`` must then equal the loads completed and
 ``MISS_COUNT`` the line requests since the last clear or core reset, ``TAG_ERROR_COUNT`` the expected errors, ``ID``
 its fixed value and ``CTRL`` the value last written. All four fill credits must be back with the L2. A counter read
 during traffic must lie between the counts at the start and at the end of the access.
@@ -106,11 +108,14 @@ Runs
    * - ``+test=resets``
      - the reset sequence below
    * - ``+test=directed_a``
-     - lone loads, victim under hits, lookups around a fill, interleaved fills, set pressure
+     - lone loads, victim under hits, lookups around a fill (in entry 0 and in an odd entry), interleaved fills, set
+       pressure
    * - ``+test=directed_b``
-     - error injection, fills under hits, bank fairness, credit fairness, one-credit misses
+     - error injection, fills under hits, bank fairness, credit fairness, one-credit misses, hits beside waiting
+       loads
    * - ``+test=directed_c``
-     - register map, invalidate of an outstanding miss, pending cut-off, abandoned command
+     - register map, invalidate of an outstanding miss, invalidate-all of sixteen outstanding misses, pending
+       cut-off, abandoned command
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
@@ -134,6 +139,11 @@ high, so a transfer there would be seen.
    value), and if it was acknowledged more than 10 ns after, the write must have run.
 #. A 100 ns core reset with a ``CTRL`` write starting 1 to 8 register cycles after it falls. A write that starts
    40 ns or more into the reset must end with an error and leave ``CTRL`` at 1.
+#. ``test_mode`` high with ``scan_en`` low, which bypasses the reset synchronizers. A ``core_rst_n`` fall on an idle
+   cache must bring every ``req_ready``, ``l2_req_valid`` and ``l2_fill_credit`` low one edge after it, and a
+   ``reg_rst_n`` fall while the acknowledge of an ``ID`` read is still high must bring ``reg_ack`` low one edge after
+   it. Without the bypass both would take three edges. ``test_mode`` is changed only while each reset port agrees
+   with its synchronizer, and it is back at 0 before either reset ends, so the release follows the normal rule.
 #. A core reset with core 3's credit budget at 0. Its load must not return for 150 cycles, and must return once it
    gives two credits.
 
@@ -159,6 +169,10 @@ Directed tests
      - directed_a
      - a miss's fill is released with both beats back to back and three cores load the line from 4 cycles before to
        17 cycles after; the line is requested once and every load returns its data
+   * - lookups around a fill, odd entry
+     - directed_a
+     - the same sweep while a held miss of tag half 0 takes the lowest miss-table entry, so the swept lines of half 0
+       are in entry 1 (those of half 1 are already in entry 15); cores 1 to 3 send four loads each per offset
    * - interleaved fills
      - directed_a
      - two misses to one full set with their four beats in four orders (for example beat 0 of X, beat 0 of Y,
@@ -188,6 +202,11 @@ Directed tests
      - directed_b
      - core 0 with 1 credit sends 30 missing loads of 1 to 8 dwords, and core 3 with 2 credits 10 missing
        16-dword loads; all complete
+   * - hits beside waiting loads
+     - directed_b
+     - in each tag half, core 3 streams 300 one-dword hits alone and then again while cores 0 to 2 fill their
+       request queues with loads of one line whose fill is held; the second stream may take at most one eighth
+       longer than the first, because loads waiting on a fill take no lookups, and the held line is requested once
    * - register map
      - directed_c
      - reset values, writable bits of ``CTRL``, ``INV_ADDR_LO`` and ``INV_ADDR_HI``, ``COMMAND`` reads 0, writes
@@ -200,6 +219,11 @@ Directed tests
        ``COMMAND`` = 2 are written while the fill is held, core 3 loads X in that window, and the fill is released
        160 cycles later; the acknowledge must come after the fill and after the loads of cores 0 and 2 returned,
        and core 1's load after the acknowledge must miss and return the new data
+   * - invalidate-all of outstanding misses
+     - directed_c
+     - sixteen misses to lines in sixteen sets fill every miss-table entry with all fills held; ``COMMAND`` = 1 is
+       written and the fills are released 150 cycles later; the acknowledge must come after the release and after
+       every load returned, and a load of each of the sixteen lines after the acknowledge must miss
    * - pending cut-off
      - directed_c
      - load A (4 dwords, then 16 dwords) of wave 5 on an idle cache and load B of wave 5 accepted 1 to 16 edges
@@ -263,6 +287,49 @@ Design review coverage
      - bank fairness and credit fairness (directed_b)
    * - a command after a register reset is not acknowledged by the abandoned one
      - abandoned command (directed_c)
+
+Mutation survivors
+------------------
+
+The sign-off mutation check left six survivors with the earlier bench. Three are now caught by new checks. Of the
+other three, one cannot change any output, one only delays a fill write or a starving pick by a cycle or two, and one
+needs a timing that no directed test here reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+   * - 0
+     - A lookup that matches an outstanding entry always counts it as filled, so loads of a line whose miss is
+       outstanding replay instead of waiting.
+     - Hits beside waiting loads (directed_b). The replays take lookups of tag half 1, and the stream took 1,054
+       cycles against 606 alone. Caught.
+   * - 13
+     - The bypass of the register-domain reset synchronizer is lost in test mode.
+     - Reset item 8 (resets). ``reg_ack`` stays high for two more edges. Caught.
+   * - 18
+     - When a half 0 outcome parks a load of core 1 on entry ``e``, the queue checks the wake-up of entry ``e``
+       with bit 0 cleared.
+     - Not caught. The load hangs only when its outcome to wait on an odd entry lands in the very cycle that the
+       entry wakes. Rule 3 rules this out for a match, and a wait on a named entry reached it once in all runs, in
+       half 1. The odd-entry sweep of lookups around a fill was added for it but does not reach that cycle.
+   * - 20
+     - One core's 16-dword pick ignores a waiting bank 1 fill write and a starving pick that needs bank 1.
+     - Not caught, and no check is added. The other cores are still held back and the core itself is granted at
+       most every second cycle, so bank 1 is free again within about two cycles. The change only delays the fill
+       write or the starving pick, and no port bounds that delay.
+   * - 25
+     - When entry ``i`` of core 0's queue is picked, the counted flags gathered from the entries before it are
+       dropped.
+     - Not caught, and no test can catch it. Only the oldest candidate is selected, so the flags gathered before
+       the selected entry are always 0. A real loss of the flag would leak a waiter count, which the invalidate-all
+       at rest at the end of every run would show.
+   * - 109
+     - An invalidate marks the entries that it does not cover, so an invalidate-all marks none.
+     - Invalidate-all of outstanding misses (directed_c). A line that was outstanding hit after the acknowledge.
+       Caught.
 
 Four-state reset check
 ----------------------

@@ -47,6 +47,7 @@ module algedi_sdc_tb;
   // design under test
   logic        core_rst_n;
   logic        reg_rst_n;
+  logic        test_mode;
 
   logic        req_valid  [4];
   logic [47:0] req_addr   [4];
@@ -100,7 +101,7 @@ module algedi_sdc_tb;
     .reg_clk           (reg_clk),
     .reg_rst_n         (reg_rst_n),
     .scan_en           (1'b0),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_in           (16'h0000),
     .scan_out          (scan_out),
     .core0_req_valid   (req_valid[0]),
@@ -920,8 +921,22 @@ module algedi_sdc_tb;
     $finish;
   endtask
 
+  // At rest no miss is outstanding, so an invalidate-all has nothing to wait for and is acknowledged within the
+  // walk of the 64 rows and the two handshake crossings.
+  task automatic invalidate_all_at_rest();
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    reg_access(1, 8'h10, 32'h1, rdata, error, completed, 60);
+    if (completed && !error)
+      model.invalidate_acknowledged(1, 0);
+    else
+      fail("invalidate-all at rest not acknowledged in 60 register cycles");
+  endtask
+
   task automatic final_checks();
     wait_quiet();
+    invalidate_all_at_rest();
     check_counters_quiet();
     reg_expect(8'h00);
     reg_expect(8'h04);
@@ -1299,6 +1314,66 @@ module algedi_sdc_tb;
     reg_write32(8'h04, 32'h1);
   endtask
 
+  // With test_mode high the reset ports reach the flops directly, so each reset acts on the first edge that
+  // samples it. test_mode changes only while the reset port and its synchronizer agree, so it never makes a
+  // reset edge of its own.
+  task automatic reset_bypass_in_test_mode();
+    int waited;
+
+    // core domain
+    wait_quiet();
+    @(negedge core_clk);
+    test_mode = 1;
+    tick(2);
+    core_rst_n = 0;
+    core_reset_fall_time = $realtime;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    for (int c = 0; c < 4; c++)
+      if (req_ready[c] !== 1'b0)
+        fail($sformatf("core %0d ready still high one edge into a core reset in test mode", c));
+    if (l2_req_valid !== 1'b0 || l2_fill_credit !== 1'b0)
+      fail("L2 outputs not quiet one edge into a core reset in test mode");
+    while ($realtime < core_reset_fall_time + 40.0)
+      tick();
+    test_mode = 0;
+    tick();
+    core_rst_n = 1;
+    core_reset_rise_time = $realtime;
+    wait_core_ready();
+
+    // register domain, with the acknowledge of an ID read still high
+    @(posedge reg_clk);
+    while (reg_ack !== 1'b0)
+      @(posedge reg_clk);
+    reg_write <= #(skew) 0;
+    reg_addr <= #(skew) 8'h00;
+    reg_req <= #(skew) 1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 200) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("ID read before the register reset in test mode not acknowledged");
+    @(negedge reg_clk);
+    test_mode = 1;
+    @(posedge reg_clk);
+    #(skew);
+    reg_rst_n = 0;
+    @(posedge reg_clk);
+    #(skew);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack still high one edge into a register reset in test mode");
+    reg_req = 0;
+    #(40.0);
+    test_mode = 0;
+    #(skew);
+    reg_rst_n = 1;
+    repeat (4) @(posedge reg_clk);
+    reg_expect(8'h00);
+  endtask
+
   task automatic test_resets();
     line_t pool[$];
     bit [31:0] value;
@@ -1388,6 +1463,9 @@ module algedi_sdc_tb;
     join
     wait_quiet();
 
+    // reset bypass in scan test mode
+    reset_bypass_in_test_mode();
+
     // core reset in each cycle of a register write
     for (int offset = 0; offset < 10; offset++)
       ctrl_write_around_core_reset(offset, 40.0, offset % 3);
@@ -1473,13 +1551,24 @@ module algedi_sdc_tb;
       fail("the victim line was never evicted while it was being hit");
   endtask
 
-  // lookups of a filling line in every cycle around its fill
-  task automatic test_lookups_around_fill();
+  // Lookups of a filling line in every cycle around its fill. With a blocker, a held miss in tag half 0 takes the
+  // lowest miss-table entry, so the swept lines of half 0 sit in an odd entry as those of half 1 already do.
+  task automatic test_lookups_around_fill(bit blocked);
+    line_t blocker;
+    blocker = make_line(64'h5280, 2);
+    if (blocked) begin
+      hold_line[blocker] = 1;
+      push_load(0, line_address(blocker), 4, 6'(1));
+      while (requests_for(blocker) == 0)
+        tick();
+    end
+
     for (int offset = -4; offset <= 12; offset++) begin
       line_t  line;
       longint release_edge;
+      longint start;
       bit     first_beat;
-      line = make_line(64'h5200 + offset + 4, 64 + offset + 4);
+      line = make_line(64'h5200 + 32 * blocked + offset + 4, 64 + offset + 4);
       hold_line[line] = 1;
       push_load(0, line_address(line), 4, 6'(1));
       while (requests_for(line) == 0)
@@ -1491,14 +1580,31 @@ module algedi_sdc_tb;
       forced_order.push_back('{id: 0, beat: !first_beat, line: line, version: 0, due: 0});
       hold_line[line] = 0;
       for (int c = 1; c < 4; c++)
-        for (int j = 0; j < 2; j++) begin
+        for (int j = 0; j < 2 + 2 * blocked; j++) begin
           bit [2:0] size;
           size = 3'($urandom_range(4));
           push_load(c, load_address(line, $urandom_range(15), size), size, 6'(2), release_edge + offset + c - 1 + 3 * j, 1);
         end
-      wait_quiet();
+
+      // The blocker's load and fill stay outstanding, so we wait for everything else.
+      start = edge_count;
+      while (queued_loads() > 0 || model.outstanding_loads() > blocked || fills.size() > 2 * blocked ||
+             forced_order.size() > 0 || l2_credits != 4) begin
+        tick();
+        if (edge_count - start > 20000) begin
+          fail($sformatf("loads around a fill did not complete (offset %0d)", offset));
+          model.show_outstanding();
+          break;
+        end
+      end
+      tick(4);
       if (requests_for(line) != 1)
         fail($sformatf("line filled around lookups was requested %0d times (offset %0d)", requests_for(line), offset));
+    end
+
+    if (blocked) begin
+      hold_line[blocker] = 0;
+      wait_quiet();
     end
   endtask
 
@@ -1586,7 +1692,9 @@ module algedi_sdc_tb;
     run_step("victim_under_hits");
     test_victim_under_hits();
     run_step("lookups_around_fill");
-    test_lookups_around_fill();
+    test_lookups_around_fill(0);
+    run_step("lookups_around_fill_odd_entry");
+    test_lookups_around_fill(1);
     run_step("interleaved_fills");
     test_interleaved_fills();
     run_step("set_pressure");
@@ -1705,6 +1813,56 @@ module algedi_sdc_tb;
     wait_loads();
   endtask
 
+  // 300 one-dword hits of core 3 over the given lines, in edges from the first acceptance to the last return
+  task automatic hit_stream_span(line_t lines[$], output longint span);
+    accept_serials[3].delete();
+    for (int k = 0; k < 300; k++)
+      push_load(3, load_address(lines[k % lines.size()], $urandom_range(7), 0), 0, 6'(23), 0, 1);
+    wait_core(3);
+    span = finish_edge[accept_serials[3][299]] - accept_edge_of[accept_serials[3][0]];
+  endtask
+
+  // Loads parked on a held fill take no lookups, so a stream of one-dword hits of core 3 keeps its rate while the
+  // request queues of the other cores are full of loads of that line in the same tag half.
+  task automatic test_hits_beside_waiting_loads();
+    restart(16, 16, 16, 16);
+    for (int half = 0; half < 2; half++) begin
+      line_t  lines[$];
+      line_t  held;
+      longint alone;
+      longint beside;
+      lines.delete();
+      for (int k = 0; k < 8; k++)
+        lines.push_back(make_line(64'h6800, 80 + 2 * k + half));
+      held = make_line(64'h6801, 110 + half);
+      preload(lines);
+      hit_stream_span(lines, alone);
+
+      hold_line[held] = 1;
+      push_load(0, line_address(held), 4, 6'(22));
+      while (requests_for(held) == 0)
+        tick();
+      for (int c = 0; c < 3; c++)
+        for (int k = 0; k < 4 - (c == 0); k++) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(held, $urandom_range(15), size), size, 6'(22), 0, 1);
+        end
+      while (queued_loads() > 0)
+        tick();
+      tick(20);
+      hit_stream_span(lines, beside);
+      $display("hits beside waiting loads, half %0d: 300 hits in %0d cycles, %0d alone", half, beside, alone);
+      if (beside > alone + alone / 8)
+        fail($sformatf("300 hits took %0d cycles beside loads waiting on a fill, %0d alone (half %0d)", beside,
+                       alone, half));
+      if (requests_for(held) != 1)
+        fail("a line with a held fill was requested again");
+      hold_line[held] = 0;
+      wait_quiet();
+    end
+  endtask
+
   // a core with one credit and a stream of misses
   task automatic test_one_credit_misses();
     restart(1, 16, 16, 2);
@@ -1729,6 +1887,8 @@ module algedi_sdc_tb;
     test_fairness_credits();
     run_step("one_credit_misses");
     test_one_credit_misses();
+    run_step("hits_beside_waiting_loads");
+    test_hits_beside_waiting_loads();
   endtask
 
   // register map
@@ -1842,6 +2002,58 @@ module algedi_sdc_tb;
       fail("load after the invalidate did not miss");
   endtask
 
+  // Invalidate-all while all sixteen miss-table entries wait on held fills, eight lines in each tag half.
+  task automatic test_invalidate_all_outstanding();
+    line_t       lines[16];
+    int          earlier[16];
+    int unsigned waiters[$];
+    longint      ack_edge;
+    longint      release_edge;
+    longint      requests_before;
+
+    wait_quiet();
+    for (int c = 0; c < 4; c++)
+      accept_serials[c].delete();
+    l2_hold_all = 1;
+    requests_before = l2_requests_seen;
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = make_line(64'h7400 + i, 48 + i);
+      push_load(i % 4, load_address(lines[i], $urandom_range(15), 3'(i % 5)), 3'(i % 5), 6'(18));
+    end
+    wait_requests(requests_before + 16);
+    tick(10);
+    for (int c = 0; c < 4; c++)
+      foreach (accept_serials[c][k])
+        waiters.push_back(accept_serials[c][k]);
+
+    fork
+      begin
+        invalidate_all();
+        ack_edge = edge_count;
+      end
+      begin
+        @(posedge reg_req iff reg_addr == 8'h10);
+        tick(150);
+        release_edge = edge_count;
+        l2_hold_all = 0;
+      end
+    join
+    if (ack_edge <= release_edge)
+      fail("invalidate-all acknowledged while fills were held");
+    foreach (waiters[i])
+      if (!finish_edge.exists(waiters[i]) || finish_edge[waiters[i]] >= ack_edge)
+        fail("invalidate-all acknowledged before the waiting loads were served");
+
+    for (int i = 0; i < 16; i++) begin
+      earlier[i] = requests_for(lines[i]);
+      push_load(3 - i % 4, line_address(lines[i]), 4, 6'(19));
+    end
+    wait_quiet();
+    for (int i = 0; i < 16; i++)
+      if (requests_for(lines[i]) != earlier[i] + 1)
+        fail($sformatf("line %0d, outstanding at an invalidate-all, hit after its acknowledge", i));
+  endtask
+
   // ret_pending counts a load accepted on the edge that loads the last beat, and not one edge later.
   task automatic test_pending_cutoff();
     line_t first;
@@ -1941,6 +2153,8 @@ module algedi_sdc_tb;
     test_register_map();
     run_step("invalidate_outstanding");
     test_invalidate_outstanding();
+    run_step("invalidate_all_outstanding");
+    test_invalidate_all_outstanding();
     run_step("pending_cutoff");
     test_pending_cutoff();
     run_step("abandoned_command");
@@ -1954,6 +2168,7 @@ module algedi_sdc_tb;
     edge_limit = 400000;
     core_rst_n = 0;
     reg_rst_n = 0;
+    test_mode = 0;
     probe_in_reset = 0;
     core_reset_seen = 0;
     credits_started = 0;
