@@ -3,7 +3,7 @@ FUNC_SDC := constraints/algedi_sdc_func.sdc
 SHIFT_SDC := constraints/algedi_sdc_shift.sdc
 SIGNOFF_CONFIG := signoff/algedi_sdc.toml
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
