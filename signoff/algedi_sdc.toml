@@ -33,6 +33,12 @@ modes = ["func"]
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core1_req_addr[0]", "core1_req_addr[1]", "core2_req_addr[0]", "core2_req_addr[1]", "core3_req_addr[0]", "core3_req_addr[1]"]
+reason = "address bits 1 to 0 pick a byte inside a dword; every load is dword aligned, so the cache ignores them"
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
