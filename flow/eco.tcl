@@ -23,21 +23,26 @@ proc net_pins {} {
 }
 
 # Repair
-# Only a routed setup, hold, slew or capacitance miss starts a round. Nets whose pins changed or moved
-# lose their wires, and the router then connects them again around the rest.
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set capacitance_misses [sta::max_capacitance_violation_count]
-puts "ECO: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
-if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
+# A round runs only on a routed setup, hold, slew or capacitance miss. Nets whose pins changed or moved
+# lose their wires, and the router then connects them again around the rest. A round's new buffers can
+# miss the slew limit once their wires are real, so up to three rounds run.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew_misses [sta::max_slew_violation_count]
+  set capacitance_misses [sta::max_capacitance_violation_count]
+  puts "ECO round $round: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
+  if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+    break
+  }
+
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
   repair_timing_helper
 
-  # Timing repair resizes cells down for area, which can leave long nets such as scan_en over the
-  # slew limit, so the electrical repair runs last.
+  # Timing repair resizes cells down for area, which can leave long nets over the slew limit, so the
+  # electrical repair runs last.
   repair_design
   detailed_placement
   set block [ord::get_db_block]
@@ -51,17 +56,15 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
       }
     }
   }
-  puts "ECO: $rewired nets to route again"
+  puts "ECO round $round: $rewired nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_worst_slack -max
-  report_worst_slack -min
-} else {
-  puts "ECO: no timing miss on the routed database"
 }
+report_worst_slack -max
+report_worst_slack -min
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -179,10 +179,12 @@ foreach chain $ordered head $heads tail $tails {
   # The new last flop may also drive logic, and a port must then see a buffer of its own.
   if {[$tail getTypeName] == "dbBTerm" && [llength [$net getITerms]] > 1} {
     set last [lindex $chain end]
-    set name "[$tail getName].buffer"
+    # Names carry no brackets or dots, which the parasitics and power readers would split.
+    set index [regsub -all {[^0-9]} [$tail getName] {}]
+    set name "scan_out_buffer_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "$name.out"]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
