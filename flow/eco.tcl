@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# The flow's stages bar the weak fractional cells each time they load the design, and so must this one,
+# or the repair rebuffers long nets with them.
+set_dont_use $::env(DONT_USE_CELLS)
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
