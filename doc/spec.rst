@@ -44,7 +44,7 @@ Organization
      - three per set, a binary tree over the four ways
    * - request queues
      - 4 by ``REQ_QUEUE_DEPTH``
-     - 8 entries planned, 4 to 12 allowed
+     - 4 entries, the legal depth nearest the planned cell count
    * - wave counters
      - 4 by 64 by 5 bits
      - outstanding loads per wave
@@ -201,3 +201,35 @@ Power and IR drop
 The static drop limit is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the power-virus power itself
 (3% / 1.25). Power is measured at the typical corner on the ``+test=power_virus`` run of the testbench. Each data macro
 must count 3.5 mW and each tag macro 2.5 mW in that power. The grid is described in *Floorplan*.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2534c33, the last commit that changed rtl/. From then on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. The frozen design has these sizes, from the first whole
+sign-off run (runs/signoff_28e1fd0.rst) and the synthesis of the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``REQ_QUEUE_DEPTH``
+     - 4 (runs/queue_depth.rst)
+   * - synthesized cells
+     - 54,077, of which 53,972 logic cells and 11,650 registers
+   * - standard-cell area at synthesis
+     - 7,386 um2, with scan flops counted as the plain flops they replace
+   * - cell area after routing
+     - 9,369 um2, with clock, repair and hold buffers
+   * - macro area
+     - 14,348 um2 (8 data and 2 tag macros)
+   * - die
+     - 290.304 by 180.900 um, width to height 1.605:1
+   * - core
+     - 285.984 by 176.580 um, 47.4% utilization after routing
+
+The outline is set by the stack of macros across the height (tag macros, the gap for bank commands, the bank row and
+the north strip), not by the area rule, so utilization stays under the 50% of the specification. Meeting 50% would need
+a north strip too narrow for half of the crossing bus (design review, row R10). The floorplan document gives the
+derivation.

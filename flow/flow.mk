@@ -69,7 +69,10 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
 
+# The flow's own make is told to take 5_route as it stands, so it would not see a new one either:
+# the final stage's results go first.
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
+	rm -f $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) -o $(LAYOUT_RESULTS)/5_route.odb -o $(LAYOUT_RESULTS)/5_route.sdc finish
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
