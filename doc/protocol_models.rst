@@ -209,6 +209,38 @@ unless a register clock is named.
        cycle, with the L2 answering the first after 20 cycles.
      - Both loads complete, and no way holds two lines.
 
+Each of these tests runs in the top-level testbench, as the table below shows. The first two take their second line
+from set 66, because an invalidate by address clears every way of its set that no miss entry holds and would clear
+line B with line A. The test plan (doc/test_plan.rst, section Protocol model counterexamples) gives the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bench step
+     - run
+   * - register reset in an invalidate
+     - register reset in an invalidate
+     - ``directed_c``
+   * - stale acknowledge after a register reset
+     - stale acknowledge
+     - ``directed_c``
+   * - fill write against a hit's read
+     - fill against a hit
+     - ``directed_a``
+   * - lone load (rule 1)
+     - lone loads
+     - ``directed_a``
+   * - victim under a hit stream (rule 2)
+     - victim under hits
+     - ``directed_a``
+   * - invalidate against an outstanding fill (rule 7)
+     - invalidate of an outstanding miss, second pass with beat 1 first
+     - ``directed_c``
+   * - named wait (rule 5)
+     - paired misses, and set pressure for the wait itself
+     - ``directed_a``
+
 We also ran each model with one rule taken out, to make sure that its checks see the fault. Without rule 1 the
 pipeline model grants a lone load twice after 949 states. Without the victim's valid clear of rule 2 it finds a
 valid reserved way after 16,137 states. Without the marks of rule 7 the message model returns the old version to a

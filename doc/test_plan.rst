@@ -109,13 +109,14 @@ Runs
      - the reset sequence below
    * - ``+test=directed_a``
      - lone loads, victim under hits, lookups around a fill (in entry 0 and in an odd entry), interleaved fills, set
-       pressure
+       pressure, paired misses, fill against a hit
    * - ``+test=directed_b``
      - error injection, fills under hits, bank fairness, credit fairness, one-credit misses, hits beside waiting
        loads
    * - ``+test=directed_c``
-     - register map, invalidate of an outstanding miss, invalidate-all of sixteen outstanding misses, pending
-       cut-off, abandoned command
+     - register map, invalidate of an outstanding miss (with the fill's beats in random and in reverse order),
+       invalidate-all of sixteen outstanding misses, pending cut-off, abandoned command, register reset in an
+       invalidate, stale acknowledge
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
@@ -181,6 +182,18 @@ Directed tests
      - directed_a
      - five lines of one set loaded by all cores, 25 loads each, in each tag half; then 17 misses with every fill
        held, of which exactly 16 are requested until fills are released, and all complete
+   * - paired misses
+     - directed_a
+     - in sets 64 and 65, four lines are loaded and cores 0 and 1 then miss on a fifth and a sixth line of the set,
+       both accepted on one edge; the first fill is sent 20 cycles after its request and the second once the first
+       load has returned; both loads complete, and a load of each new line afterwards hits, so each line has a way
+       of its own
+   * - fill against a hit
+     - directed_a
+     - line A (``0x1000``) is present and core 0 misses on line B (``0x3000``) with a 16-dword load; beat 1 of B
+       reaches the fill port from 8 edges before to 2 edges after the accepting edge of core 1's 4-dword load of
+       ``0x1020``, with beat 0 sent about 30 cycles earlier or after core 1's load has returned; at each of the 22 cases
+       core 1 gets A's data and hits, core 0 gets B's data, and B is requested once
    * - error injection
      - directed_b
      - with ``CTRL`` = 3 a missing load's line is filled with a bad check bit, so it must be requested again and
@@ -218,7 +231,8 @@ Directed tests
      - core 0 misses on line X, the L2 reads X, then memory changes and core 2 loads X; ``INV_ADDR`` and
        ``COMMAND`` = 2 are written while the fill is held, core 3 loads X in that window, and the fill is released
        160 cycles later; the acknowledge must come after the fill and after the loads of cores 0 and 2 returned,
-       and core 1's load after the acknowledge must miss and return the new data
+       and core 1's load after the acknowledge must miss and return the new data; it runs once with the beats in
+       random order and once with beat 1 sent before beat 0
    * - invalidate-all of outstanding misses
      - directed_c
      - sixteen misses to lines in sixteen sets fill every miss-table entry with all fills held; ``COMMAND`` = 1 is
@@ -234,6 +248,20 @@ Directed tests
      - an invalidate-all waits on a held fill, line Y is loaded and filled during it, and ``reg_rst_n`` abandons
        the access; memory of Y changes and ``COMMAND`` = 2 for Y is written; its acknowledge must come after the
        held fill is released, and the load of Y accepted right after it must miss and return the new data
+   * - register reset in an invalidate
+     - directed_c
+     - lines A and ``0x3080`` are present and their memory changes; ``COMMAND`` = 2 for A is written and a 40 ns
+       ``reg_rst_n`` starts just after each ``reg_clk`` edge from the one that raises ``reg_req`` to the one that
+       samples ``reg_ack`` (six edges, measured on an undisturbed access); ``COMMAND`` = 1 follows in the first
+       register cycle after the reset and must be acknowledged without error, and 16-dword loads of both lines by
+       core 0 after it must miss and return the new data
+   * - stale acknowledge
+     - directed_c
+     - ``COMMAND`` = 2 for A waits on the held fill of core 0's miss and is abandoned by a 40 ns ``reg_rst_n``;
+       the fill is released 0 to 12 edges after the reset ends, while the host at once writes ``INV_ADDR`` for
+       line ``0x3080``, whose memory has changed, and ``COMMAND`` = 2; the abandoned access must not be
+       acknowledged, the first acknowledge after the reset must come after core 0's load returned, and a load of
+       ``0x3080`` after the command must miss and return the new data
 
 Design review coverage
 ----------------------
@@ -286,7 +314,51 @@ Design review coverage
    * - fairness against two 16-dword streams, and against one-beat loads taking each returned credit
      - bank fairness and credit fairness (directed_b)
    * - a command after a register reset is not acknowledged by the abandoned one
-     - abandoned command (directed_c)
+     - abandoned command and stale acknowledge (directed_c)
+
+Protocol model counterexamples
+------------------------------
+
+The protocol models list seven directed tests (doc/protocol_models.rst, section Directed tests). Every one of them
+runs in the bench. Tests 1 to 3 are new steps, and tests 4 to 7 are covered by steps that were already there, with
+the beat order of test 6 and the same-cycle pair of test 7 added.
+
+An invalidate by address clears every way of its set that no entry holds. Lines A and B share set 64, so an
+invalidate of either would also clear the other. Tests 1 and 2 therefore take their second line from set 66
+(``0x3080``), where only the command under test can invalidate it. In the same way test 3 invalidates B before it
+loads A, so that A is present for core 1's hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model test
+     - bench step (run)
+     - notes
+   * - 1, register reset in an invalidate
+     - register reset in an invalidate (directed_c)
+     - new; the second line shows that the invalidate-all has run and not only the abandoned invalidate of A
+   * - 2, stale acknowledge after a register reset
+     - stale acknowledge (directed_c)
+     - new; target line ``0x3080`` in place of B
+   * - 3, fill write against a hit's read
+     - fill against a hit (directed_a)
+     - new; both places of beat 0 are run at every offset, and the accepting edge and the beat's edge are checked
+   * - 4, lone load (rule 1)
+     - lone loads (directed_a)
+     - every size from every core, missing and hitting, at random offsets in lines of both tag halves
+   * - 5, victim under a hit stream (rule 2)
+     - victim under hits (directed_a)
+     - three cores load the victim at offsets from 6 cycles before to 6 after the miss, and the victim must be evicted
+       at one offset at least
+   * - 6, invalidate against an outstanding fill (rule 7)
+     - invalidate of an outstanding miss (directed_c)
+     - the second pass with beat 1 sent first is new
+   * - 7, named wait (rule 5)
+     - paired misses (directed_a), with interleaved fills and set pressure
+     - the same-cycle pair is new; with four ways, two misses to a full set always find victim ways, so the wait on
+       a named entry is reached by the seventeenth miss of set pressure, which finds no free entry
+
+All seven pass on the RTL.
 
 Mutation survivors
 ------------------

@@ -1682,6 +1682,111 @@ module algedi_sdc_tb;
       fail($sformatf("seventeen misses made %0d line requests", l2_requests_seen - earlier));
   endtask
 
+  // A beat of line B against a hit of line A in the same bank. Beat 1 of B reaches the fill port from 8 edges
+  // before to 2 edges after core 1's load of 0x1020 is accepted, with beat 0 sent before or after the sweep.
+  // An invalidate of B clears the whole set, so A is loaded after it.
+  task automatic test_fill_against_hit();
+    line_t resident;
+    line_t filling;
+    resident = make_line(0, 64);
+    filling = make_line(1, 64);
+    for (int offset = -8; offset <= 2; offset++) begin
+      for (int beat0_first = 0; beat0_first < 2; beat0_first++) begin
+        int          resident_requests;
+        int          filling_requests;
+        longint      accept_edge;
+        longint      beat_edge;
+        int unsigned serial;
+        wait_quiet();
+        model.change_line(filling);
+        invalidate_line(filling);
+        load_and_wait(1, line_address(resident), 4);
+        resident_requests = requests_for(resident);
+        filling_requests = requests_for(filling);
+
+        hold_line[filling] = 1;
+        push_load(0, line_address(filling), 4, 6'(25), 0, 1);
+        while (requests_for(filling) == filling_requests)
+          tick();
+        tick(30);
+        if (beat0_first) begin
+          forced_order.push_back('{id: 0, beat: 0, line: filling, version: 0, due: 0});
+          while (forced_order.size() > 0)
+            tick();
+          tick(20);
+        end
+
+        // The forced beat is taken by the agent at the next edge and sampled one edge later.
+        accept_serials[1].delete();
+        accept_edge = edge_count + 12;
+        push_load(1, {resident, 6'h20}, 2, 6'(26), accept_edge, 1);
+        while (edge_count < accept_edge + offset - 2)
+          tick();
+        forced_order.push_back('{id: 0, beat: 1, line: filling, version: 0, due: 0});
+        while (forced_order.size() > 0)
+          tick();
+        beat_edge = edge_count + 1;
+        while (accept_serials[1].size() == 0)
+          tick();
+        serial = accept_serials[1][0];
+        if (accept_edge_of[serial] != accept_edge || beat_edge != accept_edge + offset)
+          fail($sformatf("fill against a hit: load accepted at edge %0d, beat at %0d, wanted offset %0d",
+                         accept_edge_of[serial], beat_edge, offset));
+        wait_core(1);
+        hold_line[filling] = 0;
+        wait_quiet();
+        if (requests_for(resident) != resident_requests)
+          fail($sformatf("line A missed beside the fill of line B (offset %0d)", offset));
+        if (requests_for(filling) != filling_requests + 1)
+          fail($sformatf("line B requested %0d times for one miss (offset %0d)",
+                         requests_for(filling) - filling_requests, offset));
+      end
+    end
+  endtask
+
+  // Two misses to a full set accepted in one cycle, the first answered 20 cycles after its request and the second
+  // only once the first has returned.
+  task automatic test_paired_misses();
+    for (int half = 0; half < 2; half++) begin
+      line_t  residents[$];
+      line_t  pair[2];
+      longint start;
+      int     first;
+      residents.delete();
+      for (int way = 0; way < 4; way++)
+        residents.push_back(make_line(64'h5600 + way, 64 + half));
+      preload(residents);
+      for (int k = 0; k < 2; k++) begin
+        pair[k] = make_line(64'h5610 + k, 64 + half);
+        hold_line[pair[k]] = 1;
+        accept_serials[k].delete();
+      end
+      start = edge_count + 4;
+      push_load(0, line_address(pair[0]), 4, 6'(24), start, 1);
+      push_load(1, line_address(pair[1]), 4, 6'(24), start, 1);
+      while (requests_for(pair[0]) == 0 && requests_for(pair[1]) == 0)
+        tick();
+      first = requests_for(pair[0]) > 0 ? 0 : 1;
+      tick(18);
+      hold_line[pair[first]] = 0;
+      wait_core(first);
+      hold_line[pair[1 - first]] = 0;
+      wait_quiet();
+      if (accept_edge_of[accept_serials[0][0]] != start || accept_edge_of[accept_serials[1][0]] != start)
+        fail($sformatf("paired misses accepted at edges %0d and %0d, wanted %0d", accept_edge_of[accept_serials[0][0]],
+                       accept_edge_of[accept_serials[1][0]], start));
+
+      // Nothing else missed in the set, so both new lines must still be present in ways of their own.
+      for (int k = 0; k < 2; k++)
+        load_and_wait(2 + k, line_address(pair[k]), 4);
+      for (int k = 0; k < 2; k++)
+        if (requests_for(pair[k]) != 1)
+          fail($sformatf("line %0d of a paired miss requested %0d times (half %0d)", k, requests_for(pair[k]), half));
+      foreach (residents[i])
+        load_and_wait(i, line_address(residents[i]), 4);
+    end
+  endtask
+
   function automatic void run_step(string name);
     $display("%0t ns: %s, %0d checks failed so far", $realtime, name, model.errors);
   endfunction
@@ -1699,6 +1804,10 @@ module algedi_sdc_tb;
     test_interleaved_fills();
     run_step("set_pressure");
     test_set_pressure();
+    run_step("paired_misses");
+    test_paired_misses();
+    run_step("fill_against_hit");
+    test_fill_against_hit();
   endtask
 
   // error injection: a line filled with a bad check bit misses again
@@ -1957,14 +2066,15 @@ module algedi_sdc_tb;
     check_counters_quiet();
   endtask
 
-  // Invalidate by address while the line's miss is outstanding and memory has already changed.
-  task automatic test_invalidate_outstanding();
+  // Invalidate by address while the line's miss is outstanding and memory has already changed. With
+  // reverse_beats the held fill is sent as beat 1 and then beat 0.
+  task automatic test_invalidate_outstanding(bit reverse_beats);
     line_t       line;
     longint      ack_edge;
     longint      release_edge;
     int unsigned waiters[$];
     waiters.delete();
-    line = make_line(64'h7100, 90);
+    line = make_line(64'h7100 + reverse_beats, 90);
     wait_quiet();
     hold_line[line] = 1;
     accept_serials[0].delete();
@@ -1988,6 +2098,10 @@ module algedi_sdc_tb;
         push_load(3, line_address(line), 4, 6'(13));
         tick(120);
         release_edge = edge_count;
+        if (reverse_beats) begin
+          forced_order.push_back('{id: 0, beat: 1, line: line, version: 0, due: 0});
+          forced_order.push_back('{id: 0, beat: 0, line: line, version: 0, due: 0});
+        end
         hold_line[line] = 0;
       end
     join
@@ -2148,17 +2262,147 @@ module algedi_sdc_tb;
       fail("invalidate-by-address after a register reset had no effect");
   endtask
 
+  // A register reset during an invalidate of line A, starting at each register edge from the one that raises
+  // reg_req to the one that samples reg_ack, then an invalidate-all in the first register cycle after it. Line
+  // 0x3080 changes too, and it lies in another set because an invalidate by address clears A's whole set. So
+  // only an invalidate-all that has really run makes both lines miss.
+  task automatic test_reset_in_invalidate();
+    line_t     lines[2];
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    int        span;
+    lines[0] = make_line(0, 64);
+    lines[1] = make_line(1, 66);
+    wait_quiet();
+    foreach (lines[k])
+      load_and_wait(k, line_address(lines[k]), 4);
+    reg_write32(8'h08, {lines[0][25:0], 6'h0});
+    reg_write32(8'h0C, {16'h0, lines[0][41:26]});
+
+    // register edges from the raise to the sampling of reg_ack, undisturbed
+    span = 0;
+    fork
+      reg_write32(8'h10, 32'h2);
+      begin
+        @(posedge reg_req iff reg_addr == 8'h10);
+        do begin
+          @(posedge reg_clk);
+          span++;
+        end while (reg_ack !== 1'b1);
+      end
+    join
+    model.invalidate_acknowledged(0, lines[0]);
+
+    for (int offset = 0; offset <= span; offset++) begin
+      int earlier[2];
+      wait_quiet();
+      foreach (lines[k]) begin
+        load_and_wait(k, line_address(lines[k]), 4);
+        model.change_line(lines[k]);
+      end
+      fork
+        reg_access(1, 8'h10, 32'h2, rdata, error, completed);
+        begin
+          @(posedge reg_req iff reg_addr == 8'h10);
+          if (offset > 0) begin
+            repeat (offset) @(posedge reg_clk);
+            #(skew);
+          end
+          reg_rst_n = 0;
+          #(40.0);
+          reg_rst_n = 1;
+        end
+      join
+      if (completed && !error)
+        model.invalidate_acknowledged(0, lines[0]);
+      invalidate_all();
+      foreach (lines[k]) begin
+        earlier[k] = requests_for(lines[k]);
+        push_load(0, line_address(lines[k]), 4, 6'(27), 0, 1);
+      end
+      wait_quiet();
+      foreach (lines[k])
+        if (requests_for(lines[k]) != earlier[k] + 1)
+          fail($sformatf("line %h hit after an invalidate-all that followed a register reset (offset %0d)",
+                         lines[k], offset));
+    end
+  endtask
+
+  // Line A's miss holds an invalidate of A, which a register reset abandons. The fill is released 0 to 12 edges
+  // after the reset ends while the host at once sets INV_ADDR to the target and writes COMMAND = 2. The target is
+  // 0x3080 in set 66, since the invalidate of A clears all of set 64 and would hide a command that never ran.
+  task automatic test_stale_acknowledge();
+    line_t     held;
+    line_t     target;
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    held = make_line(0, 64);
+    target = make_line(1, 66);
+    for (int offset = 0; offset <= 12; offset++) begin
+      longint      first_ack_edge;
+      int          earlier;
+      int unsigned waiter;
+      wait_quiet();
+      load_and_wait(1, line_address(target), 4);
+      invalidate_line(held);
+      hold_line[held] = 1;
+      accept_serials[0].delete();
+      push_load(0, line_address(held), 4, 6'(28));
+      while (requests_for(held) == 0 || accept_serials[0].size() == 0)
+        tick();
+      waiter = accept_serials[0][0];
+      model.change_line(target);
+      earlier = requests_for(target);
+
+      fork
+        begin
+          reg_access(1, 8'h10, 32'h2, rdata, error, completed);
+          wait (reg_rst_n);
+          reg_write32(8'h08, {target[25:0], 6'h0});
+          first_ack_edge = edge_count;
+          reg_write32(8'h0C, {16'h0, target[41:26]});
+          reg_write32(8'h10, 32'h2);
+          model.invalidate_acknowledged(0, target);
+          push_load(2, line_address(target), 4, 6'(29), 0, 1);
+        end
+        begin
+          @(posedge reg_req iff reg_addr == 8'h10);
+          repeat (10) @(posedge reg_clk);
+          pulse_reg_reset(40.0);
+          tick(offset);
+          hold_line[held] = 0;
+        end
+      join
+      wait_quiet();
+      if (completed)
+        fail($sformatf("invalidate waiting on a held fill was acknowledged (offset %0d)", offset));
+      if (!finish_edge.exists(waiter) || first_ack_edge <= finish_edge[waiter])
+        fail($sformatf("access after a register reset acknowledged at edge %0d, before the held load returned (offset %0d)",
+                       first_ack_edge, offset));
+      if (requests_for(target) != earlier + 1)
+        fail($sformatf("target line did not miss after its invalidate (offset %0d)", offset));
+    end
+  endtask
+
   task automatic test_directed_c();
     run_step("register_map");
     test_register_map();
     run_step("invalidate_outstanding");
-    test_invalidate_outstanding();
+    test_invalidate_outstanding(0);
+    run_step("invalidate_outstanding_reversed");
+    test_invalidate_outstanding(1);
     run_step("invalidate_all_outstanding");
     test_invalidate_all_outstanding();
     run_step("pending_cutoff");
     test_pending_cutoff();
     run_step("abandoned_command");
     test_abandoned_command();
+    run_step("reset_in_invalidate");
+    test_reset_in_invalidate();
+    run_step("stale_acknowledge");
+    test_stale_acknowledge();
   endtask
 
   initial begin
