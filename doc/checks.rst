@@ -38,7 +38,7 @@ rejects that input for the expected reason. ``make checks`` and ``make checks-ba
      - pass, 23,680 supply shapes and no signal wiring yet
    * - ``check-macro-power``
      - total power of each SRAM macro in the sign-off power table
-     - 3.5 mW a data macro, 2.5 mW a tag macro, within 1%
+     - at least 3.5 mW a data macro and 2.5 mW a tag macro, less 1%; a macro whose Liberty figure alone is higher keeps it
      - ``macro_power_short/``, tag macros at 1.5 mW
      - not run, since no sign-off power run exists yet
    * - ``ir-maps``

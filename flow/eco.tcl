@@ -26,6 +26,25 @@ proc net_pins {} {
   return $pins
 }
 
+# Port buffers
+# Every port that switches must meet a buffer of its own, and timing repair would otherwise take the
+# buffer out where the port's budget allows, so the buffers are held as they are.
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "ECO: [llength $port_buffers] port buffers held"
+
 # Repair
 # A round runs only on a routed setup, hold, slew or capacitance miss. Nets whose pins changed or moved
 # lose their wires, and the router then connects them again around the rest. A round's new buffers can
@@ -47,7 +66,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Timing repair resizes cells down for area, which can leave long nets over the slew limit, so the
   # electrical repair runs last.
-  repair_design
+  # The flow's wire estimate read some slews about 10% under the sign-off extraction, hence the margins.
+  repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   set block [ord::get_db_block]
   set rewired 0

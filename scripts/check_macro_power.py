@@ -6,7 +6,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Total power of one macro read every cycle, in mW
+# Least total power of one macro read every cycle, in mW. The IR analysis must not count less; a
+# macro whose Liberty alone gives more keeps that higher figure.
 EXPECTED = {
     "fakeram_256x128": (3.5, 8),
     "fakeram7_64x256": (2.5, 2),
@@ -65,10 +66,10 @@ def main():
         for name, _, liberty_mw in found:
             total = liberty_mw + adder
             state = "ok"
-            if abs(total - expected) > TOLERANCE * expected:
+            if total < (1 - TOLERANCE) * expected:
                 state = "FAIL"
                 failures += 1
-            print(f"{state:4} {name}: {liberty_mw:.4f} mW from Liberty + {adder:.4f} mW added = {total:.4f} mW, target {expected} mW")
+            print(f"{state:4} {name}: {liberty_mw:.4f} mW from Liberty + {adder:.4f} mW added = {total:.4f} mW, at least {expected} mW")
     print(f"macro power: {'PASS' if failures == 0 else 'FAIL'}")
     return 0 if failures == 0 else 1
 

@@ -72,3 +72,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Power of the SRAM macros in the IR analysis
+# Read every cycle, a data macro must count at least 3.5 mW and a tag macro 2.5 mW. Liberty gives the data
+# macros 3.11 to 3.27 mW on the power-virus run, so each gets 0.391 mW more. The tag macros' Liberty
+# figure, 3.11 mW, is already above their 2.5 mW and is kept.
+[power]
+macro_mw.fakeram_256x128 = 0.391
