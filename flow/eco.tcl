@@ -62,12 +62,16 @@ for {set round 1} {$round <= 3} {incr round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
+
+  # The routed hold of the flow's own extraction read up to 10 ps above sign-off's at FF, so the ECO
+  # aims further than the earlier stages.
+  set ::env(HOLD_SLACK_MARGIN) 15
   repair_timing_helper
 
   # Timing repair resizes cells down for area, which can leave long nets over the slew limit, so the
   # electrical repair runs last.
   # The flow's wire estimate read some slews about 10% under the sign-off extraction, hence the margins.
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 20
   detailed_placement
   set block [ord::get_db_block]
   set rewired 0
