@@ -60,7 +60,7 @@ that covers the row, as it stands in the testbench and run records now.
      - serious
      - Only valid ways are checked and compared. A failing valid way is invalidated and counted, and the access hits if
        another valid way matches.
-     - check-bit error injection through ``CTRL`` bit 1 (``+test=directed_b``); the start from random and all-ones memories is the sign-off gate simulation, which has not run yet
+     - check-bit error injection through ``CTRL`` bit 1 (``+test=directed_b``); the sign-off gate simulation, every run from three random starts and from all ones on the synthesized and the final netlist (runs/signoff_758f60d.rst)
    * - R8
      - Every tag and bank slot went to lookups at peak, the fill buffer filled, the L2 stopped and the power-virus run
        hung.
@@ -82,7 +82,7 @@ that covers the row, as it stands in the testbench and run records now.
      - serious
      - Half the crossing bus runs through a north strip sized for it, M6 straps stay sparse over the bank row, and
        hot-spot work uses M5, M8 and vias.
-     - the track table of the floorplan document and the global-route overflow and congestion map of the first placed runs (runs/)
+     - the track table of the floorplan document, and the global-route congestion map of runs/signoff_28e1fd0.rst, whose overflow sits at the tag macros' pin edges rather than in the bank row; detailed routing leaves no violation
    * - R11
      - A 16-dword grant reserved one credit for two beats, and a miss kept its reservation.
      - minor
@@ -104,7 +104,7 @@ that covers the row, as it stands in the testbench and run records now.
      - minor
      - The bump phase is chosen from the final outline so that every pad is whole, and copies step by multiples of
        100 um.
-     - the bump lattice of the floorplan document; the IR run has not been made yet
+     - the bump lattice of the floorplan document, with every pad whole inside the die; the IR run of runs/signoff_758f60d.rst feeds the grid at those pads
    * - S1
      - Core 0 misses on line X and the L2 reads the old data. Memory changes, and an invalidate of X marks the entry and
        is acknowledged at once. Core 1 then loads X, joins the marked entry and receives the old data. Waiters had no path

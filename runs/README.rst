@@ -63,5 +63,24 @@ the global router's count of tracks short at the end of its stage.
      - 
      - 21,734 (synthesis)
 
-The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``. Pictures are in ``pictures/``. The
+   * - ``signoff_28e1fd0``
+     - 28e1fd0
+     - whole sign-off
+     - +61 (SS)
+     - 0
+     - -2.5 (FF)
+     - 1,052
+     - 0
+     - 9,369 (cells)
+   * - ``signoff_758f60d``
+     - 758f60d
+     - whole sign-off
+     - +77 (SS)
+     - 0
+     - -2.0 (FF)
+     - about 1,300
+     - 0
+     - 9,567 (cells)
+
+The DRC column counts markers beyond those that stock blocks show. The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``, ``signoff_28e1fd0.rst``, ``signoff_758f60d.rst``. Pictures are in ``pictures/``. The
 floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_679b63c.rst``.
