@@ -82,5 +82,15 @@ the global router's count of tracks short at the end of its stage.
      - 0
      - 9,567 (cells)
 
-The DRC column counts markers beyond those that stock blocks show. The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``, ``signoff_28e1fd0.rst``, ``signoff_758f60d.rst``. Pictures are in ``pictures/``. The
+   * - ``signoff_1b92e82``
+     - 1b92e82
+     - whole sign-off
+     - +84 (SS)
+     - 0
+     - -0.3 (FF)
+     - about 1,300
+     - 0
+     - 9,603 (cells)
+
+The DRC column counts markers beyond those that stock blocks show. The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``, ``signoff_28e1fd0.rst``, ``signoff_758f60d.rst``, ``signoff_1b92e82.rst``. ``signoff.csv`` holds the figures that sign-off recorded from the last run, which it writes itself. Pictures are in ``pictures/``. The
 floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_679b63c.rst``.

@@ -77,8 +77,8 @@ plus the project's addition (3.51 to 3.66 mW a data macro, 3.11 mW a tag macro).
 
 At 1.25 times this power the drop would be 1.43% and 1.38%, within the 3% of the specification. The worst spots sit in
 the tag band between the two tag macros, where the clock buffers cluster (431 of 740 below y = 60 um in the first
-clock tree) and where the macros' own clock buffers hang. The maps, drawn by ``scripts/render_ir_map.py`` from the
-sign-off run's voltage files, are ``runs/pictures/ir_vdd_758f60d.png`` and ``runs/pictures/ir_vss_758f60d.png``.
+clock tree) and where the macros' own clock buffers hang. The maps of the next run, ``signoff_1b92e82``, whose drop differs by
+0.01 mV, are drawn by ``scripts/render_ir_map.py`` from the sign-off run's voltage files and kept as the baseline.
 
 The project's own checks on this layout (``make checks``) all passed:
 
