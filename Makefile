@@ -37,7 +37,7 @@ FINAL_DEF := build/final/$(TOP).def
 FLOW_FILES ?= $(shell find flow -type f 2>/dev/null | sort)
 STAMPS := build/stamps
 
-.PHONY: xcheck synth cells eqcheck equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
+.PHONY: xcheck synth cells equiv equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
 
 # Content stamps
 # A stamp holds the command and the hash of every input of a stage. It is rewritten only when that
@@ -107,7 +107,7 @@ $(STAMPS)/equiv-placed.pass: $(STAMPS)/equiv-placed.sha
 
 equiv-synth: $(STAMPS)/equiv-synth.pass
 equiv-placed: $(STAMPS)/equiv-placed.pass
-eqcheck: equiv-synth equiv-placed
+equiv: equiv-synth equiv-placed
 
 # Sign-off
 bench:
@@ -140,7 +140,7 @@ model:
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
 	$(MAKE) synth
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -96,7 +96,7 @@ var
   running_line: Line;
   guaranteed: array [Line] of Version;
 
--- helpers
+-- functions
 
 function beat_count(full: boolean): Beats;
 begin

@@ -116,7 +116,7 @@ var
   command_line: Line;
   snapshot: array [Line] of Version;
 
--- helpers
+-- functions
 
 function beats(size: Size): Credit;
 begin

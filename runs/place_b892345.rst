@@ -52,7 +52,7 @@ The checks that CI runs all passed on this placement:
 
 .. code-block:: text
 
-   eqcheck placed netlist: EQUIVALENT, scan_en held at 0
+   equivalence of the placed netlist: EQUIVALENT, scan_en held at 0
    PASS  placement    2 of 2 items passed, 11 s
    PASS  exceptions   3 of 3 items passed, 155 s
    PASS  constrained  19 of 19 items passed, 155 s
