@@ -11,7 +11,7 @@ with rumur by ``make model``, which is not part of CI.
 Running them
 ------------
 
-``make model`` generates each verifier into ``/var/cache/algedi-sdc/model``, compiles it with ``-O2 -mcx16`` and
+``make model`` generates each verifier into ``build/model``, compiles it with ``-O2 -mcx16`` and
 runs it on 8 threads with a limit of ten minutes. The target fails when rumur is missing, when a verifier stops on
 an error or a time limit, or when its report lacks ``No error found``. The logs stay in the build folder.
 

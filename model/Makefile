@@ -1,6 +1,6 @@
 # Murphi models of the lookup, miss and fill protocol, checked with rumur
 
-BUILD ?= /var/cache/algedi-sdc/model
+BUILD ?= $(abspath ../build/model)
 THREADS ?= 8
 TIME_LIMIT ?= 600
 CC ?= cc
