@@ -75,3 +75,10 @@ min = 32.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 1.6:1 at a starting utilization of 50%. The frozen netlist holds 7,386 um2 of
+# cells, 8,235 with every flop at its scan size, and the macros 14,348 um2, so the core is 45,166 um2.
+# With 2.16 um core margins and rounding to rows and the track grid that is about 274.8 by 171.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47200
