@@ -1,45 +1,81 @@
 Floorplan
 =========
 
-The tile is one flat block with ten SRAM macros. Eight data macros stand in a row across the upper
-middle of the die, the two tag macros sit on the south edge below them, and the standard cells fill
-the bands around the macros. The scripts in ``flow/`` build this from the netlist alone: they find
-the macros by master and instance name, size the outline, place the macros, lay the tracks, the
-power grid and the pins, and stitch the scan chains after global placement.
+The tile is one flat block with ten SRAM macros. Eight data macros stand in a row across the middle
+of the die, the two tag macros sit on the north edge above them, and the standard cells fill the
+bands around the macros. The scripts in ``flow/`` build this from the netlist alone: they find the
+macros by master and instance name, size the outline, place the macros, lay the tracks, the power
+grid and the pins, stitch the scan chains and build the ``scan_en`` tree after global placement.
 
 .. code-block:: text
 
    north edge: L2 request and fill ports
    +--------------------------------------------------------------------+
-   |  north strip: L2 interface, fill buffer, miss table request side   |
-   |      [lo0]=ch=[hi0] [lo1]=ch=[hi1] [lo2]=ch=[hi2] [lo3]=ch=[hi3]    |
-   | core 0 |             bank row (pins face each channel)    | core 2 |
-   | core 1 |        [tag 0] arbiter [tag 1]                   | core 3 |
+   | L2, fill buffer, miss table  [tag 0] arbiter [tag 1]  fill buffer  |
+   |   tag pipeline 0 <-pins                        pins-> tag pipeline 1|
+   | core 0 | [lo0]=ch=[hi0] [lo1]=ch=[hi1] [lo2]=ch=[hi2] [lo3]=ch=[hi3] | core 2 |
+   | core 1 |             bank row (pins face each channel)              | core 3 |
+   |        south strip: register block, test logic, half the crossing bus       |
    +--------------------------------------------------------------------+
    south edge: register port, scan, clocks and resets
 
 Outline
 -------
 
-The die is a rectangle of width to height 1.6:1. Its height is the largest of three figures, and
-the width follows from it.
+The outline is the specification's: a rectangle of width to height 1.6:1 at a starting utilization
+of 50%, at most 47,200 um2. The die is 274.752 by 171.720 um (47,180 um2). The height is 318 rows
+(``FLOORPLAN_DIE_HEIGHT``), and the width is 1.6 times the height, which is exactly 159 steps of
+1.728 um (32 sites and nine M7 reservation periods). The core margin is 2.16 um on every side, which
+is eight rows and 40 sites, so the core is 270.432 by 167.400 um.
 
-1. The area rule. The core holds the cells and the macros at 50% utilization. Flops are counted at
-   the size of their scan twin, since the swap comes after the floorplan.
-2. The macro stack. From the south edge of the core we stack the tag macros (46.8 um), a gap of at
-   least 8 um for the bank commands, the bank row (84 um) and the north strip (36 um).
-3. The bank row. It is 225.76 um wide, and each side end needs at least 20 um of core beside it.
+The frozen netlist holds 8,541 um2 of cells with every flop counted at the size of its scan twin,
+and the macros take 14,348 um2, so the core starts at 50.6%. The floorplan step prints both figures
+and stops if the start is more than 2 points over 50%.
 
-The core margin is 2.16 um on every side, which is eight rows and 40 sites. The height is rounded
-up to two rows (0.54 um) and the width to 1.728 um, which is 32 sites and nine M7 reservation
-periods. Macro corners lie on a 2.16 um grid in y, where the rows meet the M4 tracks of the macros'
-pins.
+The core height is shared by the macro stack and one strip of standard cells. From the north edge of
+the core we have the tag macros (46.8 um, with 1.8 um above them), a gap of 2.4 um, the bank row
+(84 um) and the south strip (32.4 um). The gap lies inside the macros' keep-outs, so it holds no row
+and serves only for routing. Macro corners lie on a 2.16 um grid in y, where the rows meet the M4
+tracks of the macros' pins.
 
-The macros take 14,348 um2, so the stack sets the outline as long as the cells stay below about
-10,900 um2, which covers the planned 50,000 cells. The outline is then 290.304 by 180.900 um,
-and utilization falls below the 50% target by the area that the cells lack. For example, 9,000 um2
-of cells after the scan swap gives 46.2%. A netlist larger than that grows the die at 1.6:1 and
-keeps 50%. The height figures and the result are printed at the start of the floorplan step.
+Why the tags stand north
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At this outline the stack leaves about 36 um for the gap and one strip, where the first layout had
+46 um (a 9.4 um gap and a 36.4 um north strip). Three arrangements of the stack were laid out to
+global route (runs/floorplan_outline.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Tag macros
+     - Overflow at global route
+     - Where
+   * - tags south, pins inward
+     - south edge, pins toward the arbiter between them
+     - 2,890
+     - the two tag pin edges
+   * - tags south, pins outward
+     - south edge, pins toward their own tag pipelines
+     - 2,759
+     - the north strip, where the fill buffer, the L2 side and half of the crossing bus meet
+   * - tags north, pins outward
+     - north edge, beside the L2 side and the fill buffer
+     - 399
+     - the column where tag 1 stands over a data macro
+
+With the tags north, the L2 interface, the fill buffer and the miss table's request side share the
+north band with the tag pipelines, the fill data drops from there into the tops of the bank channels,
+and the south strip is left to the register block, the test logic and the crossing bus. Facing the
+tag pins outward gives each tag pipeline its own stretch of the band, where facing them inward put
+both pin edges, about 1,000 pins, into one 30 um gap with the arbiter.
+
+Two changes on that layout followed from its congestion map. A 16 um bank channel, the narrowest
+that keeps the bank's registers next to both macros' pins, makes the bank row 16 um narrower and the
+side ends 30 um wide each. A 60 um gap between the tags moves tag 1's pin edge off the pin edge of
+bank 2's east macro, where both had loaded the same columns. Together they brought the overflow to
+55 tracks, each on an edge that still has free tracks (next section).
 
 Macro placement
 ---------------
@@ -55,39 +91,37 @@ scripts accept either.
    * - Macro
      - Instance
      - Orientation
-     - Place
+     - Place (lower left, um)
    * - data, bank b, bits 127:0
      - ``u_data_bank_<b>/u_sram_lo/u_macro``
      - MY
-     - west side of bank b's channel
+     - west side of bank b's channel, y 34.56
    * - data, bank b, bits 255:128
      - ``u_data_bank_<b>/u_sram_hi/u_macro``
      - R0
-     - east side of bank b's channel
+     - east side of bank b's channel, y 34.56
    * - tag, half 0
      - ``u_tag_pipe_0/u_tag_sram/u_macro``
-     - MY
-     - south edge, west of the arbiter
+     - R0
+     - (74.142, 120.960), pins west
    * - tag, half 1
      - ``u_tag_pipe_1/u_tag_sram/u_macro``
-     - R0
-     - south edge, east of the arbiter
+     - MY
+     - (167.400, 120.960), pins east
 
-The banks run 0 to 3 from west to east, so banks 0 and 1 lie above tag half 0 and banks 2 and 3
-above tag half 1, which serves them. Each bank is a pair of macros whose pin edges face a 20 um
-channel. The channel holds the bank's address and write data registers and its 256-bit output
-register, so the wires from the macros to those registers are a few microns long. Neighbouring
-pairs stand back to back 4 um apart, twice the keep-out, so no row is left between them. The row is centred on the die, and each side end is left for that side's two request queues,
+The banks run 0 to 3 from west to east, from x 32.508 um, so banks 0 and 1 lie below tag half 0 and
+banks 2 and 3 below tag half 1, which serves them. Each bank is a pair of macros whose pin edges face
+a 16 um channel. The channel holds the bank's address and write data registers and its 256-bit
+output register, so the wires from the macros to those registers are a few microns long.
+Neighbouring pairs stand back to back 4 um apart, twice the keep-out, so no row is left between them.
+The row is centred on the die, and each 30 um side end is left for that side's two request queues,
 wave counters, crossbars and rotators, next to their core ports.
 
-The north strip lies between the bank row and the north edge. It holds the L2 request logic, the
-fill buffer and the miss table's request side, and the fill data drops from it into the four bank
-channels. It also carries about half of the crossing bus (see below). The two tag macros sit on the
-south edge of the core, 30 um apart, with the arbiter and the compare logic between them. A wider
-gap does not help. At 50, 56 and 77 um the placer moved the arbiter and most of the request queues
-to one side end, the nets between that end and the other side then crossed a tag macro on M6, and
-the overflow at global route grew instead of shrinking. The
-register block and the test logic take the rest of the south edge.
+The tag macros stand 60 um apart about the die's centre line. The arbiter sits between them, and
+each tag pipeline (check bits, compare, valid and pseudo-LRU bits) sits beside the pin edge of its
+macro, outside the pair. The L2 request logic, the fill buffer and the miss table's request side
+take the rest of the north band, next to the L2 ports. The register block and the test logic sit in
+the south strip, next to their ports.
 
 Every macro has a keep-out of 2 um on each side, in which no row is made.
 
@@ -95,10 +129,11 @@ Routing bands and tracks
 ------------------------
 
 Each bank's 256-bit output goes to the return paths of all four cores, two on each side, so 1,024
-bank output bits cross any vertical cut through the bank row. The fill buffer's 256 bits run along
-the north strip to the four channels, and the L2 request side adds about 50 more nets there. Over a
-macro, M1 to M4 are blocked, and M6 is the only horizontal layer left, since M8 carries supply
-only. The table counts the horizontal tracks that cross such a cut, for the outline above.
+bank output bits cross any vertical cut between the channels of bank 0 and bank 3. The fill buffer's
+256 bits and about 50 nets of the L2 request side run along the north band. Over a macro, M1 to M4
+are blocked, and M6 is the only horizontal layer left, since M8 carries supply only. The worst cut
+runs through a tag macro and a data macro at once, as it does for 17 um under each tag. The table
+counts the horizontal tracks that cross such a cut.
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +145,20 @@ only. The table counts the horizontal tracks that cross such a cut, for the outl
      - Usable
      - Planned nets
      - Use of usable
-   * - north strip
-     - 36.42
+   * - tag band, through a tag macro
+     - 48.60
+     - M6 (M4 and M6 in the 1.8 um above the macro)
+     - 733
+     - 550
+     - fill and L2 nets that pass the tags, tag pipeline
+     - about 60%
+   * - gap between tags and banks
+     - 2.40
      - M4, M6
-     - 1,281
-     - 960
-     - 512 of the bus, 256 fill, 48 L2
-     - 85%
+     - 87
+     - 65
+     - bank commands
+     -
    * - bank row
      - 84.00
      - M6
@@ -124,32 +166,35 @@ only. The table counts the horizontal tracks that cross such a cut, for the outl
      - 903
      - 512 of the bus
      - 57%
-   * - gap between tags and banks
-     - 9.36
+   * - south strip
+     - 32.40
      - M4, M6
-     - 329
-     - 247
-     - bank commands, spare
+     - 1,139
+     - 854
+     - 512 of the bus, register block
+     - 60% and more
+   * - total
+     - 167.40
      -
-   * - tag band, through a tag macro
-     - 46.80
-     - M6
-     - 671
-     - 503
-     - arbiter and tag results
-     -
+     - 3,163
+     - 2,372
+     - about 1,400
+     - about 60%
 
 M4 has a track every 0.048 um and M6 every 0.064 um. An M6 strap of the grid takes 7 tracks, and
 there is one every 5.4 um. Usable tracks are what is left after the router's 25% derating. M2 is
 left out of the count, because the cells under each band use most of it.
 
-Had the whole bus taken the bank row, M6 there would be 85% full before any derating, and a strap
-added there at a hot spot would overflow it (the design review, row R10). With half of the bus in the
-north strip, the bank row keeps room, and hot spots are mended with M5 straps, M8 straps and vias
-instead. The global route of each placed run shows whether the split holds, and its congestion map
-is kept with the run record. ``scripts/congestion_map.py`` draws that map from the router's
-congestion report and the DEF of the same stage, one panel for each direction, with the macros
-outlined:
+The first layout carried half of the bus through a 36 um north strip, beside the fill buffer, and
+the other half over the bank row. At this outline the fill buffer and the L2 side are in the north
+band, which the tags block over a third of its width, so the second half of the bus takes the south
+strip instead. The bank row keeps the same 57% as before, so an M6 strap added there at a hot spot
+would still overflow it, and hot spots are mended with M5 straps, M8 straps and vias instead (the
+design review, row R10).
+
+The global route of each placed run shows whether the split holds, and its congestion map is kept
+with the run record. ``scripts/congestion_map.py`` draws that map from the router's congestion
+report and the DEF of the same stage, one panel for each direction, with the macros outlined:
 
 .. code-block:: text
 
@@ -157,9 +202,10 @@ outlined:
      --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef \
      --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef
 
-Note that the router counts overflow against the derated capacity. In the first routed layout,
-1,303 tracks over that capacity, all on edges that still had free tracks, routed without a
-single violation.
+The router counts overflow against the derated capacity. At this outline 55 tracks on 54 edges
+stand over that capacity after global route, all in the south strip under tag 0, where a cut runs
+through tag 0 and bank 1's west macro. Every one of those edges still has free tracks, and detailed
+routing finishes without a violation.
 
 Pins
 ----
@@ -249,7 +295,7 @@ Bump lattice
 Supply bumps stand on a 50 um lattice over the whole chip, with 16 um pads on M9, and VDD and VSS
 alternate as on a checkerboard. In this block the lattice is centred on the die, which puts every pad
 whole inside it. For the outline above there are 6 columns and 4 rows, and the south-west pad is a
-VDD pad centred at (20.152, 15.450) um. Each pad is a pin of its net on M9, made of the M9 straps
+VDD pad centred at (12.376, 10.860) um. Each pad is a pin of its net on M9, made of the M9 straps
 of that net under the pad, so the block's abstract shows exactly where the top must land its
 bumps. The M9 straps repeat eight times in a bump pitch and are phased so that a VDD strap and a VSS
 strap lie 1.5625 um to either side of every pad's centre, which puts two whole straps of each net
@@ -278,7 +324,7 @@ gets an inverter on D. After global placement, ``flow/scan_stitch.tcl`` builds 1
 climbs the west half of its slice and comes down the east half, so that both of its ends lie near
 the south edge. The core chains take ports 0 to 14 from west to east, and the ``reg_clk`` chain
 takes port 15, as the interface specification fixes. No chain ends on the first stage of a
-synchronizer, and ``scan_en`` reaches every SE pin, buffered later by the design repair.
+synchronizer.
 
 A chain link runs from one flop's QN straight to the next flop's SI, so it meets hold only when
 both flops hang on the same clock leaf. Within one leaf the link has about 17 ps to spare at the
@@ -290,8 +336,20 @@ and its slice. Its leaves are taken in the same serpentine, by the mean place of
 inside a leaf each step goes to the nearest flop left. About 93% of the links then lie within one
 leaf, and the hold buffers on SI pins drop from about 1,800 to about 350. Buffers that the placement
 repair had put on an old link and that drive nothing afterwards are removed. The rule on
-synchronizer first stages is applied again to the new order, and the ``scan_en`` tree is left as
-the repair built it.
+synchronizer first stages is applied again to the new order.
+
+The scan_en tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the SE pin of every scan flop and clock gate, 11,652 pins. Left to the design
+repair, it became one long net with buffers wherever a limit was missed, and a branch from the north
+strip into the bank row missed the slew limit at two clock gates by 3 ps. ``flow/scan_enable.tcl``
+now builds the tree by place, right after the chains are stitched. The SE pins are cut in two at the
+median of the longer side of their bounding box, again and again, until each cluster holds at most
+32 pins, and each cluster gets a BUFx4 at its centre. The leaf buffers' inputs are clustered the
+same way by eight, with a BUFx8 for each region, level by level, and one BUFx12f beside the south-edge
+port drives the top level. On this netlist that is 512 leaf buffers, 64 and 8 region buffers and the
+root. The worst slew on the tree is 0.296 ns at SS against the limit of 0.32 ns (runs/closure.rst).
 
 Checks
 ------
@@ -299,9 +357,10 @@ Checks
 ``scripts/check_floorplan.tcl`` reads the placed DEF and ``flow/config.mk`` and fails on any of the
 following:
 
-- a die off 1.6:1, or utilization more than 10 points under or 5 points over the 50% target
-- a macro that is missing, turned, out of the row or the south band, not fixed, or off the 2.16 um
-  grid, or a bank channel outside 16 to 24 um
+- a die off 1.6:1, or utilization more than 2 points under or 5 points over the 50% target
+- a macro that is missing, turned, out of the row, not side by side on the side of the bank row that
+  ``FLOORPLAN_TAG_SIDE`` gives, not fixed, or off the 2.16 um grid, or a bank channel outside 16 to
+  24 um
 - a cell within a macro's 2 um keep-out
 - a port off its edge, a signal pin outside M2 to M7, or a supply pin off M9
 - an M7 track grid without the reservation, or a shape on a reserved track

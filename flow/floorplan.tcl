@@ -47,40 +47,60 @@ set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
 set site_width 0.054
 set row_height 0.27
 set margin 2.16
-set north_strip 36.0
-set bank_channel 20.0
+set bank_channel $::env(FLOORPLAN_BANK_CHANNEL)
 set bank_back_gap 4.0
-set bank_to_tag 8.0
-set arbiter_gap 30.0
+set tag_gap $::env(FLOORPLAN_TAG_GAP)
+set tag_side $::env(FLOORPLAN_TAG_SIDE)
+set tag_pins $::env(FLOORPLAN_TAG_PINS)
+set stack_gap 2.4
+set strip_min 28.0
 set side_min 20.0
 set bank_row_width [expr {4 * (2 * $data_width + $bank_channel) + 3 * $bank_back_gap}]
 
-# Macro y is a multiple of 2.16 um, where the rows meet the M4 tracks of the macros' pins.
-# The bank row stands on the tag band, so any height beyond the stack goes to the north strip.
-set y_step 2.16
-set bank_y [expr {ceil(($margin + $tag_height + $bank_to_tag) / $y_step - 1e-6) * $y_step}]
-
 # Outline
-# The larger of three heights wins: the area rule, the macro stack, and the bank row's width at 1.6:1.
-set utilization $::env(FLOORPLAN_UTILIZATION)
+# The height is the specification's outline, 1.6:1 at a starting utilization of 50%, rounded to two
+# rows. The width follows at 1.6:1, rounded up to 32 sites and nine M7 reservation periods.
 set aspect $::env(FLOORPLAN_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height_area [expr {(2 * $margin * ($aspect + 1) + sqrt(4 * $margin * $margin * ($aspect - 1) ** 2 + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set height_stack [expr {$bank_y + $data_height + $north_strip + $margin}]
-set height_row [expr {($bank_row_width + 2 * $side_min + 2 * $margin) / $aspect}]
-set height [expr {max($height_area, $height_stack, $height_row)}]
-set height [expr {ceil($height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
+set height $::env(FLOORPLAN_DIE_HEIGHT)
+if {abs($height / (2 * $row_height) - round($height / (2 * $row_height))) > 1e-6} {
+  error "die height $height um is not a whole number of row pairs"
+}
 set width_step 1.728
 set width [expr {ceil($aspect * $height / $width_step - 1e-6) * $width_step}]
 set core_utilization [expr {($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, heights %.1f (area) %.1f (stack) %.1f (row) um" \
-  $cell_area $macro_area $height_area $height_stack $height_row]
-puts [format "Floorplan: die %.3f x %.3f um, utilization %.1f%%" $width $height [expr {100 * $core_utilization}]]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "Floorplan: die %.3f x %.3f um (%.0f um2), utilization %.1f%%" $width $height [expr {$width * $height}] [expr {100 * $core_utilization}]]
+if {$core_utilization > $::env(FLOORPLAN_UTILIZATION) + 0.02} {
+  error [format "utilization %.1f%% is more than 2 points over the %.0f%% start" [expr {100 * $core_utilization}] [expr {100 * $::env(FLOORPLAN_UTILIZATION)}]]
+}
+if {$bank_row_width + 2 * $side_min + 2 * $margin > $width} {
+  error [format "bank row of %.2f um leaves less than %.0f um at each end of a %.3f um die" $bank_row_width $side_min $width]
+}
 
 # The flow's own step initializes the same outline again from these two, and the macros keep their places.
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+
+# Macro stack
+# Macro y is a multiple of 2.16 um, where the rows meet the M4 tracks of the macros' pins. The tag
+# macros and the bank row stand with only a narrow gap between them, so the strip on the far side of
+# the bank row takes the rest of the height.
+set y_step 2.16
+set core_top [expr {$height - $margin}]
+if {$tag_side == "south"} {
+  set tag_y $margin
+  set bank_y [expr {ceil(($tag_y + $tag_height + $stack_gap) / $y_step - 1e-6) * $y_step}]
+  set strip [expr {$core_top - $bank_y - $data_height}]
+} else {
+  set tag_y [expr {floor(($core_top - $tag_height) / $y_step + 1e-6) * $y_step}]
+  set bank_y [expr {floor(($tag_y - $stack_gap - $data_height) / $y_step + 1e-6) * $y_step}]
+  set strip [expr {$bank_y - $margin}]
+}
+puts [format "Floorplan: tag macros at y %.2f, bank row at y %.2f, strip %.2f um" $tag_y $bank_y $strip]
+if {$strip < $strip_min} {
+  error [format "the strip beside the bank row is %.2f um, under %.0f um" $strip $strip_min]
+}
 
 # Bank row
 # Each bank's lo macro is mirrored so that its pins face the hi macro across the bank channel.
@@ -93,9 +113,13 @@ foreach bank {0 1 2 3} {
 }
 
 # Tag macros
-# Both face their pins toward the arbiter between them, on the south edge of the core.
+# Either both face their pins toward the arbiter between them, or both face away from it, toward
+# their own tag pipelines.
+set orient_west [expr {$tag_pins == "inward" ? "MY" : "R0"}]
+set orient_east [expr {$tag_pins == "inward" ? "R0" : "MY"}]
 set center [expr {$width / 2}]
-set x [expr {$margin + round(($center - $arbiter_gap / 2 - $tag_width - $margin) / $site_width) * $site_width}]
-place_macro -macro_name [[dict get $tag_macros 0] getName] -location [list $x $margin] -orientation MY -exact
-set x [expr {$margin + round(($center + $arbiter_gap / 2 - $margin) / $site_width) * $site_width}]
-place_macro -macro_name [[dict get $tag_macros 1] getName] -location [list $x $margin] -orientation R0 -exact
+set x [expr {$margin + round(($center - $tag_gap / 2 - $tag_width - $margin) / $site_width) * $site_width}]
+place_macro -macro_name [[dict get $tag_macros 0] getName] -location [list $x $tag_y] -orientation $orient_west -exact
+set x [expr {$margin + round(($center + $tag_gap / 2 - $margin) / $site_width) * $site_width}]
+place_macro -macro_name [[dict get $tag_macros 1] getName] -location [list $x $tag_y] -orientation $orient_east -exact
+

@@ -121,10 +121,11 @@ proc check {} {
   set target [config_value FLOORPLAN_UTILIZATION]
   set halo [config_value MACRO_ROWS_HALO_X]
   set aspect [config_value FLOORPLAN_ASPECT]
+  set tag_side [config_value FLOORPLAN_TAG_SIDE]
+  set tag_pins [config_value FLOORPLAN_TAG_PINS]
 
   # Outline and utilization
-  # The macro stack can set the outline above the area rule, so utilization may fall short of the
-  # target by up to 10 points, and placement repairs may raise it by up to 5.
+  # Placement repairs and the scan_en tree may raise utilization by up to 5 points over the start.
   set ratio [expr {double([$die dx]) / [$die dy]}]
   if {abs($ratio - $aspect) > 0.02} {
     fail [format "die is %.1f x %.1f um, ratio %.3f against %s" [micron [$die dx]] [micron [$die dy]] $ratio $aspect]
@@ -145,8 +146,8 @@ proc check {} {
   }
   set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
   puts [format "die %.3f x %.3f um, utilization %.1f%%" [micron [$die dx]] [micron [$die dy]] [expr {100 * $utilization}]]
-  if {$utilization < $target - 0.10 || $utilization > $target + 0.05} {
-    fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($target - 0.10)}] [expr {100 * ($target + 0.05)}]]
+  if {$utilization < $target - 0.02 || $utilization > $target + 0.05} {
+    fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($target - 0.02)}] [expr {100 * ($target + 0.05)}]]
   }
 
   # Macros
@@ -161,7 +162,7 @@ proc check {} {
       set expected [expr {$half == "lo" ? "MY" : "R0"}]
     } elseif {[regexp {u_tag_pipe_(\d)\W+u_tag_sram\W+u_macro$} $name -> half]} {
       dict set tags $half $inst
-      set expected [expr {$half == 0 ? "MY" : "R0"}]
+      set expected [expr {($half == 0) == ($tag_pins == "inward") ? "MY" : "R0"}]
     } else {
       fail "macro $name is not a data or tag macro"
       continue
@@ -201,8 +202,14 @@ proc check {} {
     }
     set tag_west [[dict get $tags 0] getBBox]
     set tag_east [[dict get $tags 1] getBBox]
-    if {[$tag_west xMax] >= [$tag_east xMin] || [$tag_west yMax] >= $row_y || [$tag_east yMax] >= $row_y} {
-      fail "tag macros do not face each other below the bank row"
+    set row_top [[[dict get $data 0 lo] getBBox] yMax]
+    if {$tag_side == "north"} {
+      set beside [expr {[$tag_west yMin] >= $row_top && [$tag_east yMin] >= $row_top}]
+    } else {
+      set beside [expr {[$tag_west yMax] <= $row_y && [$tag_east yMax] <= $row_y}]
+    }
+    if {[$tag_west xMax] >= [$tag_east xMin] || !$beside} {
+      fail "tag macros are not side by side $tag_side of the bank row"
     }
   }
 
