@@ -29,7 +29,7 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The flow is told to ignore the dates of the netlist and SDC, so a change to them, to the settings
 # or to the scripts of the floorplan and placement clears every stage here.
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR),floorplan.tcl pins.tcl tracks.tcl pdn.tcl pdn_post.tcl \
-  layer_rc.tcl scan_swap.tcl scan_stitch.tcl scan_common.tcl)
+  layer_rc.tcl scan_swap.tcl scan_stitch.tcl scan_enable.tcl scan_common.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl scan_order.tcl scan_common.tcl)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(PLACE_SCRIPTS)
@@ -64,7 +64,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl $(FLOW_DIR)extract.tcl
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@

@@ -131,3 +131,6 @@ foreach chain $ordered {
   puts "Scan chain $index: [llength $chain] flops, ends at [$last getName]"
   incr index
 }
+
+# scan_en tree
+source [file join [file dirname [info script]] scan_enable.tcl]
