@@ -68,6 +68,12 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # 17 ps at the fast corner. A larger margin buffers nearly every chain link.
 export HOLD_SLACK_MARGIN = 5
 
+# ECO on the routed database
+# Hold in ps and slew and capacitance in percent, from the correlation with sign-off.
+export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export EXTRACT_EXE = openroad
+
 # Fill
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -8,10 +8,37 @@ set_propagated_clock [all_clocks]
 # or the repair rebuffers long nets with them.
 set_dont_use $::env(DONT_USE_CELLS)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics as sign-off extracts them
+# Sign-off extracts with the open extractor, whose wire capacitance reads about 5% under this tool's
+# own, so each round writes a DEF, extracts it with flow/extract.tcl and reads the SPEF for each corner.
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_for_timing {} {
+  set ::env(DEF) $::env(RESULTS_DIR)/5_4_eco.def
+  set ::env(SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
+  write_def $::env(DEF)
+  exec $::env(EXTRACT_EXE) -no_splash -no_init -threads 1 -exit $::extract_script > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SPEF)
+  }
+
+  # Port budgets count from the mean clock arrival, so the constraints are read again on the extracted
+  # tree, and the SPEF once more for the loads that they set.
+  set ::clock_tree_built 1
+  source $::env(FUNC_SDC_FILE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+
+extract_for_timing
 report_worst_slack -max
 report_worst_slack -min
+
+# Test inputs
+# The functional constraints hold scan_en and test_mode at 0, and the timer then gives their nets no
+# slew at all. Sign-off checks the slew and load limits on them in every mode, so they are let free
+# while those limits are checked and repaired.
+set test_inputs [get_ports {scan_en test_mode}]
 
 # Pins and their places for every net, to find the wires that an edit breaks
 proc net_pins {} {
@@ -52,8 +79,10 @@ puts "ECO: [llength $port_buffers] port buffers held"
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
+  unset_case_analysis $test_inputs
   set slew_misses [sta::max_slew_violation_count]
   set capacitance_misses [sta::max_capacitance_violation_count]
+  set_case_analysis 0 $test_inputs
   puts "ECO round $round: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
   if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
     break
@@ -63,15 +92,16 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # The routed hold of the flow's own extraction read up to 10 ps above sign-off's at FF, so the ECO
-  # aims further than the earlier stages.
-  set ::env(HOLD_SLACK_MARGIN) 15
+  # The margins are sized from the correlation of this stage's figures with sign-off's, which
+  # runs/correlation.rst keeps.
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   repair_timing_helper
 
   # Timing repair resizes cells down for area, which can leave long nets over the slew limit, so the
   # electrical repair runs last.
-  # The flow's wire estimate read some slews about 10% under the sign-off extraction, hence the margins.
-  repair_design -slew_margin 30 -cap_margin 20
+  unset_case_analysis $test_inputs
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 $test_inputs
   detailed_placement
   set block [ord::get_db_block]
   set rewired 0
@@ -89,10 +119,17 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
 }
-report_worst_slack -max
-report_worst_slack -min
+
+# Figures for the correlation with sign-off
+foreach corner $::env(CORNERS) {
+  puts "ECO figures at corner $corner"
+  report_check_types -corner $corner -max_delay -min_delay -digits 1
+  unset_case_analysis $test_inputs
+  report_check_types -corner $corner -max_slew -max_capacitance -digits 1
+  set_case_analysis 0 $test_inputs
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
