@@ -206,8 +206,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2534c33, the last commit that changed rtl/. From then on an RTL change needs a reason from
-a report, a review or a failing test, named in its commit. The frozen design has these sizes, from the first whole
-sign-off run (runs/signoff_28e1fd0.rst) and the synthesis of the same RTL:
+a report, a review or a failing test, named in its commit. The frozen design has these sizes, from the synthesis of
+the same RTL and the floorplan at the specification's outline:
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +220,18 @@ sign-off run (runs/signoff_28e1fd0.rst) and the synthesis of the same RTL:
      - 54,077, of which 53,972 logic cells and 11,650 registers
    * - standard-cell area at synthesis
      - 7,386 um2, with scan flops counted as the plain flops they replace
-   * - cell area after routing
-     - 9,369 um2, with clock, repair and hold buffers
    * - macro area
      - 14,348 um2 (8 data and 2 tag macros)
    * - die
-     - 290.304 by 180.900 um, width to height 1.605:1
+     - 274.752 by 171.720 um (47,180 um2), width to height 1.6:1, the specification's outline
    * - core
-     - 285.984 by 176.580 um, 47.4% utilization after routing
+     - 270.432 by 167.400 um, 50.6% at the start with every flop at its scan size
+   * - macro stack
+     - tag macros on the north edge (46.8 um), a 2.4 um gap, the bank row (84 um) and the south strip (32.4 um)
+   * - bump lattice
+     - 6 columns by 4 rows at 50 um, south-west pad (VDD) centred at (12.376, 10.860) um
 
-The outline is set by the stack of macros across the height (tag macros, the gap for bank commands, the bank row and
-the north strip), not by the area rule, so utilization stays under the 50% of the specification. Meeting 50% would need
-a north strip too narrow for half of the crossing bus (design review, row R10). The floorplan document gives the
-derivation.
+The first full pass had a 290.304 by 180.900 um die, set by a taller macro stack. At the specification's outline the
+tag macros moved to the north edge, beside the L2 side and the fill buffer, and half of the crossing bus takes the
+south strip instead of a north strip. *Floorplan* gives the derivation, the track table and the three arrangements
+that were laid out (runs/floorplan_outline.rst).
