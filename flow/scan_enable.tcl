@@ -28,10 +28,11 @@ proc bisect {items size} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
-# Buffer for one cluster of input pins, placed at their centre
+# Buffer for one cluster of input pins, placed at their centre. The buffer and the net it drives take
+# different names, since a netlist cannot give one name to both.
 proc scan_en_buffer {cluster master name} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net
   set sum_x 0
@@ -67,7 +68,7 @@ set level 0
 set index 0
 set inputs {}
 foreach cluster [bisect $sinks $scan_en_leaf_size] {
-  lappend inputs [scan_en_buffer $cluster $scan_en_leaf_buffer "scan_en_tree_0_$index"]
+  lappend inputs [scan_en_buffer $cluster $scan_en_leaf_buffer "scan_en_0_$index"]
   incr index
 }
 puts "scan_en: $sink_count pins, $index leaf buffers"
@@ -76,7 +77,7 @@ while {[llength $inputs] > $scan_en_fanout} {
   set index 0
   set next {}
   foreach cluster [bisect $inputs $scan_en_fanout] {
-    lappend next [scan_en_buffer $cluster $scan_en_region_buffer "scan_en_tree_${level}_$index"]
+    lappend next [scan_en_buffer $cluster $scan_en_region_buffer "scan_en_${level}_$index"]
     incr index
   }
   set inputs $next
@@ -87,7 +88,7 @@ while {[llength $inputs] > $scan_en_fanout} {
 set port_box [[lindex [$scan_en_port getBPins] 0] getBBox]
 set port_x [$port_box xCenter]
 set port_y [$port_box yMin]
-set root [scan_en_buffer $inputs $scan_en_root_buffer "scan_en_tree_root"]
+set root [scan_en_buffer $inputs $scan_en_root_buffer "scan_en_root"]
 set root_inst [[lindex $root 2] getInst]
 set core [$block getCoreArea]
 $root_inst setLocation [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$root_inst getMaster] getWidth])}] [$core yMin]
