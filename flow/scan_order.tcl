@@ -42,6 +42,21 @@ proc scan_loads {net} {
   return $found
 }
 
+# Whether a net drives nothing but the given pin or port
+proc feeds_only {net tail} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && $iterm != $tail} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$bterm != $tail} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc same_leaf_links {chains} {
   set count 0
   foreach chain $chains {
@@ -81,14 +96,19 @@ for {set index 0} {$index < 16} {incr index} {
     error "scan chain $index has no flops"
   }
 
+  # A buffer whose output also feeds logic stays with the old last flop, so the walk stops there and
+  # the tail is the pin or port that it drives.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tail $port
   set net [$port getNet]
   set driver [driver_of $net]
-  while {$driver != "NULL" && [is_buffer [$driver getInst]]} {
+  while {$driver != "NULL" && [is_buffer [$driver getInst]] && [feeds_only $net $tail]} {
     set tail [[$driver getInst] findITerm A]
     set net [$tail getNet]
     set driver [driver_of $net]
+  }
+  while {$driver != "NULL" && [is_buffer [$driver getInst]]} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
   }
   if {$driver == "NULL" || [$driver getInst] != [lindex $chain end]} {
     error "scan_out\[$index\] is not driven from the end of chain $index"
