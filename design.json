@@ -60,7 +60,8 @@
       "+test=resets",
       "+test=directed_a",
       "+test=directed_b",
-      "+test=directed_c"
+      "+test=directed_c",
+      "+test=directed_d"
     ]
   },
   "spec": "doc/spec.rst",

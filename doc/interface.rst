@@ -120,10 +120,15 @@ edge where it samples that beat.
 
 The cache reserves a credit for every beat when it grants a load and gives the reservation back if the load misses.
 With fewer than 10 credits a core cannot take a beat every cycle. The count of 10 is derived in the specification
-(section Return credits) and is the count that the peak throughput test runs with. A 16-dword load is granted only
-while the core holds two credits, because its second beat follows its first on the next cycle. So a core must give
-at least 2 credits to receive 16-dword loads, and with 1 credit it receives loads of up to 8 dwords, one beat at a
-time.
+(section Return credits) and is the count that the peak throughput test runs with.
+
+A 16-dword load is granted only while the core holds two credits, because its second beat follows its first on the
+next cycle. A load that finds one credit, for example because the credit of an earlier beat is still with the core,
+waits until the second credit is counted and then returns both beats back to back. While it waits, the core's later
+loads wait behind it and so do the fills of its tag half, which can hold up the misses of every core. A core that
+gives the cache only 1 credit must therefore never send a 16-dword load, because the load would never be granted and,
+with the fills of its tag half held, the misses of every core would stop. With 1 credit a core receives loads of up
+to 8 dwords, one beat at a time.
 
 L2 request port
 ~~~~~~~~~~~~~~~
@@ -381,8 +386,9 @@ on the new data.
    * - ``CTRL`` written during traffic
      - takes effect for grants after the access completes; grants during the access may use either value
 
-The cache grants every waiting load within a bounded number of cycles, whatever the other cores do, as long as the
-core returns its credits and the L2 answers its requests.
+The cache grants every waiting load within a bounded number of cycles, whatever the other cores do, as long as every
+core returns its credits and the L2 answers its requests. The bound does not hold while another core's 16-dword load
+waits for its second credit (section Return credits), since the fills of that load's tag half wait with it.
 
 Resets
 ------

@@ -24,7 +24,8 @@ cycle late, and inputs that changed on the edge itself would reach them one cycl
      - offer loads from a per-core list with random or forced valid patterns, drive random values on the request
        while valid is low, give each load a destination register that no outstanding beat of that core uses, hand
        over the core's credit budget after reset and return one credit per beat after a random delay (0 in the peak
-       and power runs, which is the earliest the interface allows)
+       and power runs, which is the earliest the interface allows); a test can make a core keep its credits for a
+       while
    * - L2 agent
      - takes line requests with random back-pressure, captures the line's data when it accepts the request, and
        sends the two beats of each fill after a random latency, in random order and interleaved with other fills,
@@ -56,7 +57,10 @@ These checks run in every run, on every cycle.
   carries ``dest + 8`` in the cycle right after the first.
 - ``ret_pending`` equals the wave's outstanding loads after the beat, counting loads accepted on the edge that loaded
   the port register and not those accepted one edge later.
-- No core receives more beats than the credits it has given since the last core reset.
+- No core receives more beats than the credits it has given since the last core reset, and the first beat of a
+  16-dword load comes only while the cache holds both of its credits.
+- The bench never sends a 16-dword load from a core that gives fewer than 2 credits, which the interface forbids.
+  The reference model fails the run if it does.
 - While ``ret_valid`` is low every ``ret_*`` output holds its last value.
 - ``l2_req_valid`` stays high with address and ID unchanged until the transfer, an ID is not reused before both beats
   of its fill were sent, no line is requested while a request for the same line is outstanding, and no more fill
@@ -117,6 +121,8 @@ Runs
      - register map, invalidate of an outstanding miss (with the fill's beats in random and in reverse order),
        invalidate-all of sixteen outstanding misses, pending cut-off, abandoned command, register reset in an
        invalidate, stale acknowledge
+   * - ``+test=directed_d``
+     - named wait on a waking entry, waits beside streams, 16-dword loads on two credits
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
@@ -262,6 +268,64 @@ Directed tests
        line ``0x3080``, whose memory has changed, and ``COMMAND`` = 2; the abandoned access must not be
        acknowledged, the first acknowledge after the reset must come after core 0's load returned, and a load of
        ``0x3080`` after the command must miss and return the new data
+   * - named wait on a waking entry
+     - directed_d
+     - fourteen held misses of tag half 1 take miss-table entries 15 to 2, line L of half 1 takes entry 1, and core
+       1's one-dword miss on line X of half 0 takes entry 0 (the L2 request IDs are checked); with ``CTRL`` = 3 both
+       fills get a bad check bit, so core 1 misses again once X has filled and, with no entry free, waits on the
+       lowest unfilled entry; X's beats go at edges T and T + 1 and L's at T + d and T + d + 1; while L fills before
+       that compare, core 1 waits on held entry 2 and X is requested again only after the release, and at the first
+       d that requests X before the release (d = 5 on the RTL) the wait outcome lands in the cycle in which entry 1
+       wakes; d runs from 2 to 7 with the probe in entry 0 of core 1's request queue, and that d and the one before
+       it run with the probe in entries 1, 2 and 3; the sweep must cross that d in every entry, every load must
+       complete within 3,000 cycles of the release, and ``TAG_ERROR_COUNT`` must rise by 2 a round
+   * - waits beside streams
+     - directed_d
+     - in each tag half, cores 0 and 1 and then cores 2 and 3 stream 16-dword hits on even and odd edges; the third
+       core (2, then 0) sends one-dword hits to each bank at four phases, and misses whose beat 1 is sent at four
+       phases once beat 0 is written; a bank 1 hit must load the port register within 13 edges of its acceptance, a
+       bank 0 hit within 10, and ``l2_fill_credit`` for the bank 1 beat must come within 7 edges of the beat (see
+       Wait bounds)
+   * - 16-dword loads on two credits
+     - directed_d
+     - core 0 gives exactly 2 credits and returns each at the earliest; a lone 16-dword hit has its first beat in
+       the port register within 8 edges, a stream of twelve has first beats exactly 10 edges apart, and one sent
+       behind a one-dword hit whose credit the core keeps for 0, 1, 2, 6 or 40 cycles has its first beat in the
+       port register exactly 7 edges after the edge that counts that credit, with the second beat right after
+
+Wait bounds
+~~~~~~~~~~~
+
+The fairness rules of *Lookup pipeline* (sections Reservations, Fairness bound and Fill slots) limit how long a pick or
+a fill write can wait, and waits beside streams checks those limits at the ports. Two cores stream 16-dword hits in
+one tag half, one granted on even and one on odd cycles, so every cycle's grant holds bank 1 for the first reads of
+the next cycle's grants. Edges are counted from the accepting edge, as for the hit latency.
+
+- A one-dword hit of bank 1 is first decided at edge 2. Bank 1 is held by the previous cycle's 16-dword grant at
+  every decision, so the pick fails at edges 2 to 5 and is starving from edge 6. At edge 6 bank 1 is still held by
+  the grant of edge 5, but the half grants no 16-dword pick in that cycle, so the hit is granted at edge 7 and loads
+  the port register at edge 13.
+- A one-dword hit of bank 0 meets only the cycle's own primary pick, since a 16-dword grant holds bank 0 for its own
+  cycle alone. Round robin over the three cores with picks grants it by edge 4, and it loads the port register by
+  edge 10.
+- A fill beat's bank write request is loaded one edge after the beat is sampled and is granted at the next edge. The
+  bank write and ``l2_fill_credit`` come 3 edges after the grant, and the L2 samples the credit one edge later, 6
+  edges after the beat on an idle cache. A bank 1 write waits one cycle at most for the previous cycle's 16-dword
+  grant, and with no starving pick in the half nothing holds it longer, so the credit comes within 7 edges.
+
+On the RTL the longest waits are 13 edges for bank 1 hits, 9 for bank 0 hits and 7 for the fill credits, so both
+bounds that bank 1 sets are reached.
+
+The figures of 16-dword loads on two credits come from the table of the specification (section Return credits). A
+credit counted at edge K serves a grant at K + 1, whose first beat loads the port register at K + 7. The second credit
+of a 16-dword grant at G is counted at G + 9, so a core with 2 credits is granted again at G + 10.
+
+The one-credit rule of the interface was settled by a single run at the ports, outside the runs above, in which core
+0 gave 1 credit and sent a 16-dword hit. The load did not return, core 0's later loads in both tag halves waited
+behind it, and misses of other cores in its tag half waited with their beats held in the fill buffer. Once the buffer
+was full, misses in the other half waited too, while hits of other cores went on. A second credit some 470 cycles
+later released every load, and the 16-dword load returned both beats back to back. A run that sent the same load
+while core 0 gave 1 credit throughout ended with the watchdog.
 
 Design review coverage
 ----------------------
@@ -293,7 +357,7 @@ Design review coverage
    * - R10
      - no bench test, the floorplan's track table and the first global route cover it
    * - R11
-     - one-credit misses (directed_b)
+     - one-credit misses (directed_b), 16-dword loads on two credits (directed_d)
    * - R12
      - ``+test=peak`` at exactly 10 credits
    * - R13
@@ -312,7 +376,7 @@ Design review coverage
    * - ``ret_pending`` cut-off on the edge that loads the last beat
      - pending cut-off (directed_c)
    * - fairness against two 16-dword streams, and against one-beat loads taking each returned credit
-     - bank fairness and credit fairness (directed_b)
+     - bank fairness and credit fairness (directed_b), with the bounds of waits beside streams (directed_d)
    * - a command after a register reset is not acknowledged by the abandoned one
      - abandoned command and stale acknowledge (directed_c)
 
@@ -363,9 +427,9 @@ All seven pass on the RTL.
 Mutation survivors
 ------------------
 
-The sign-off mutation check left six survivors with the earlier bench. Three are now caught by new checks. Of the
-other three, one cannot change any output, one only delays a fill write or a starving pick by a cycle or two, and one
-needs a timing that no directed test here reaches.
+The sign-off mutation check left six survivors with the earlier bench. Five are now caught by new checks, and the
+sixth cannot change any output. With ``+test=directed_d`` in the runs, the check catches 29 of the 30 mutants drawn
+over all modules and all 20 drawn in control logic, with survivor 25 left.
 
 .. list-table::
    :header-rows: 1
@@ -384,14 +448,17 @@ needs a timing that no directed test here reaches.
    * - 18
      - When a half 0 outcome parks a load of core 1 on entry ``e``, the queue checks the wake-up of entry ``e``
        with bit 0 cleared.
-     - Not caught. The load hangs only when its outcome to wait on an odd entry lands in the very cycle that the
-       entry wakes. Rule 3 rules this out for a match, and a wait on a named entry reached it once in all runs, in
-       half 1. The odd-entry sweep of lookups around a fill was added for it but does not reach that cycle.
+     - Named wait on a waking entry (directed_d). The load hangs only when its outcome to wait on an odd entry
+       lands in the very cycle that the entry wakes. Rule 3 rules this out for a match, and a tag write closes its
+       own half to the lookups that could reach that cycle, so only a wait on a named entry of the other tag half
+       can. At d = 5, with the probe in entry 0 of core 1's queue, the load parks on entry 1 after entry 1 has
+       woken and does not complete within 3,000 cycles of the release. Caught.
    * - 20
      - One core's 16-dword pick ignores a waiting bank 1 fill write and a starving pick that needs bank 1.
-     - Not caught, and no check is added. The other cores are still held back and the core itself is granted at
-       most every second cycle, so bank 1 is free again within about two cycles. The change only delays the fill
-       write or the starving pick, and no port bounds that delay.
+     - Waits beside streams (directed_d). When that core's turn falls in the cycle in which the half holds 16-dword
+       picks back, it is granted and bank 1 stays taken for one more cycle. The bank 1 hit then takes 14 edges and
+       the bank 1 fill credit 8, one over each bound of Wait bounds, in the streams of cores 2 and 3 in half 0.
+       Caught.
    * - 25
      - When entry ``i`` of core 0's queue is picked, the counted flags gathered from the entries before it are
        dropped.
@@ -416,8 +483,6 @@ Not checked
 
 - Whether the cache merged loads. ``CTRL`` bit 0 changes only performance, so the bench checks the data and the
   register value, not the merge itself.
-- A 16-dword load from a core that holds one credit. Its second beat must follow the first in the next cycle, and the
-  first beat's credit cannot return in time, so the bench never sends one.
 - Whether a write to a read-only register reports an error, which the interface leaves open. Only its lack of effect
   on ``ID`` is checked.
 - A random start state of the design, which the sign-off gate simulation covers.

@@ -190,6 +190,8 @@ module algedi_sdc_tb;
   int        credit_budget[4];
   int        credit_delay_max[4];
   longint    credit_due[4][$];
+  bit        credit_hold[4];
+  longint    credit_edges[4][$];
   bit        credits_started;
   bit        probe_in_reset;
   longint    last_latency;
@@ -216,6 +218,9 @@ module algedi_sdc_tb;
   fill_t       fills[$];
   fill_t       forced_order[$];
   int unsigned requests_of_line[line_t];
+  bit [3:0]    id_of_line[line_t];
+  longint      beat_edge[bit [42:0]];
+  longint      fill_credit_edges[$];
   longint      l2_requests_seen;
   bit          l2_prev_stalled;
   bit [41:0]   l2_prev_addr;
@@ -298,12 +303,15 @@ module algedi_sdc_tb;
     for (int c = 0; c < 4; c++) begin
       load_queue[c].delete();
       credit_due[c].delete();
+      credit_hold[c] = 0;
+      credit_edges[c].delete();
       offering[c] = 0;
       for (int d = 0; d < 256; d++)
         dest_busy[c][d] = 0;
     end
     fills.delete();
     forced_order.delete();
+    fill_credit_edges.delete();
     l2_credits = 4;
     l2_prev_stalled = 0;
   endfunction
@@ -440,8 +448,10 @@ module algedi_sdc_tb;
 
   task automatic monitor_credits();
     for (int c = 0; c < 4; c++)
-      if (ret_credit[c] && core_rst_n)
+      if (ret_credit[c] && core_rst_n) begin
         model.credit_given(c);
+        credit_edges[c].push_back(edge_count);
+      end
   endtask
 
   // A transfer on the first two edges after the fall is legal, and the model drops it at the third.
@@ -480,6 +490,7 @@ module algedi_sdc_tb;
         model.line_request(l2_req_addr, l2_req_id);
         requests_of_line[l2_req_addr] = requests_of_line.exists(l2_req_addr) ?
                                         requests_of_line[l2_req_addr] + 1 : 1;
+        id_of_line[l2_req_addr] = l2_req_id;
         l2_requests_seen++;
         schedule_fill(l2_req_id, l2_req_addr, model.current_version(l2_req_addr));
         last_progress = edge_count;
@@ -493,6 +504,7 @@ module algedi_sdc_tb;
     end
     if (l2_fill_credit === 1'b1 && core_rst_n && core_low_edges == 0) begin
       l2_credits++;
+      fill_credit_edges.push_back(edge_count);
       if (l2_credits > 4)
         fail("fill credit returned beyond the four the L2 holds");
     end
@@ -511,10 +523,11 @@ module algedi_sdc_tb;
 
       // credits
       if (!credits_started) begin
+        model.set_credit_budget(c, credit_budget[c]);
         for (int k = 0; k < credit_budget[c]; k++)
           credit_due[c].push_back(edge_count);
       end
-      if (credit_due[c].size() > 0 && credit_due[c][0] <= edge_count) begin
+      if (credit_due[c].size() > 0 && credit_due[c][0] <= edge_count && !credit_hold[c]) begin
         void'(credit_due[c].pop_front());
         next_ret_credit[c] = 1;
       end else begin
@@ -592,6 +605,7 @@ module algedi_sdc_tb;
         next_l2_fill_beat = fill.beat;
         next_l2_fill_data = model.line_half(fill.line, fill.version, fill.beat);
         model.fill_beat_sent(fill.id);
+        beat_edge[{fill.line, fill.beat}] = edge_count + 1;
         last_progress = edge_count;
       end else begin
         next_l2_fill_valid = 0;
@@ -751,6 +765,7 @@ module algedi_sdc_tb;
       return;
     end
     credit_budget[core] = budget;
+    model.set_credit_budget(core, budget);
     for (int k = 0; k < extra; k++)
       credit_due[core].push_back(edge_count);
   endtask
@@ -2405,6 +2420,302 @@ module algedi_sdc_tb;
     test_stale_acknowledge();
   endtask
 
+  // waking entries, bounded waits and 16-dword loads on two credits
+
+  // Ends the run at once when loads hang, so a later step does not wait on the same loads again.
+  task automatic settle_or_stop(string step, int limit);
+    int errors_before;
+    errors_before = model.errors;
+    wait_quiet(limit);
+    if (model.errors != errors_before) begin
+      fail($sformatf("%s: loads or fills did not settle in %0d cycles", step, limit));
+      model.show_outstanding();
+      finish_run();
+    end
+  endtask
+
+  // A half 0 miss of core 1 that finds no free miss-table entry waits on the lowest unfilled entry, here entry 1,
+  // while entry 1's own tag write lands. Fourteen held misses of tag half 1 take entries 15 to 2, line L of half 1
+  // takes entry 1 and the probe's line X of half 0 takes entry 0. Both fills are written with a bad check bit, so
+  // the probe misses again once X has filled and, with no entry free, waits on entry 1. X's beats go at edge T and
+  // T + 1, L's at T + d and T + d + 1. For small d, L is already filled at the probe's compare, so the probe waits
+  // on held entry 2 and X is requested again only after the release. On the first d on which X is requested
+  // again before the release, the probe's wait outcome lands in the very cycle in which entry 1 wakes.
+  task automatic named_wait_round(int slot, int d, line_t resident, output bit early);
+    line_t  odd_line;
+    line_t  probe_line;
+    longint start;
+    int     held;
+    int     round;
+    round = 16 * slot + d;
+    wait_quiet();
+    l2_hold_all = 1;
+    start = l2_requests_seen;
+
+    // Core 1 takes four loads on consecutive edges into queue entries 0 to 3. The one in entry `slot` hits and
+    // leaves it free for the probe, which is accepted last, since a load takes the lowest free entry.
+    held = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (k == slot) begin
+        push_load(1, load_address(resident, $urandom_range(15), 0), 0, 6'(30), edge_count + 4, 1);
+      end else begin
+        push_load(1, load_address(make_line(64'h8000 + 16 * round + held, 2 * held + 1), $urandom_range(15), 0), 0,
+                  6'(30), edge_count + 4, 1);
+        held++;
+      end
+    end
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 4 && c != 1 && held < 14; k++) begin
+        push_load(c, load_address(make_line(64'h8000 + 16 * round + held, 2 * held + 1), $urandom_range(15), 0), 0,
+                  6'(30), 0, 1);
+        held++;
+      end
+    wait_requests(start + 14);
+    while (model.outstanding[1].size() > 3)
+      tick();
+
+    odd_line = make_line(64'h8800 + round, 31);
+    probe_line = make_line(64'h9000 + round, 40);
+    reg_write32(8'h04, 32'h3);
+    push_load(3, load_address(odd_line, $urandom_range(15), 0), 0, 6'(31), 0, 1);
+    wait_requests(start + 15);
+    push_load(1, load_address(probe_line, $urandom_range(15), 0), 0, 6'(32), 0, 1);
+    wait_requests(start + 16);
+    tick(10);
+    if (id_of_line[odd_line] != 1 || id_of_line[probe_line] != 0)
+      fail($sformatf("named wait (entry %0d, d %0d): line L took id %0d and line X id %0d, wanted 1 and 0", slot, d,
+                     id_of_line[odd_line], id_of_line[probe_line]));
+
+    // beats at T, T + 1, T + d and T + d + 1
+    start = edge_count + 2;
+    forced_order.push_back('{id: 0, beat: 0, line: probe_line, version: 0, due: 0});
+    forced_order.push_back('{id: 0, beat: 1, line: probe_line, version: 0, due: 0});
+    while (edge_count < start + d - 2)
+      tick();
+    forced_order.push_back('{id: 0, beat: 0, line: odd_line, version: 0, due: 0});
+    forced_order.push_back('{id: 0, beat: 1, line: odd_line, version: 0, due: 0});
+    while (forced_order.size() > 0)
+      tick();
+    if (beat_edge[{probe_line, 1'b1}] != start + 1 || beat_edge[{odd_line, 1'b1}] != start + d + 1)
+      fail($sformatf("named wait (entry %0d, d %0d): last beats at edges %0d and %0d, wanted %0d and %0d", slot, d,
+                     beat_edge[{probe_line, 1'b1}], beat_edge[{odd_line, 1'b1}], start + 1, start + d + 1));
+    tick(80);
+    early = requests_for(probe_line) >= 2;
+    if (early)
+      $display("named wait, queue entry %0d, d %0d: line X requested again before the release", slot, d);
+    else
+      $display("named wait, queue entry %0d, d %0d: line X requested again after the release", slot, d);
+
+    // Fills written after CTRL is back at 1 are good, and each bad fill is seen by exactly one lookup.
+    reg_write32(8'h04, 32'h1);
+    l2_hold_all = 0;
+    settle_or_stop($sformatf("named wait (entry %0d, d %0d)", slot, d), 3000);
+    model.tag_errors_expected += 2;
+    if (requests_for(probe_line) != 2)
+      fail($sformatf("named wait (entry %0d, d %0d): line X requested %0d times, wanted 2", slot, d,
+                     requests_for(probe_line)));
+  endtask
+
+  // The sweep of d finds the waking cycle with the probe in queue entry 0, and the other entries of core 1's queue
+  // run the d before it and that d.
+  task automatic test_named_wait_waking_entry();
+    line_t resident;
+    int    waking;
+    bit    early;
+    resident = make_line(64'h8F00, 42);
+    load_and_wait(0, line_address(resident), 4);
+    waking = -1;
+    for (int d = 2; d <= 7; d++) begin
+      named_wait_round(0, d, resident, early);
+      if (early && waking < 0)
+        waking = d;
+      if (!early && waking >= 0)
+        fail($sformatf("named wait: X waited for the release at d %0d, after an earlier request at d %0d", d, waking));
+    end
+    if (waking <= 2) begin
+      fail($sformatf("named wait: the sweep of d did not cross the waking cycle (first early d %0d)", waking));
+      return;
+    end
+    for (int slot = 1; slot < 4; slot++)
+      for (int d = waking - 1; d <= waking; d++) begin
+        named_wait_round(slot, d, resident, early);
+        if (early != (d == waking))
+          fail($sformatf("named wait: queue entry %0d at d %0d did not match entry 0", slot, d));
+      end
+    reg_expect(8'h1C);
+  endtask
+
+  // Waits beside two 16-dword streams in one tag half, against the bounds derived in the test plan: a one-dword
+  // hit of bank 1 reaches the port register at most 13 edges after its acceptance and one of bank 0 at most 10, and
+  // a bank 1 fill beat gives its fill credit back at most 7 edges after it was sampled. Cores a and b stream on even
+  // and odd edges, and the lone core is accepted at four phases against them.
+  task automatic test_waits_beside_streams();
+    int     groups[2][3] = '{'{0, 1, 2}, '{2, 3, 0}};
+    line_t  streamed[2][$];
+    line_t  lone[2];
+    longint longest[3] = '{0, 0, 0};
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 32; k++)
+        streamed[half].push_back(make_line(64'h6A00, 2 * k + half));
+      lone[half] = make_line(64'h6A01, 70 + half);
+      streamed[half].push_back(lone[half]);
+      preload(streamed[half]);
+      void'(streamed[half].pop_back());
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      for (int g = 0; g < 2; g++) begin
+        int a;
+        int b;
+        int c;
+        a = groups[g][0];
+        b = groups[g][1];
+        c = groups[g][2];
+        for (int k = 0; k < 300; k++) begin
+          push_load(a, line_address(streamed[half][k % 32]), 4, 6'(a), 0, 1, 0);
+          push_load(b, line_address(streamed[half][(k + 16) % 32]), 4, 6'(b), 0, 1, 1);
+        end
+        tick(30);
+
+        // one-dword hits of the lone core
+        for (int bank = 0; bank < 2; bank++)
+          for (int phase = 0; phase < 4; phase++) begin
+            int unsigned serial;
+            longint      latency;
+            accept_serials[c].delete();
+            push_load(c, {lone[half], bank[0], 5'(4 * $urandom_range(7))}, 0, 6'(c), edge_count + 3 + phase, 1);
+            while (accept_serials[c].size() == 0)
+              tick();
+            serial = accept_serials[c][0];
+            while (!finish_edge.exists(serial) && edge_count - accept_edge_of[serial] < 400)
+              tick();
+            latency = finish_edge.exists(serial) ? finish_edge[serial] - accept_edge_of[serial] : -1;
+            if (latency > longest[bank])
+              longest[bank] = latency;
+            if (latency < 0 || latency > (bank ? 13 : 10))
+              fail($sformatf("hit of bank %0d beside streams of cores %0d and %0d in half %0d: %0d edges, bound %0d",
+                             bank, a, b, half, latency, bank ? 13 : 10));
+            tick(5);
+          end
+
+        // bank 1 fill beats of the lone core's misses
+        for (int phase = 0; phase < 4; phase++) begin
+          line_t  missing;
+          longint sent;
+          missing = make_line(64'h6B00 + 8 * half + 4 * g + phase, 72 + 2 * phase + half);
+          hold_line[missing] = 1;
+          push_load(c, line_address(missing), 0, 6'(c), 0, 1);
+          while (requests_for(missing) == 0)
+            tick();
+          tick(4);
+          forced_order.push_back('{id: 0, beat: 0, line: missing, version: 0, due: 0});
+          while (forced_order.size() > 0)
+            tick();
+          tick(12 + phase);
+          fill_credit_edges.delete();
+          forced_order.push_back('{id: 0, beat: 1, line: missing, version: 0, due: 0});
+          while (forced_order.size() > 0)
+            tick();
+          sent = beat_edge[{missing, 1'b1}];
+          while (fill_credit_edges.size() == 0 && edge_count - sent < 400)
+            tick();
+          if (fill_credit_edges.size() > 0 && fill_credit_edges[0] - sent > longest[2])
+            longest[2] = fill_credit_edges[0] - sent;
+          if (fill_credit_edges.size() == 0 || fill_credit_edges[0] - sent > 7)
+            fail($sformatf("bank 1 fill beat beside streams of cores %0d and %0d in half %0d: credit at %0d edges, bound 7",
+                           a, b, half, fill_credit_edges.size() ? fill_credit_edges[0] - sent : -1));
+          hold_line[missing] = 0;
+          wait_core(c);
+        end
+
+        if (load_queue[a].size() == 0 || load_queue[b].size() == 0)
+          fail($sformatf("the streams of cores %0d and %0d ended before the waits were measured", a, b));
+        wait_loads();
+      end
+    end
+    $display("waits beside streams: bank 0 hits at most %0d edges, bank 1 hits %0d, bank 1 fill credits %0d",
+             longest[0], longest[1], longest[2]);
+  endtask
+
+  // 16-dword loads of a core that gives exactly 2 credits. A lone one is a hit of 8 edges, and a stream gets a
+  // grant every 10 cycles when each credit comes back at the earliest. One sent while a one-dword load holds the
+  // other credit waits for that credit, which the core keeps for 0 to 40 cycles, and has its first beat in the port
+  // register 7 edges after the edge that counts it.
+  task automatic test_wide_loads_two_credits();
+    line_t  lines[$];
+    longint firsts[$];
+    int     hold_lengths[5] = '{0, 1, 2, 6, 40};
+    restart(2, 16, 16, 16);
+    credit_delay_max[0] = 0;
+    lines.delete();
+    for (int k = 0; k < 8; k++)
+      lines.push_back(make_line(64'h6C00, 100 + k));
+    preload(lines);
+
+    // lone loads
+    foreach (lines[k]) begin
+      int unsigned serial;
+      accept_serials[0].delete();
+      push_load(0, line_address(lines[k]), 4, 6'(33), 0, 1);
+      wait_core(0);
+      serial = accept_serials[0][0];
+      if (finish_edge[serial] - 1 - accept_edge_of[serial] > 8)
+        fail($sformatf("lone 16-dword hit with two credits took %0d edges to its first beat",
+                       finish_edge[serial] - 1 - accept_edge_of[serial]));
+    end
+
+    // a stream, in first-beat order since the two tag halves take turns
+    accept_serials[0].delete();
+    for (int k = 0; k < 12; k++)
+      push_load(0, line_address(lines[k % 8]), 4, 6'(34), 0, 1);
+    wait_core(0);
+    firsts.delete();
+    foreach (accept_serials[0][k])
+      firsts.push_back(finish_edge[accept_serials[0][k]] - 1);
+    firsts.sort();
+    for (int k = 1; k < firsts.size(); k++)
+      if (firsts[k] - firsts[k - 1] != 10)
+        fail($sformatf("16-dword stream with two credits: first beats %0d edges apart, expected 10",
+                       firsts[k] - firsts[k - 1]));
+
+    // the second credit comes back late
+    foreach (hold_lengths[i]) begin
+      int unsigned short_load;
+      int unsigned long_load;
+      longint      counted;
+      accept_serials[0].delete();
+      credit_edges[0].delete();
+      credit_hold[0] = hold_lengths[i] > 0;
+      push_load(0, load_address(lines[i], $urandom_range(15), 0), 0, 6'(35), 0, 1);
+      push_load(0, line_address(lines[i + 1]), 4, 6'(35), 0, 1);
+      while (accept_serials[0].size() < 2)
+        tick();
+      short_load = accept_serials[0][0];
+      long_load = accept_serials[0][1];
+      while (!finish_edge.exists(short_load))
+        tick();
+      tick(hold_lengths[i]);
+      credit_hold[0] = 0;
+      wait_core(0);
+      counted = -1;
+      foreach (credit_edges[0][k])
+        if (counted < 0 && credit_edges[0][k] > finish_edge[short_load])
+          counted = credit_edges[0][k];
+      if (counted < 0 || finish_edge[long_load] - 1 != counted + 7)
+        fail($sformatf("16-dword load waiting for a credit held %0d cycles: credit at edge %0d, first beat at %0d",
+                       hold_lengths[i], counted, finish_edge[long_load] - 1));
+    end
+  endtask
+
+  task automatic test_directed_d();
+    run_step("named_wait_waking_entry");
+    test_named_wait_waking_entry();
+    run_step("waits_beside_streams");
+    test_waits_beside_streams();
+    run_step("wide_loads_two_credits");
+    test_wide_loads_two_credits();
+  endtask
+
   initial begin
     model = new();
     edge_count = 0;
@@ -2492,6 +2803,7 @@ module algedi_sdc_tb;
       "directed_a":  test_directed_a();
       "directed_b":  test_directed_b();
       "directed_c":  test_directed_c();
+      "directed_d":  test_directed_d();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -37,6 +37,7 @@ package sdc_reference_pkg;
     int unsigned next_serial;
 
     // return credits held by the cache
+    int          credit_budget[4];
     int          credits_given[4];
     int          beats_taken[4];
 
@@ -195,6 +196,9 @@ package sdc_reference_pkg;
       load.late = 0;
       if (size > 4)
         fail($sformatf("bench sent reserved size %0d on core %0d", size, core));
+      if (size == 4 && credit_budget[core] < 2)
+        fail($sformatf("bench sent a 16-dword load on core %0d, which gives %0d credits", core,
+                       credit_budget[core]));
       outstanding[core].push_back(load);
       wave_count[core][wave]++;
       loads_accepted++;
@@ -229,6 +233,12 @@ package sdc_reference_pkg;
                        core, dest, wave, count));
         return 0;
       end
+
+      // Both credits of a 16-dword load are reserved at its grant, before its first beat.
+      if (outstanding[core][match].size == 4 && outstanding[core][match].beats_seen == 0 &&
+          credits_given[core] - beats_taken[core] < 2)
+        fail($sformatf("core %0d: 16-dword load %0d returned while the cache held %0d credits", core,
+                       outstanding[core][match].serial, credits_given[core] - beats_taken[core]));
 
       beats_taken[core]++;
       if (beats_taken[core] > credits_given[core])
@@ -316,6 +326,11 @@ package sdc_reference_pkg;
 
     function void credit_given(int core);
       credits_given[core]++;
+    endfunction
+
+    // A core that gives fewer than 2 credits must never send a 16-dword load.
+    function void set_credit_budget(int core, int budget);
+      credit_budget[core] = budget;
     endfunction
 
     function int outstanding_loads();
