@@ -3,8 +3,10 @@ Design review
 
 The plan of algedi-sdc was reviewed before design work by readers who had no part in it and got only the requirements
 and the plan. Each fault below was shown with a concrete failing case. Rows R1 to R14 come from the first review of the
-plan, and rows S1 to S5 from a second review of the plan and the requirements. The last column names the test or run
-that covers the row, as it stands in the testbench and run records now.
+plan, and rows S1 to S5 from a second review of the plan and the requirements. Rows F1 to F7 come from a review of the
+floorplan at the specification's outline, by a reader given only the requirements and the floorplan document. Row T1
+is a weakness that a directed test found. The last column names the test or run that covers the row, as it stands in
+the testbench and run records now.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +82,11 @@ that covers the row, as it stands in the testbench and run records now.
      - With M1 to M4 blocked over the macros, M6 carried about 84% of its usable tracks at a cut through a tag macro and
        the bank row, and hot-spot straps on M6 overflowed it.
      - serious
-     - Half the crossing bus runs through a north strip sized for it, M6 straps stay sparse over the bank row, and
-       hot-spot work uses M5, M8 and vias.
-     - the track table of the floorplan document, and the global-route congestion map of runs/signoff_28e1fd0.rst, whose overflow sits at the tag macros' pin edges rather than in the bank row; detailed routing leaves no violation
+     - Half the crossing bus runs through a strip of cells beside the bank row (the south strip at the outline), M6
+       straps stay sparse over the bank row, and hot-spot work uses M5, M8 and vias.
+     - the track table of the floorplan document, and the global route of runs/floorplan_outline.rst (layout 6), whose
+       55 tracks over the derated capacity sit in the south strip, none in the bank row; detailed routing leaves no
+       violation
    * - R11
      - A 16-dword grant reserved one credit for two beats, and a miss kept its reservation.
      - minor
@@ -142,3 +146,56 @@ that covers the row, as it stands in the testbench and run records now.
        acknowledges it. The next access waits for the abandoned one to clear. ``reg_rst_n`` lasts long enough for the
        fall to be seen.
      - abandoned command after ``reg_rst_n`` alone (``+test=directed_c``)
+   * - F1
+     - The track table counted all of M4 in the south strip, but every M5 strap drops a via stack to each rail of
+       its net, whose M4 pads take about a third of M4 along a long run: 928 tracks, not 1,139. It also left out the
+       far side's queue heads and hit results that cross a tag macro, about 200 nets. The worst cut then carries about
+       1,580 nets on 2,214 usable tracks (71%), and the tag band about 92%.
+     - minor
+     - The track table counts M4 at two thirds in bands of rows and lists those nets.
+     - the global route of layout 6 in runs/floorplan_outline.rst: 55 tracks over, all in the south strip, and detailed
+       routing without a violation (runs/closure.rst)
+   * - F2
+     - The floorplan document gave the height as 318 rows; it is 636 rows of 0.27 um (318 pairs).
+     - minor
+     - Corrected in the floorplan document.
+     - the floorplan step prints the die, 274.752 by 171.720 um
+   * - F3
+     - The floorplan document gave M8 and M9 a resistance of 8.4 and 8.9 mohm per um, which would hide most of the drop;
+       the values set are 8.4e-3 and 8.9e-3 in the platform's kohm, so 8.4 and 8.9 ohm per um.
+     - minor
+     - Corrected in the floorplan document. Sign-off's IR check takes the kit's resistances whatever the flow sets.
+     - the IR run of runs/closure.rst
+   * - F4
+     - The reader found from the router's source that it reads M7's capacity about 1% high, not the 8% that the larger
+       M7 derating takes back, so M7 would be derated about 6% too far.
+     - minor
+     - None. The router's own resource report reads M7 at 851,691 against 1,576,415 on M5, which has exactly twice the
+       block's M7 tracks, so it counts M7 8.1% above two tracks in three, and the derating stands.
+     - the global-route resource table of each run (runs/floorplan_outline.rst)
+   * - F5
+     - The integration notes asked that every bump land whole on its pad at the largest accumulated offset. With a
+       16 um bump on a 16 um pad that fails for every copy but the aligned one.
+     - minor
+     - The check asks that each bump land on whole M9 straps of its own net and on none of the other net's, which
+       holds for offsets of -2.5 to +5.6 um.
+     - runs/bump_offset.rst
+   * - F6
+     - The floorplan check's rule "off the 2.16 um grid" would reject the plan's own macro places in x, none of which is
+       a multiple of 2.16 um.
+     - minor
+     - The rule applies in y only, as the check does; the document now says so.
+     - the floorplan check in CI
+   * - F7
+     - The block's share of the 3% IR limit was not stated, so the grid could not be judged against a number.
+     - minor
+     - The README gives the block's own drop at 1.25 times the power-virus power, and the integration notes leave the
+       rest of 3% to the top.
+     - the IR run of runs/closure.rst
+   * - T1
+     - A 16-dword load that finds one credit waits for the second, and the fills of its tag half wait with it, so a core
+       whose credit comes back late holds up the misses of every core; with only 1 credit the load is never granted.
+     - minor
+     - The RTL is frozen. The interface forbids a 16-dword load from a core that gives only 1 credit and states that
+       the wait bound does not hold while such a load waits; the reference model checks it.
+     - 16-dword loads on two credits with the second credit late by 0 to 40 cycles (``+test=directed_d``)

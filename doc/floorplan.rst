@@ -23,8 +23,8 @@ Outline
 -------
 
 The outline is the specification's: a rectangle of width to height 1.6:1 at a starting utilization
-of 50%, at most 47,200 um2. The die is 274.752 by 171.720 um (47,180 um2). The height is 318 rows
-(``FLOORPLAN_DIE_HEIGHT``), and the width is 1.6 times the height, which is exactly 159 steps of
+of 50%, at most 47,200 um2. The die is 274.752 by 171.720 um (47,180 um2). The height is 636 rows of
+0.27 um (``FLOORPLAN_DIE_HEIGHT``), and the width is 1.6 times the height, which is exactly 159 steps of
 1.728 um (32 sites and nine M7 reservation periods). The core margin is 2.16 um on every side, which
 is eight rows and 40 sites, so the core is 270.432 by 167.400 um.
 
@@ -150,8 +150,8 @@ counts the horizontal tracks that cross such a cut.
      - M6 (M4 and M6 in the 1.8 um above the macro)
      - 733
      - 550
-     - fill and L2 nets that pass the tags, tag pipeline
-     - about 60%
+     - about 300 fill and L2 nets, about 200 of the far side's queue heads and hit results
+     - about 92%
    * - gap between tags and banks
      - 2.40
      - M4, M6
@@ -168,21 +168,23 @@ counts the horizontal tracks that cross such a cut.
      - 57%
    * - south strip
      - 32.40
-     - M4, M6
-     - 1,139
-     - 854
+     - M4 (two thirds), M6
+     - 928
+     - 696
      - 512 of the bus, register block
-     - 60% and more
+     - 74% and more
    * - total
      - 167.40
      -
-     - 3,163
-     - 2,372
-     - about 1,400
-     - about 60%
+     - 2,952
+     - 2,214
+     - about 1,580
+     - about 71%
 
 M4 has a track every 0.048 um and M6 every 0.064 um. An M6 strap of the grid takes 7 tracks, and
-there is one every 5.4 um. Usable tracks are what is left after the router's 25% derating. M2 is
+there is one every 5.4 um. In a band of rows, every M5 strap drops a via stack to each rail of its
+net, and the M4 pads of those stacks take about a third of the M4 tracks along any long run, so M4
+counts at two thirds there. Usable tracks are what is left after the router's 25% derating. M2 is
 left out of the count, because the cells under each band use most of it.
 
 The first layout carried half of the bus through a 36 um north strip, beside the fill buffer, and
@@ -283,8 +285,8 @@ landings join them there. A landing is an M7 rectangle as long as the M6 strap i
 the block's own M7 tracks, with two cuts of V6 and two of V7 at 0.144 um. There is one every
 1.92 um along each strap, so a landing takes no reserved track and one block track in twenty at each
 strap. M8 joins M9 with vias at a cut pitch of 0.114 um, as the kit's spacing rules need. The
-platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4 and 8.9 mohm per um for
-them in every step.
+platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4 and 8.9 ohm per um for
+them in every step (8.4e-3 and 8.9e-3 in the platform's kohm).
 
 The floorplan step ends with ``check_power_grid`` on VDD and VSS, and the floorplan check repeats it
 on the placed layout.
@@ -359,7 +361,7 @@ following:
 
 - a die off 1.6:1, or utilization more than 2 points under or 5 points over the 50% target
 - a macro that is missing, turned, out of the row, not side by side on the side of the bank row that
-  ``FLOORPLAN_TAG_SIDE`` gives, not fixed, or off the 2.16 um grid, or a bank channel outside 16 to
+  ``FLOORPLAN_TAG_SIDE`` gives, not fixed, or off the 2.16 um grid in y, or a bank channel outside 16 to
   24 um
 - a cell within a macro's 2 um keep-out
 - a port off its edge, a signal pin outside M2 to M7, or a supply pin off M9
@@ -386,5 +388,6 @@ row of six copies. The top must check at the largest accumulated offset that eve
 whole on its pad and on its net's M9 straps, and run the static IR drop there. In y, M7 sets no
 constraint, and copies step by multiples of 100 um (200 um for this height).
 
-The static drop limit of the specification is split between the block and the top, since their
-drops add.
+The static drop limit of the specification, 3% per rail at 1.25 times the power-virus power, is split
+between the block and the top, since their drops add. The block's own drop with ideal bumps is given
+in the README with its run; the top's grid and bumps may take the rest of the 3%.

@@ -134,8 +134,8 @@ the strip next to those stretches, where the bus comes down from the bank row.
 What limits it
 --------------
 
-Wherever a tag macro stands over a data macro, a vertical cut keeps M6 alone over both, 1,452
-usable tracks of 2,372, and the rest of the 1,024-bit crossing bus must take the south strip. The
+Wherever a tag macro stands over a data macro, a vertical cut keeps M6 alone over both, 1,453
+usable tracks of 2,214 (the floorplan document's track table), and the rest of the 1,024-bit crossing bus must take the south strip. The
 tag macro is 33.25 um wide and a channel 16 um, so 17 um of such cuts lie under each tag wherever it
 stands. The remaining 55 tracks sit there. The detailed router routes layout 6 without a violation
 (runs/closure.rst), so the outline is met and no floorplan item stays open.
