@@ -8,14 +8,23 @@ block was signed off.
 Placement of copies
 -------------------
 
-The block is 290.304 by 180.900 um. Copies must step by a multiple of 0.192 um in x, which is the period of the M7
+The block is 274.752 by 171.720 um. Copies must step by a multiple of 0.192 um in x, which is the period of the M7
 tracks that the block leaves free for the shader-array bus (one in three, on a 64 nm pitch). The chip's bumps sit at a
 50 um pitch in a VDD and VSS checkerboard, so the bump lattice repeats every 100 um. Both conditions hold together only
 at multiples of 600 um, so in x the top steps by the multiple of 0.192 um nearest to the wanted multiple of 100 um. A
 step of 300.096 um (1,563 periods), for example, moves the bumps 0.096 um against the block's pads at each copy, and
-0.48 um across a row of six. The top must check, at the largest offset it builds up, that every bump still lands whole
-on its pad and on its net's M9 straps, and must run the static IR drop there. In y the block sets no track constraint,
-and copies step by multiples of 100 um. The floorplan document gives the derivation.
+0.48 um across a row of six. In y the block sets no track constraint, and copies step by multiples of 100 um. The
+floorplan document gives the derivation.
+
+At the largest offset that its rows build up, every bump must still land whole on the die, on at least two whole M9
+straps of its own net and on no pin of the other net, and the static drop must be run with the bumps there.
+``make check-bump-offset`` checks the landing on the final layout at 0.48 and 2.208 um either way, the second being
+all 24 copies in one row. Each pad carries two whole straps of its net and one cut by its edge (west on VDD pads,
+east on VSS pads), and the bumps keep the two whole straps for offsets from -2.512 to +2.513 um, 26 steps of
+0.096 um. A row that builds up more must have its bump lattice aligned with a copy nearer its middle. At 2.208 um
+the bumps leave the cut straps, and the worst drop at the power-virus power rises from 1.08% to 1.15% on VDD and
+from 1.44% to 1.55% on VSS, each rail taken at its worse direction (``signoff/algedi_sdc_offset.toml``,
+runs/bump_offset.rst). That is 1.93% at 1.25 times the power, under the specification's 3%.
 
 The M8 and M9 layers over the block carry only its power straps and pads. The top's signals cross the block on the
 reserved M7 tracks only, which the block's abstract leaves open.
@@ -46,3 +55,53 @@ Static IR drop
 
 The specification allows 3% per rail at 1.25 times the power-virus power. The block's share of it is signed off with
 the chip's bumps as the feed points, so the top's own drop down to the bumps must be added to the block's figure.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layout in ``build/views``. Every view is made from one copy of
+``build/final``, so a layout that is rebuilt meanwhile cannot mix into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``algedi_sdc.gds``
+     - the merged GDS
+   * - netlist
+     - ``algedi_sdc.v``
+     - the final netlist, with the scan chains stitched
+   * - constraints
+     - ``sdc/algedi_sdc_MODE_CORNER.sdc``
+     - func and shift at SS, TT and FF, as sign-off's timer holds them on this layout
+   * - parasitics
+     - ``spef/algedi_sdc_CORNER.spef``
+     - SS, TT and FF from one extraction, since ASAP7 has one set of rules
+   * - abstract
+     - ``lef/algedi_sdc.lef``
+     - pins, supply pads and obstructions
+   * - timing
+     - ``lib/algedi_sdc_CORNER.lib``
+     - the functional mode at SS, TT and FF
+
+Each port budget of the constraints counts from the register nearest the mean clock arrival, which differs between
+corners, so each corner has its own file. They are meant for timing the top flat with the block's netlist and
+parasitics.
+
+The abstract has every signal pin on its edge and layer (cores on M4 and M6 at west and east, the L2 on M5 at north,
+register port, scan, clocks and resets on M5 at south), and VDD and VSS with one port on M9 for each bump pad. M1 to
+M6, M8 and M9 are obstructed over the whole die. M7 is obstructed in stripes that leave each reserved track
+(x = 0.144 um plus multiples of 0.192 um) open with 0.048 um on either side, enough for a minimum wire at minimum
+spacing. The abstract has nothing above M9, and ``make views`` runs the M7 reservation check on it.
+
+The timing models are written one corner at a time from ``flow/views.sdc``, the functional constraints without a
+driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
+already hold the block's 5% derates. Their clock-to-output arcs do not, and the top derates them as it derates its
+own cells. Against the block's own timing the models agree within 1.9 ps on the worst bit of each port group. They
+read hold up to 3.4 ps short of the block on three bits of ``core0_req_addr``, so the top should keep that margin at
+the core request ports (runs/views.rst). The models leave out the bounds between the two clocks, which can only make
+them tighter than the block.
+

@@ -225,6 +225,126 @@ def net_shapes(tokens, scale, width, vias, special, rules):
     return tokens[1], use in ("POWER", "GROUND"), shapes
 
 
+def reserved_tracks(rule, west, arguments):
+    """A function giving the reserved tracks within the keep-out of a box, the first track and the keep-out."""
+    keep = rule["WIDTH"] / 2 + rule["SPACING"]
+    first = west + arguments.offset
+    period = arguments.period
+    if abs(period - 3 * rule["PITCH"]) > 1e-6:
+        raise DefError(f"period {period} um is not three M7 pitches ({rule['PITCH']} um)")
+
+    def hits(box):
+        index = int((box[0] - keep - first) // period)
+        found = []
+        while first + index * period < box[2] + keep:
+            track = first + index * period
+            if box[0] < track + keep - 1e-6 and box[2] > track - keep + 1e-6:
+                found.append(track)
+            index += 1
+        return found
+
+    return hits, first, keep
+
+
+def lef_shapes(text):
+    """Each macro's name, its west edge and its M7 rectangles (um), each with what owns it."""
+    tokens = re.sub(r"#[^\n]*", "", text).split()
+    macros = []
+    index = 0
+
+    def statement():
+        nonlocal index
+        end = tokens.index(";", index)
+        words = tokens[index:end]
+        index = end + 1
+        return words
+
+    while index < len(tokens):
+        if tokens[index] != "MACRO":
+            index += 1
+            continue
+        name = tokens[index + 1]
+        index += 2
+        west = 0.0
+        size = False
+        shapes = []
+        owner = None
+        port = False
+        layer = None
+        while True:
+            if index >= len(tokens):
+                raise DefError(f"macro {name} has no END")
+            word = tokens[index]
+            if word == "END":
+                if index + 1 < len(tokens) and tokens[index + 1] == name and owner is None:
+                    index += 2
+                    break
+                if port:
+                    port = False
+                    index += 1
+                elif owner == "obstruction":
+                    owner = None
+                    index += 1
+                elif owner and tokens[index + 1] == owner.split(" ", 1)[1]:
+                    owner = None
+                    index += 2
+                else:
+                    raise DefError(f"macro {name}: unexpected END {tokens[index + 1]}")
+            elif word == "PIN":
+                owner = f"pin {tokens[index + 1]}"
+                index += 2
+            elif word == "PORT":
+                port = True
+                index += 1
+            elif word == "OBS":
+                owner = "obstruction"
+                layer = None
+                index += 1
+            else:
+                words = statement()
+                if word == "SIZE":
+                    size = True
+                elif word == "ORIGIN":
+                    west = -float(words[1])
+                elif word == "LAYER":
+                    layer = words[1]
+                elif word in ("RECT", "POLYGON", "PATH", "VIA") and layer == LAYER and owner and (port or owner == "obstruction"):
+                    values = words[1:]
+                    if values[:1] == ["MASK"]:
+                        values = values[2:]
+                    if word in ("PATH", "VIA") or values[:1] == ["ITERATE"]:
+                        raise DefError(f"{owner} has an M7 {word}, which this check does not read")
+                    numbers = [float(value) for value in values]
+                    box = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                    shapes.append((owner, box))
+        if not size:
+            raise DefError(f"macro {name} has no SIZE")
+        macros.append((name, west, shapes))
+    if not macros:
+        raise DefError("the abstract has no macro")
+    return macros
+
+
+def check_abstract(arguments):
+    rule, _ = read_tech(arguments.tech)
+    macros = lef_shapes(Path(arguments.def_file).read_text())
+    failures = []
+    for name, west, shapes in macros:
+        hits, first, keep = reserved_tracks(rule, west, arguments)
+        counts = {"obstruction": 0, "pin": 0}
+        for owner, box in shapes:
+            counts["obstruction" if owner == "obstruction" else "pin"] += 1
+            for track in hits(box):
+                failures.append(f"{name} {owner}: M7 shape x {box[0]:.3f} to {box[2]:.3f} um on the reserved track at {track:.3f} um")
+        print(f"{name}: M7 reserved tracks from x = {first:.3f} um every {arguments.period:.3f} um, kept {keep:.3f} um clear on each side")
+        print(f"{name}: M7 shapes: {counts['obstruction']} obstruction, {counts['pin']} pin")
+    for failure in failures[:20]:
+        print(f"FAIL: {failure}")
+    if len(failures) > 20:
+        print(f"FAIL: {len(failures) - 20} more shapes on reserved tracks")
+    return not failures
+
+
 def check(arguments):
     rule, vias = read_tech(arguments.tech)
     text = Path(arguments.def_file).read_text()
@@ -239,22 +359,8 @@ def check(arguments):
                 rules[tokens[1]] = {LAYER: float(tokens[index + 3]) / scale}
 
     width = {LAYER: rule["WIDTH"]}
-    keep = rule["WIDTH"] / 2 + rule["SPACING"]
-    first = die[0] + arguments.offset
+    hits, first, keep = reserved_tracks(rule, die[0], arguments)
     period = arguments.period
-    if abs(period - 3 * rule["PITCH"]) > 1e-6:
-        raise DefError(f"period {period} um is not three M7 pitches ({rule['PITCH']} um)")
-
-    def hits(box):
-        """Reserved track positions within keep of the box."""
-        index = int((box[0] - keep - first) // period)
-        found = []
-        while first + index * period < box[2] + keep:
-            track = first + index * period
-            if box[0] < track + keep - 1e-6 and box[2] > track - keep + 1e-6:
-                found.append(track)
-            index += 1
-        return found
 
     counts = {"signal": 0, "supply": 0}
     failures = []
@@ -290,13 +396,14 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="routed DEF, or with --abstract the block's LEF abstract")
+    parser.add_argument("--abstract", action="store_true", help="read a LEF abstract: its obstructions and pins")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--period", type=float, default=0.192, help="reservation period in um")
     parser.add_argument("--offset", type=float, default=0.144, help="first reserved track from the die's west edge, in um")
     arguments = parser.parse_args()
     try:
-        passed = check(arguments)
+        passed = check_abstract(arguments) if arguments.abstract else check(arguments)
     except (DefError, OSError, ValueError, IndexError, TypeError, KeyError) as error:
         print(f"M7 reservation: FAIL: the check could not run: {error}")
         return 1

@@ -1,0 +1,138 @@
+# Hand-off views of the routed block, and the checks of abutted copies
+
+VIEWS_DIR := build/views
+VIEWS_FINAL := build/final
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_DEF := $(VIEWS_DIR)/layout/$(TOP).def
+VIEWS_SPEF = $(VIEWS_DIR)/spef/$(TOP)_$(1).spef
+VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS_NLDM := $(VIEWS_PLATFORM)/lib/NLDM
+VIEWS_OPENROAD ?= openroad -no_splash -no_init -threads 1 -exit
+VIEWS_STA ?= sta -no_splash -exit
+VIEWS_SCRIPTS := flow/views_layout.tcl
+
+# Each session of the router takes one thread, so that make -j 4 runs four.
+$(VIEWS_DIR)/%: TOOL_THREADS := 1
+
+.PHONY: views views-sdc views-spef views-lef views-lib views-compare \
+        check-m7-abstract check-m7-abstract-bad check-bump-offset check-bump-offset-bad ir-offset
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v views-sdc views-spef views-lef views-lib
+
+# Final layout
+# The views start from one copy of the exported layout, so a layout rebuilt meanwhile cannot mix two.
+$(VIEWS_DEF) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds &: $(VIEWS_FINAL)/$(TOP).def
+	mkdir -p $(VIEWS_DIR)/layout
+	cp $(VIEWS_FINAL)/$(TOP).def $(VIEWS_DEF)
+	cp $(VIEWS_FINAL)/$(TOP).v $(VIEWS_FINAL)/$(TOP).gds $(VIEWS_DIR)/
+	cmp $(VIEWS_FINAL)/$(TOP).def $(VIEWS_DEF)
+	cmp $(VIEWS_FINAL)/$(TOP).v $(VIEWS_DIR)/$(TOP).v
+
+# Libraries of a corner
+# The clock gate's clock arc is conditional on ENA and SE. The timer passes no edge through a gate whose
+# ENA is tied, and its registers go untimed, so the views read a copy of the sequential cells without
+# the condition, as sign-off times them.
+views_libs = $(foreach vt,LVT SLVT,$(VIEWS_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(VIEWS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(foreach kind,SIMPLE AO OA,$(VIEWS_NLDM)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(VIEWS_NLDM)/fakeram_256x128.lib $(VIEWS_NLDM)/fakeram7_64x256.lib
+
+$(VIEWS_DIR)/liberty/%.lib: $(VIEWS_NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so the one extraction that sign-off also makes serves every corner.
+$(VIEWS_DIR)/spef/$(TOP).spef: $(VIEWS_DEF) flow/extract.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(VIEWS_PLATFORM) RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules DEF=$< SPEF=$@ \
+	  $(VIEWS_OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
+
+$(VIEWS_DIR)/spef/$(TOP)_%.spef: $(VIEWS_DIR)/spef/$(TOP).spef
+	ln -f $< $@
+
+views-spef: $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner)))
+
+# Constraints of each mode as the layout is timed at each corner
+define views_sdc_rule
+$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) \
+    flow/views_sdc.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
+	mkdir -p $$(@D)
+	VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) \
+	  VIEWS_SDC=$$< VIEWS_SDC_OUT=$$@ $(VIEWS_OPENROAD) flow/views_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { tail -5 $$(@:.sdc=.log); exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
+
+views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+
+# LEF abstract
+$(VIEWS_DIR)/lef/$(TOP).lef: $(VIEWS_DEF) flow/abstract.tcl $(VIEWS_SCRIPTS)
+	mkdir -p $(@D)
+	VIEWS_DEF=$< VIEWS_LEF=$@ $(PNR_CMD) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
+
+views-lef: check-m7-abstract
+
+check-m7-abstract: $(VIEWS_DIR)/lef/$(TOP).lef
+	python3 scripts/check_m7_reservation.py --abstract $<
+
+# The check must reject an abstract whose M7 obstruction runs across a reserved track.
+check-m7-abstract-bad:
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/check_m7_reservation.py --abstract tests/cases/m7_abstract_blocked/abstract.lef \
+	  > $(VIEWS_DIR)/m7_abstract_bad.log 2>&1; test $$? -eq 1
+	grep -q "obstruction: M7 shape x 0.960 to 1.248 um on the reserved track at 1.104 um" $(VIEWS_DIR)/m7_abstract_bad.log
+	! grep -q "pin bus_in" $(VIEWS_DIR)/m7_abstract_bad.log
+
+# Liberty models, one session a corner
+# The functional constraints through flow/views.sdc, which keeps the clock ports free of a driving cell.
+define views_lib_rule
+$(VIEWS_DIR)/lib/$(TOP)_$(1).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(1)) flow/views.sdc $(FUNC_SDC) \
+    flow/timing_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(1))
+	mkdir -p $$(@D)
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(call VIEWS_SPEF,$(1)) \
+	  VIEWS_SDC=flow/views.sdc VIEWS_LIB_OUT=$$@ $$(PNR_CMD) flow/timing_model.tcl > $$(@:.lib=.log) 2>&1 \
+	  || { tail -5 $$(@:.lib=.log); exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib_rule,$(corner))))
+
+views-lib: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/$(TOP)_$(corner).lib)
+
+# Models against the block's own timing, outside the views
+# The block is timed by OpenROAD, as sign-off times it, and the model in a wrapper by OpenSTA.
+define views_compare_rule
+$(VIEWS_DIR)/compare/block_$(1).tsv: $(VIEWS_DEF) $(call VIEWS_SPEF,$(1)) flow/views.sdc $(FUNC_SDC) \
+    flow/compare_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(1))
+	mkdir -p $$(@D)
+	VIEWS_SIDE=block VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DEF=$(VIEWS_DEF) \
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(1)) VIEWS_SDC=flow/views.sdc VIEWS_COMPARE_DIR=$$(@D) \
+	  $(VIEWS_OPENROAD) flow/compare_model.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
+
+$(VIEWS_DIR)/compare/compare_$(1).tsv: $(VIEWS_DIR)/compare/block_$(1).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).v
+	VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/$(TOP)_$(1).lib \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_COMPARE_DIR=$$(@D) \
+	  $(VIEWS_STA) flow/compare_model.tcl > $$(@D)/model_$(1).log 2>&1 || { tail -5 $$(@D)/model_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_compare_rule,$(corner))))
+
+views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/compare_$(corner).tsv)
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/summary_$(corner).txt)
+
+# Bumps of abutted copies
+# Copies step by 300.096 um in x, which moves the bumps 0.096 um a copy: 0.48 um over a row of six and
+# 2.208 um over all 24 in one row, either way. In y they step by 200 um, four bump pitches.
+check-bump-offset: $(VIEWS_FINAL)/$(TOP).def
+	python3 scripts/check_bump_offset.py $< --offset 0.48 --offset -0.48 --offset 2.208 --offset -2.208
+
+# The check must reject a die that cuts the east pads short.
+check-bump-offset-bad:
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/check_bump_offset.py tests/cases/bump_offset_edge/final.def > $(VIEWS_DIR)/bump_offset_bad.log 2>&1; test $$? -eq 1
+	test "$$(grep -c 'offset (+0.000, +0.000) um: .* reaches 0.376 um past the die' $(VIEWS_DIR)/bump_offset_bad.log)" -eq 2
+	! grep -q "whole M9 strap\|pin of V" $(VIEWS_DIR)/bump_offset_bad.log
+
+# Static IR drop with the bumps moved by the largest offset, and the same run with them in place
+ir-offset: $(VIEWS_FINAL)/$(TOP).def
+	$(SIGNOFF) run signoff/algedi_sdc_offset.toml --only ir -j 2 --out build/offset/ir
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only ir -j 2 --out build/offset/ir_base
