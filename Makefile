@@ -23,6 +23,7 @@ endif
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # Layout results
 # The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and
@@ -37,7 +38,7 @@ FINAL_DEF := build/final/$(TOP).def
 FLOW_FILES ?= $(shell find flow -type f 2>/dev/null | sort)
 STAMPS := build/stamps
 
-.PHONY: xcheck synth cells equiv equiv-synth equiv-placed model bench mutants early check-layout ci signoff clean FORCE
+.PHONY: xcheck synth cells equiv equiv-synth equiv-placed model bench mutants early check-layout ci signoff project-checks clean FORCE
 
 # Content stamps
 # A stamp holds the command and the hash of every input of a stage. It is rewritten only when that
@@ -119,8 +120,24 @@ mutants:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
+# The whole sign-off run and every project check run even where one fails, and the target fails if
+# any of them did. The scan flush and the Vt count read the final netlist.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: sign-off run and project checks passed"; \
+	else echo "signoff: a check failed" >&2; fi; \
+	exit $$status
+
+project-checks: FINAL_NETLIST := build/final/$(TOP).v
+project-checks:
+	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FINAL_NETLIST)
+	$(MAKE) xcheck
+	$(MAKE) check-bump-offset
+	$(MAKE) ir-offset
+	$(MAKE) views
+	$(MAKE) checks-bad
 
 # Checks of the placed design
 # The sign-off checks of macros and supply pins run on the placed layout in place of the final one.
