@@ -33,6 +33,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)pdn_post.tcl
+# Hot-spot straps in the bank channels and the tag band (flow/ir_hotspots.tcl)
+export IR_HOTSPOTS = 0
+export IR_CLOCK_PADDING = 4
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl

@@ -70,6 +70,11 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# Clock buffers spread in the bank channels, left out where IR_HOTSPOTS is 0
+if {$::env(IR_HOTSPOTS)} {
+  source [file join [file dirname [info script]] clock_spread.tcl]
+}
+
 # Scan chains leaf by leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 
