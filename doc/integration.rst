@@ -33,7 +33,9 @@ Clocks and resets
 -----------------
 
 ``core_clk`` must reach every copy at 909 ps or slower, and the copy's port budgets assume that the cores and the L2
-sample and drive relative to the mean clock arrival at the block's port registers. ``reg_clk`` is asynchronous and may
+sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 155 ps after
+the ``core_clk`` port at FF and about 330 ps at SS in the closure layout (the reference pins of the SDC views), and
+the timing models carry it in their arcs. ``reg_clk`` is asynchronous and may
 be shared by all copies. ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs with a minimum length of 40 ns each.
 The cores and the L2 slice of a copy must be reset together with its ``core_rst_n``, because both credit counts restart
 at reset.
@@ -55,6 +57,18 @@ Static IR drop
 
 The specification allows 3% per rail at 1.25 times the power-virus power. The block's share of it is signed off with
 the chip's bumps as the feed points, so the top's own drop down to the bumps must be added to the block's figure.
+In the closure run (runs/closure.rst) the block drops 1.08% on VDD and 1.44% on VSS at the power-virus power of
+62.6 mW, which is 1.34% and 1.80% at 1.25 times. With the bumps moved by the largest offset of a row of 24 copies
+it is 1.43% and 1.93% at 1.25 times (runs/bump_offset.rst), so the top may take 1.0% of the 3% on each rail. The
+SRAM power in these figures rests on the macros' typical-only model and is an estimate: each data macro counts
+3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the specification, so the tag part
+is conservative.
+
+Routing over the block
+----------------------
+
+The top's bus may use every third M7 track, at 0.144 um plus multiples of 0.192 um from the block's west edge. The
+block draws nothing on those tracks and the abstract leaves them open. M8 and M9 carry only the block's supply.
 
 Hand-off views
 --------------
