@@ -94,3 +94,49 @@ the global router's count of tracks short at the end of its stage.
 
 The DRC column counts markers beyond those that stock blocks show. The records: ``queue_depth.rst``, ``grt_first.rst``, ``place_679b63c.rst``, ``place_b892345.rst``, ``signoff_28e1fd0.rst``, ``signoff_758f60d.rst``, ``signoff_1b92e82.rst``. ``signoff.csv`` holds the figures that sign-off recorded from the last run, which it writes itself. Pictures are in ``pictures/``. The
 floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_679b63c.rst``.
+
+   * - ``floorplan_outline`` (nine layouts)
+     - f7a229b
+     - global route
+     - -87.8 to +41.4 placed, +33.4 to +61.0 at global route
+     - 
+     - 
+     - 55 (chosen) to 2,890
+     - 
+     - die 47,180
+   * - ``correlation``, layout A
+     - cc61729
+     - routed
+     - +33.0 (SS)
+     - 0
+     - +7.2 (FF)
+     - 399
+     - 
+     - die 47,180
+   * - ``closure``
+     - eb99faf
+     - whole sign-off
+     - +65.2 (SS)
+     - 0
+     - +5.2 (FF)
+     - 55
+     - 0
+     - 9,505 (cells)
+   * - ``ir_hotspots``, after
+     - 988a624, ``IR_HOTSPOTS=1``
+     - sign-off of slack, electrical, power, IR, routing
+     - +33.1 (SS)
+     - 0
+     - +9.7 (FF)
+     - 143
+     - not run
+     - 
+   * - ``views``, ``bump_offset``
+     - 681a2c4
+     - views and IR at the bump offset
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
