@@ -132,6 +132,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
 
 project-checks: FINAL_NETLIST := build/final/$(TOP).v
 project-checks:
+	$(MAKE) $(PLACED_DEF)
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FINAL_NETLIST)
 	$(MAKE) xcheck
 	$(MAKE) check-bump-offset

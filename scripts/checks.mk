@@ -44,7 +44,7 @@ check-vt-mix-bad:
 # Utilization
 CHECK_UTILIZATION = LAYOUT_CONFIG=flow/config.mk $(CHECK_EXE) -exit -no_init scripts/check_utilization.tcl
 
-check-utilization: $(UTILIZATION_DEF)
+check-utilization:
 	DEF=$(UTILIZATION_DEF) $(CHECK_UTILIZATION)
 
 check-utilization-bad:
