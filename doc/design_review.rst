@@ -137,7 +137,9 @@ the testbench and run records now.
      - serious
      - The integration notes require a step in x that is a multiple of 0.192 um, and a check of pad overlap and IR drop
        at the largest bump offset that this gives.
-     - the integration notes of the floorplan document; the outline width is a multiple of 0.192 um. No check of pad overlap and IR at the largest bump offset has been run yet
+     - the integration notes; the outline width is a multiple of 0.192 um; the bump-offset check and the IR run with the
+       sources moved 2.208 um, the offset of 24 copies in a row (runs/bump_offset.rst, ``make check-bump-offset``,
+       ``make ir-offset``)
    * - S5
      - An invalidate-all waits on fills. A ``reg_rst_n`` alone drops the request, software starts an invalidate by
        address, and the old command's acknowledge completes the new one, which never ran.
