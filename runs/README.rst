@@ -140,3 +140,12 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 
      - 
+   * - ``release_1.0``
+     - 701af93
+     - ``make signoff`` from a clean checkout
+     - +65.2 (SS)
+     - 0
+     - +5.2 (FF)
+     - 55
+     - 0
+     - 9,505 (cells)
