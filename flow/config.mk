@@ -33,9 +33,6 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)pdn_post.tcl
-# Hot-spot straps in the bank channels and the tag band (flow/ir_hotspots.tcl)
-export IR_HOTSPOTS = 0
-export IR_CLOCK_PADDING = 4
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
@@ -70,6 +67,15 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # A scan flop's SI input, fed straight from its neighbour on the same leaf, meets hold by about
 # 17 ps at the fast corner. A larger margin buffers nearly every chain link.
 export HOLD_SLACK_MARGIN = 5
+# Every repair works setup up to this margin, not only to zero. Hold buffers on the L2 and core input
+# nets then no longer set the worst setup path (runs/ir_hotspots.rst).
+export SETUP_SLACK_MARGIN = 80
+
+# IR hot spots
+# Local straps in the bank channels and the tag band (flow/ir_hotspots.tcl) and room around the
+# channels' clock buffers (flow/clock_spread.tcl), both after the tree. IR_HOTSPOTS=0 leaves them out.
+export IR_HOTSPOTS = 1
+export IR_CLOCK_PADDING = 4
 
 # ECO on the routed database
 # Hold in ps and slew and capacitance in percent, from the correlation with sign-off.

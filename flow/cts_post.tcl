@@ -70,8 +70,11 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
-# Clock buffers spread in the bank channels, left out where IR_HOTSPOTS is 0
+# IR hot spots, left out where IR_HOTSPOTS is 0
+# The local straps go in once the tree stands. Built over them, the tree came out 31 ps later at SS,
+# with 221 more buffers and 1,600 more hold buffers (runs/ir_hotspots.rst).
 if {$::env(IR_HOTSPOTS)} {
+  source [file join [file dirname [info script]] ir_hotspots.tcl]
   source [file join [file dirname [info script]] clock_spread.tcl]
 }
 

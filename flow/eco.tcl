@@ -73,7 +73,7 @@ set_dont_touch [get_cells $port_buffers]
 puts "ECO: [llength $port_buffers] port buffers held"
 
 # Repair
-# A round runs only on a routed setup, hold, slew or capacitance miss. Nets whose pins changed or moved
+# A round runs on a routed setup, slew or capacitance miss, or on hold under the ECO's hold margin. Nets whose pins changed or moved
 # lose their wires, and the router then connects them again around the rest. A round's new buffers can
 # miss the slew limit once their wires are real, so up to three rounds run.
 for {set round 1} {$round <= 3} {incr round} {
@@ -84,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set capacitance_misses [sta::max_capacitance_violation_count]
   set_case_analysis 0 $test_inputs
   puts "ECO round $round: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
-  if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $capacitance_misses == 0} {
+  if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $slew_misses == 0 && $capacitance_misses == 0} {
     break
   }
 
@@ -104,9 +104,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set_case_analysis 0 $test_inputs
   detailed_placement
   set block [ord::get_db_block]
+  set changed 0
   set rewired 0
   dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] != $pins} {
+      incr changed
       set wire [[$block findNet $name] getWire]
       if {$wire != "NULL"} {
         odb::dbWire_destroy $wire
@@ -114,7 +116,8 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  puts "ECO round $round: $rewired nets to route again"
+  # The incremental global route takes the wires off many changed nets itself, so fewer are left here.
+  puts "ECO round $round: $changed nets changed, $rewired of them still wired and cleared"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)

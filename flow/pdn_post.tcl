@@ -93,10 +93,5 @@ for {set column 0} {$column < $::bump_columns} {incr column} {
 }
 puts [format "Grid: %d bump pins, lattice origin (%.3f, %.3f) um" $pads $::bump_x0 $::bump_y0]
 
-# Local straps at the IR hot spots, left out where IR_HOTSPOTS is 0
-if {$::env(IR_HOTSPOTS)} {
-  source [file join [file dirname [info script]] ir_hotspots.tcl]
-}
-
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
