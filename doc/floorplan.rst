@@ -291,6 +291,18 @@ them in every step (8.4e-3 and 8.9e-3 in the platform's kohm).
 The floorplan step ends with ``check_power_grid`` on VDD and VSS, and the floorplan check repeats it
 on the placed layout.
 
+Once the clock tree stands, ``flow/ir_hotspots.tcl`` adds local straps where the power-virus load
+draws most. In each bank channel and in the band of cells beside and between the tag macros, every
+M5 pair gets a copy half a pitch (2.7 um) over, with the same via stacks down to the rails and up to
+the M6 straps, so the rails' runs to a strap are halved there. That is 42 straps of each net. They take
+no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
+later at SS, so they wait for it (runs/ir_hotspots.rst). They lower the worst drop at the power-virus
+power from 1.09% to 1.02% on VDD and from 1.49% to 0.98% on VSS.
+
+The IR figures are estimates where the SRAMs come in. The macros have only a typical timing and power
+model, each data macro counts 3.5 mW, and each tag macro counts its Liberty figure of 3.11 mW, above
+the 2.5 mW of the specification, which makes the tag macros' part conservative.
+
 Bump lattice
 ------------
 

@@ -149,3 +149,21 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 55
      - 0
      - 9,505 (cells)
+   * - ``ir_hotspots``, same flow without the work
+     - 534814b, ``IR_HOTSPOTS=0``
+     - sign-off of slack, electrical, power, IR, routing
+     - +113.5 (SS)
+     - 0
+     - +7.5 (FF)
+     - 49
+     - not run
+     - 
+   * - ``release_1.1`` (``ir_hotspots``, after)
+     - 534814b
+     - whole sign-off, then ``make signoff`` from a clean checkout
+     - +106.4 (SS)
+     - 0
+     - +10.3 (FF)
+     - 50
+     - 0
+     - 9,630 (cells)
