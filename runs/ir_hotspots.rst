@@ -46,7 +46,7 @@ scaled, since the drop is linear in the power.
    * - worst drop at 1.25 times, VDD and VSS (limit 3%)
      - 1.34% and 1.80%
      - 1.36% and 1.86%
-     - 1.28% and 1.23%
+     - 1.28% and 1.22%
    * - power-virus power
      - 62.6 mW
      - 62.75 mW
@@ -131,7 +131,8 @@ layout and its stages' logs.
    while its setup was +33 ps: the repair's order had left far more delay there than the slot needed.
    The repair had worked setup to zero slack only, so nothing kept such paths apart from the worst.
    ``SETUP_SLACK_MARGIN = 80`` now makes every repair work setup up to 80 ps. With that alone, the
-   first attempt's layout rose from +33 to +92 ps at SS.
+   first attempt's layout rose from +33 to +92 ps at SS (the ECO stage's reading, within 2 ps of
+   sign-off's on these layouts).
 
 3. The ECO stage ran a round only on hold below zero, so a routed hold of +1.3 ps at FF went out as it
    was. A round now runs on hold under the ECO's own margin of 5 ps, which took it to +10.3 ps.

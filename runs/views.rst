@@ -166,6 +166,68 @@ The buses' worst bits agree within 1.9 ps. Single bits differ more. The model as
 ``[17]`` and ``[18]`` it asks for 2.2 to 3.4 ps less hold than the block at every corner (3.3 ps at FF). A top should
 keep that much hold margin at the core request ports. The cause was not traced.
 
+Views of the release 1.1 layout
+-------------------------------
+
+The views were built again from the final layout of commit 534814b (``make -j 3 views views-compare`` with the
+final DEF taken as it stood, from an empty ``build/views``). Every step passed, and the abstract passed the M7
+reservation check with the same 1,431 obstruction stripes. The models' minimum period is 802.7 ps at SS (the
+block's 106.4 ps of setup slack), 648.7 ps at TT and 563.7 ps at FF.
+
+.. list-table:: Model / block in ps, worst bit of each group, and the largest difference on one bit
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+     - largest difference
+   * - ``core0_req_addr[*]`` setup
+     - 6.6 / 6.5
+     - -2.4 / -3.0
+     - -3.9 / -4.3
+     - 6.2
+   * - ``core0_req_addr[*]`` hold
+     - 185.4 / 186.2
+     - 140.1 / 140.3
+     - 117.6 / 117.8
+     - 13.8
+   * - ``core0_ret_data[*]`` clock to output, late
+     - 531.2 / 530.9
+     - 383.9 / 383.4
+     - 298.9 / 298.8
+     - 0.8
+   * - ``core0_ret_data[*]`` clock to output, early
+     - 378.2 / 378.1
+     - 277.5 / 277.5
+     - 220.3 / 220.4
+     - 0.4
+   * - ``reg_req`` setup
+     - 121.6 / 121.4
+     - 85.0 / 84.8
+     - 64.8 / 64.8
+     - 0.2
+   * - ``reg_req`` hold
+     - 42.5 / 42.6
+     - 32.4 / 32.4
+     - 30.3 / 30.4
+     - 0.1
+   * - ``reg_ack`` clock to output, late
+     - 257.9 / 257.8
+     - 181.6 / 181.5
+     - 138.0 / 137.9
+     - 0.1
+   * - ``reg_ack`` clock to output, early
+     - 221.2 / 221.3
+     - 157.5 / 157.6
+     - 120.4 / 120.5
+     - 0.1
+
+The groups' worst bits agree within 0.8 ps. As on the earlier layout, the model asks for more hold than the block on
+most bits (up to 13.7 ps on ``core0_req_addr[5]``), and less on a few: ``core0_req_addr[7]``, ``[8]``, ``[12]``,
+``[17]`` and ``[18]``, by 1.1 to 4.1 ps, at most 3.8 ps at FF. A top should keep 4.1 ps of hold margin at the core
+request ports. The cause was not traced.
+
 Not done
 --------
 
