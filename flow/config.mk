@@ -72,10 +72,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 80
 
 # IR hot spots
-# Local straps in the bank channels and the tag band (flow/ir_hotspots.tcl) and room around the
-# channels' clock buffers (flow/clock_spread.tcl), both after the tree. IR_HOTSPOTS=0 leaves them out.
+# Local straps in the bank channels and the tag band (flow/ir_hotspots.tcl) and the channels' clock
+# buffers spread over the rail runs between those straps (flow/clock_spread.tcl), both after the tree.
+# IR_HOTSPOTS=0 leaves them out.
 export IR_HOTSPOTS = 1
-export IR_CLOCK_PADDING = 4
+export IR_CLOCK_RAIL_RUN = 2.7
 
 # ECO on the routed database
 # Hold in ps and slew and capacitance in percent, from the correlation with sign-off.
