@@ -296,8 +296,15 @@ draws most. In each bank channel and in the band of cells beside and between the
 M5 pair gets a copy half a pitch (2.7 um) over, with the same via stacks down to the rails and up to
 the M6 straps, so the rails' runs to a strap are halved there. That is 42 straps of each net. They take
 no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
-later at SS, so they wait for it (runs/ir_hotspots.rst). They lower the worst drop at the power-virus
-power from 1.09% to 1.02% on VDD and from 1.49% to 0.98% on VSS.
+later at SS, so they wait for it (runs/ir_hotspots.rst). With them the worst drop at the power-virus
+power falls from 1.09% to 1.03% on VDD and from 1.49% to 1.01% on VSS.
+
+``flow/clock_spread.tcl`` then spreads the clock buffers of the bank channels. Two buffers in
+neighbouring rows within 2.7 um of each other share a run of the rails between two M5 straps, so a
+buffer that shares a run with another moves by an even number of rows to the nearest row where it
+shares none (14 of 109 move, and 3 still share a run after legalization). Only these buffers are
+legalized, because legalizing every cell moved the whole placement and changed the repair after it.
+The channels are not where the drop peaks, so the spreading leaves the worst drop where it was.
 
 The IR figures are estimates where the SRAMs come in. The macros have only a typical timing and power
 model, each data macro counts 3.5 mW, and each tag macro counts its Liberty figure of 3.11 mW, above

@@ -167,3 +167,30 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 50
      - 0
      - 9,630 (cells)
+   * - ``ir_hotspots``, straps only
+     - 534814b, ``IR_CLOCK_PADDING=0``
+     - sign-off of slack, electrical, power, IR, routing
+     - +126.3 (SS)
+     - 0
+     - +5.3 (FF)
+     - 57
+     - not run
+     - 
+   * - ``ir_hotspots``, padding with the other cells held
+     - 2c162c7 with a trial script
+     - sign-off of slack, electrical, power, IR, routing
+     - +118.7 (SS)
+     - 0
+     - +7.5 (FF)
+     - 50
+     - not run
+     - 
+   * - ``ir_hotspots``, after (rail-run spreading)
+     - e667066
+     - whole sign-off
+     - +120.4 (SS)
+     - 0
+     - +7.7 (FF)
+     - 52
+     - 0
+     - 9,585 (cells)

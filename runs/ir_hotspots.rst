@@ -12,8 +12,12 @@ on by default (``IR_HOTSPOTS = 1``). ``make finish IR_HOTSPOTS=0`` builds the sa
   about 12,900 vias on each net in 7 regions. M5 runs vertically, so no strap takes a track of the
   horizontal crossing bus. A horizontal M4 run that crosses one strap already meets the via pads at every
   rail, so the copies block no further M4 track along it. They take about 5% of M5 in those regions.
-- ``flow/clock_spread.tcl`` gives each of the 109 clock buffers in a bank channel 4 sites of padding on
-  each side and legalizes again.
+- ``flow/clock_spread.tcl`` spreads the clock buffers of the four bank channels (109, with the macros' own
+  clock buffers) over the rail runs between those straps. Two buffers in neighbouring rows within 2.7 um of each
+  other draw their current through one run of the M1 and M2 rails. Each buffer that shares a run with a buffer
+  kept before it moves by an even number of rows to the nearest row where it shares none, and only these buffers
+  are legalized. Since commit e667066, 14 buffers move, and those sharing a run fall from 11 to 3 (the step's own
+  log line). Until then the step gave each buffer 4 sites of padding and legalized with every cell free.
 
 Layouts and runs
 ----------------
@@ -24,9 +28,9 @@ scaled, since the drop is linear in the power.
 
 - Before: the release 1.0 layout (commit 701af93, without the hot-spot stages), whole sign-off run
   (runs/release_1.0.rst, runs/closure.rst).
-- Same flow without the work: commit 534814b with ``IR_HOTSPOTS=0``, ``signoff run --only
-  slack,electrical,power,ir,routing``. DRC was not run on it.
-- After: commit 534814b as committed, whole sign-off run (runs/release_1.1.rst).
+- Same flow without the work: ``IR_HOTSPOTS=0``, which leaves out both stages, so commits 534814b and e667066
+  build the same layout. ``signoff run --only slack,electrical,power,ir,routing``. DRC was not run on it.
+- After: commit e667066 as committed, whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -34,35 +38,35 @@ scaled, since the drop is linear in the power.
    * - figure
      - before (701af93)
      - same flow, no work
-     - after (534814b)
+     - after (e667066)
    * - worst VDD drop at the power-virus power
      - 1.075% (7.53 mV), clock buffer of bank 0's west macro
      - 1.09% (7.62 mV)
-     - 1.02% (7.17 mV), clock buffer of tag macro 1
+     - 1.03% (7.19 mV), clock buffer of tag macro 1
    * - worst VSS drop at the power-virus power
      - 1.443% (10.10 mV), clock buffer of tag macro 0
      - 1.49% (10.4 mV)
-     - 0.98% (6.86 mV), cells beside tag macro 1
+     - 1.01% (7.04 mV), cells beside tag macro 1
    * - worst drop at 1.25 times, VDD and VSS (limit 3%)
      - 1.34% and 1.80%
      - 1.36% and 1.86%
-     - 1.28% and 1.22%
+     - 1.28% and 1.26%
    * - power-virus power
      - 62.6 mW
      - 62.75 mW
-     - 62.87 mW
+     - 62.84 mW
    * - setup WNS, func, SS / TT / FF
      - +65.2 / +193.6 / +234.3 ps
      - +113.5 / +197.0 / +237.0 ps
-     - +106.4 / +190.8 / +235.2 ps
+     - +120.4 / +198.0 / +237.9 ps
    * - hold WNS, func and shift, SS / TT / FF
      - +22.2 / +10.9 / +5.2 ps
      - +27.4 / +13.2 / +7.5 ps
-     - +18.9 / +15.4 / +10.3 ps
+     - +16.7 / +11.9 / +7.7 ps
    * - worst slew, SS (limit 0.32 ns)
      - 0.296 ns
      - 0.281 ns
-     - 0.277 ns
+     - 0.225 ns
    * - router violations; sign-off routing check
      - 0; pass
      - 0; pass
@@ -71,14 +75,10 @@ scaled, since the drop is linear in the power.
      - pass
      - not run
      - pass
-   * - signal nets
-     - 66,965
-     - 67,158
-     - 67,126
-   * - clock buffers in all; in channels 0 to 3
-     - 17, 39, 20, 25 in the channels
-     - 619; 19, 41, 22, 27
-     - 619; 19, 41, 22, 27
+   * - clock buffers in the channels 0 to 3; sharing a rail run
+     - 17, 39, 20, 25; not counted
+     - 19, 41, 22, 27; 11
+     - 19, 41, 22, 27; 3
    * - M7 reservation, M6 and M7 of the bank row
      - pass
      - pass
@@ -104,8 +104,73 @@ channels 1 and 2. After the work the worst VSS drop falls by a third, where the 
 fewest straps, and the worst VDD point moves from bank 0's macro clock buffer to tag macro 1's.
 
 Against the release 1.0 layout every setup figure and the hold figures at TT and FF are better. Hold at
-SS is 3.3 ps lower (+18.9 against +22.2 ps), on the L2 fill inputs into the fill slots. Hold binds at FF,
-where it rose from +5.2 to +10.3 ps.
+SS is 5.5 ps lower (+16.7 against +22.2 ps), on the input ``l2_fill_data[156]`` into fill slot 2, whose gated
+clock arrives 44 ps after the register that the port budgets count from. Hold binds at FF, where it rose
+from +5.2 to +7.7 ps.
+
+Timing against the flow without the work
+----------------------------------------
+
+Release 1.1 (commit 534814b) read 7.1 ps less setup at SS and 8.5 ps less hold at SS than the same flow
+without the work. Five layouts of one netlist and flow, differing only in the hot-spot stages, show where
+that came from. Each was timed by sign-off (``--only slack,electrical,power,ir,routing``, or the whole run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - buffers and hold buffers of the repair after the tree
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+     - drop VDD / VSS
+   * - no hot-spot stages (``IR_HOTSPOTS=0``)
+     - 795, 2,845
+     - +113.5 / +197.0 / +237.0
+     - +27.4 / +13.2 / +7.5
+     - 1.09% / 1.49%
+   * - straps only (534814b, ``IR_CLOCK_PADDING=0``)
+     - 795, 2,843
+     - +126.3 / +206.7 / +245.3
+     - +18.6 / +9.9 / +5.3
+     - 1.03% / 0.96%
+   * - straps, padding with every cell free (534814b, release 1.1)
+     - 763, 2,777
+     - +106.4 / +190.8 / +235.2
+     - +18.9 / +15.4 / +10.3
+     - 1.02% / 0.98%
+   * - straps, padding with the other cells held (a trial script, not committed)
+     - 835, 2,867
+     - +118.7 / +195.1 / +236.2
+     - +22.3 / +13.3 / +7.5
+     - 1.02% / 0.95%
+   * - straps, buffers spread over rail runs (e667066)
+     - 755, 2,860
+     - +120.4 / +198.0 / +237.9
+     - +16.7 / +11.9 / +7.7
+     - 1.03% / 1.01%
+
+The straps cost no timing. They go in after the tree and before the repair, which estimates wires from the
+placement, so with the straps alone the repair added the same buffers as without them (two hold buffers
+fewer), and setup came out 12.8 ps higher after routing around them. The padding step did change the repair's input. It legalized with
+every cell free, and the buffers that it padded moved by 0.43 um at most while cells around them moved
+instead. The repair then took another course, with 32 fewer buffers and 68 fewer hold buffers, and ended
+7 ps lower at SS. Holding the other cells fixed made the buffers move (79 of 109, up to 2.4 um), but
+padding alone only packed them closer, since each jumped to the next free gap: buffers with another clock
+buffer within 2 um rose from 31 to 45. The step therefore now spreads by rule, and moves only the buffers
+that it spreads.
+
+The layouts spread by about 20 ps of setup at SS and 10 ps of hold at SS for no cause in the design. The
+repair after the tree is worked to 80 ps of setup and 5 ps of hold, so any change to its input gives another
+set of buffers above those margins. Hold at SS is the clearest case. Across the 19,600 hold endpoints within
+300 ps, the mean hold at SS is 61.7 ps with the rail-run spreading and 61.8 ps without the work, and over
+the 2,044 fill-slot inputs 52.4 against 52.6 ps. The lower worst figure comes from 3 endpoints under 20 ps
+(none without the work), all L2 fill inputs into the late gated clock of the fill slots, where the hold
+buffers sized for FF leave the least at SS.
+
+The spreading does not lower the drop. In the layout with straps only, the channels draw 0.23 to 0.84 uW/um2 against 0.60 uW/um2 for the
+cells of the whole die, and the 109 buffers draw 1.1 mW of about 63 mW, so the hot spots are where the
+tag macros' current meets the tag band's rails, and the straps are what clears them. Every layout with
+straps lies within 1.02% to 1.03% on VDD and 0.95% to 1.01% on VSS.
 
 The first attempt and its cost
 ------------------------------
@@ -160,10 +225,6 @@ layout and its stages' logs.
 What remains
 ------------
 
-Against the same flow without the work, the straps still cost 7.1 ps of setup at SS (+113.5 against
-+106.4 ps) and 8.5 ps of hold at SS, while hold at TT and FF is better. The tree is the same in both, so
-this comes from routing around the new straps and vias, whose paths we have not traced one by one. The
-padding of the channels' clock buffers moved them by less than 0.5 um, since the legalizer had already
-left room there, so the spreading brings little and the drop comes down through the straps. The worst VDD
-point is now a macro clock buffer, a copy of the register leaf's BUFx12f driving one macro pin; a smaller
-copy there was not tried.
+The worst VDD point is a macro's own clock buffer, a copy of the register leaf's BUFx12f that drives one
+macro pin. Its cell draws 20 uW, of which a BUFx4 would save about 4 uW; a smaller copy was not tried,
+since the drop there comes from the region. Hold at SS is 5.5 ps below release 1.0's, for the reason above.
