@@ -12,8 +12,9 @@ VIEWS_OPENROAD ?= openroad -no_splash -no_init -threads 1 -exit
 VIEWS_STA ?= sta -no_splash -exit
 VIEWS_SCRIPTS := flow/views_layout.tcl
 
-# Each session of the router takes one thread, so that make -j 4 runs four.
-$(VIEWS_DIR)/%: TOOL_THREADS := 1
+# Each session of the router takes one thread, so that make -j 4 runs four. A target-specific thread
+# count would pass down to the final layout's stamp, which records the router's command line.
+VIEWS_PNR_CMD = $(subst -threads $(TOOL_THREADS),-threads 1,$(PNR_CMD))
 
 .PHONY: views views-sdc views-spef views-lef views-lib views-compare \
         check-m7-abstract check-m7-abstract-bad check-bump-offset check-bump-offset-bad ir-offset
@@ -70,7 +71,7 @@ views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIE
 # LEF abstract
 $(VIEWS_DIR)/lef/$(TOP).lef: $(VIEWS_DEF) flow/abstract.tcl $(VIEWS_SCRIPTS)
 	mkdir -p $(@D)
-	VIEWS_DEF=$< VIEWS_LEF=$@ $(PNR_CMD) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
+	VIEWS_DEF=$< VIEWS_LEF=$@ $(VIEWS_PNR_CMD) flow/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -5 $(@D)/abstract.log; exit 1; }
 
 views-lef: check-m7-abstract
 
@@ -92,7 +93,7 @@ $(VIEWS_DIR)/lib/$(TOP)_$(1).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(1)) flow/view
     flow/timing_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(1))
 	mkdir -p $$(@D)
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(call VIEWS_SPEF,$(1)) \
-	  VIEWS_SDC=flow/views.sdc VIEWS_LIB_OUT=$$@ $$(PNR_CMD) flow/timing_model.tcl > $$(@:.lib=.log) 2>&1 \
+	  VIEWS_SDC=flow/views.sdc VIEWS_LIB_OUT=$$@ $$(VIEWS_PNR_CMD) flow/timing_model.tcl > $$(@:.lib=.log) 2>&1 \
 	  || { tail -5 $$(@:.lib=.log); exit 1; }
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib_rule,$(corner))))
