@@ -22,9 +22,9 @@ straps of its own net and on no pin of the other net, and the static drop must b
 all 24 copies in one row. Each pad carries two whole straps of its net and one cut by its edge (west on VDD pads,
 east on VSS pads), and the bumps keep the two whole straps for offsets from -2.512 to +2.513 um, 26 steps of
 0.096 um. A row that builds up more must have its bump lattice aligned with a copy nearer its middle. At 2.208 um
-the bumps leave the cut straps, and the worst drop at the power-virus power rises from 1.02% to 1.11% on VDD and
-from 0.98% to 1.08% on VSS, each rail taken at its worse direction (``signoff/algedi_sdc_offset.toml``,
-runs/release_1.1.rst, runs/bump_offset.rst). That is 1.39% at 1.25 times the power, under the specification's 3%.
+the bumps leave the cut straps, and the worst drop at the power-virus power rises from 1.03% to 1.11% on VDD and
+from 1.01% to 1.11% on VSS, each rail taken at its worse direction (``signoff/algedi_sdc_offset.toml``,
+runs/release_1.2.rst, runs/bump_offset.rst). That is 1.39% at 1.25 times the power, under the specification's 3%.
 
 The M8 and M9 layers over the block carry only its power straps and pads. The top's signals cross the block on the
 reserved M7 tracks only, which the block's abstract leaves open.
@@ -33,8 +33,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` must reach every copy at 909 ps or slower, and the copy's port budgets assume that the cores and the L2
-sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 170 ps after
-the ``core_clk`` port at FF and about 300 ps at SS in the release 1.1 layout (the reference pins of the SDC views), and
+sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 180 ps after
+the ``core_clk`` port at FF and about 295 ps at SS in the release 1.2 layout (the reference pins of the SDC views), and
 the timing models carry it in their arcs. ``reg_clk`` is asynchronous and may
 be shared by all copies. ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs with a minimum length of 40 ns each.
 The cores and the L2 slice of a copy must be reset together with its ``core_rst_n``, because both credit counts restart
@@ -57,9 +57,9 @@ Static IR drop
 
 The specification allows 3% per rail at 1.25 times the power-virus power. The block's share of it is signed off with
 the chip's bumps as the feed points, so the top's own drop down to the bumps must be added to the block's figure.
-In the release 1.1 run (runs/release_1.1.rst) the block drops 1.02% on VDD and 0.98% on VSS at the power-virus
-power of 62.9 mW, which is 1.28% and 1.22% at 1.25 times. With the bumps moved by the largest offset of a row of 24
-copies it is 1.39% and 1.35% at 1.25 times, so the top may take 1.6% of the 3% on each rail. The
+In the release 1.2 run (runs/release_1.2.rst) the block drops 1.03% on VDD and 1.01% on VSS at the power-virus
+power of 62.8 mW, which is 1.28% and 1.26% at 1.25 times. With the bumps moved by the largest offset of a row of 24
+copies it is 1.39% and 1.38% at 1.25 times, so the top may take 1.6% of the 3% on each rail. The
 SRAM power in these figures rests on the macros' typical-only model and is an estimate: each data macro counts
 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the specification, so the tag part
 is conservative.
@@ -114,8 +114,9 @@ spacing. The abstract has nothing above M9, and ``make views`` runs the M7 reser
 The timing models are written one corner at a time from ``flow/views.sdc``, the functional constraints without a
 driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
 already hold the block's 5% derates. Their clock-to-output arcs do not, and the top derates them as it derates its
-own cells. Against the block's own timing the models agree within 0.8 ps on the worst bit of each port group. They
-read hold up to 4.1 ps short of the block on five bits of ``core0_req_addr``, so the top should keep that margin at
-the core request ports (runs/views.rst). The models leave out the bounds between the two clocks, which can only make
+own cells. Against the block's own timing the models agree within 2.9 ps on the worst bit of each port group. They
+read hold up to 2.4 ps short of the block on nine bits of ``core0_req_addr``, so the top should keep that margin at
+the core request ports (runs/views.rst). Without the derates they never read less hold than the block, so the
+shortfall comes from the derates folded into their hold tables. The models leave out the bounds between the two clocks, which can only make
 them tighter than the block.
 

@@ -228,6 +228,70 @@ most bits (up to 13.7 ps on ``core0_req_addr[5]``), and less on a few: ``core0_r
 ``[17]`` and ``[18]``, by 1.1 to 4.1 ps, at most 3.8 ps at FF. A top should keep 4.1 ps of hold margin at the core
 request ports. The cause was not traced.
 
+Views of the e667066 layout
+---------------------------
+
+The views were built again from the final layout of commit e667066 (``make -j 3 views views-compare`` from an
+empty ``build/views``, 8 minutes). Every step passed, and the abstract passed the M7 reservation check with the same
+1,431 obstruction stripes. The models' minimum period is 788.6 ps at SS (the block's 120.4 ps of setup slack),
+629.4 ps at TT and 553.8 ps at FF.
+
+.. list-table:: Model / block in ps, worst bit of each group, and the largest difference on one bit
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+     - largest difference
+   * - ``core0_req_addr[*]`` setup
+     - 30.6 / 29.1
+     - 16.1 / 14.3
+     - 7.0 / 5.2
+     - 5.9
+   * - ``core0_req_addr[*]`` hold
+     - 182.6 / 179.7
+     - 136.3 / 136.2
+     - 117.4 / 117.5
+     - 16.4
+   * - ``core0_ret_data[*]`` clock to output, late
+     - 547.5 / 547.1
+     - 390.8 / 390.3
+     - 303.0 / 302.9
+     - 0.8
+   * - ``core0_ret_data[*]`` clock to output, early
+     - 377.8 / 377.7
+     - 276.3 / 276.4
+     - 219.7 / 219.8
+     - 0.4
+   * - ``reg_req`` setup
+     - 114.4 / 114.3
+     - 80.7 / 80.6
+     - 61.6 / 61.5
+     - 0.2
+   * - ``reg_req`` hold
+     - 30.4 / 30.5
+     - 23.3 / 23.4
+     - 23.0 / 23.1
+     - 0.1
+   * - ``reg_ack`` clock to output, late
+     - 256.8 / 256.7
+     - 180.8 / 180.7
+     - 137.5 / 137.4
+     - 0.1
+   * - ``reg_ack`` clock to output, early
+     - 220.0 / 220.1
+     - 156.8 / 156.8
+     - 120.0 / 120.1
+     - 0.1
+
+The groups' worst bits agree within 2.9 ps. The model asks for up to 16.4 ps more hold than the block on single bits,
+and less on nine: ``core0_req_addr[7]``, ``[8]``, ``[9]``, ``[10]``, ``[12]``, ``[14]``, ``[17]``, ``[18]`` and
+``[19]``, by 0.6 to 2.4 ps (2.4 ps on ``[7]`` at FF). Timed without any derate on both sides (the ``*_plain``
+columns of ``compare_CORNER.tsv``), the model asks for at least the block's hold on every bit at every corner, so
+the shortfall comes from the way the 5% derates are folded into the model's hold tables, not from its paths. A top
+should keep 2.4 ps of hold margin at the core request ports.
+
 Not done
 --------
 
