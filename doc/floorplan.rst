@@ -370,7 +370,8 @@ median of the longer side of their bounding box, again and again, until each clu
 32 pins, and each cluster gets a BUFx4 at its centre. The leaf buffers' inputs are clustered the
 same way by eight, with a BUFx8 for each region, level by level, and one BUFx12f beside the south-edge
 port drives the top level. On this netlist that is 512 leaf buffers, 64 and 8 region buffers and the
-root. The worst slew on the tree is 0.277 ns at SS against the limit of 0.32 ns (runs/release_1.1.rst).
+root. The worst slew at an SE pin is 0.211 ns at SS against the limit of 0.32 ns, read on the release 1.2
+layout with sign-off's extraction, and sign-off's worst slew at any pin is 0.225 ns (runs/release_1.2.rst).
 
 Checks
 ------

@@ -194,3 +194,12 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 52
      - 0
      - 9,585 (cells)
+   * - ``release_1.2``
+     - 657a70c (layout of e667066)
+     - ``make signoff`` from a clean checkout, then ``--release``
+     - +120.4 (SS)
+     - 0
+     - +7.7 (FF)
+     - 52
+     - 0
+     - 9,585 (cells)
