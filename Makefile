@@ -35,7 +35,10 @@ FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 PLACED_DEF := build/place/$(TOP).def
 PLACED_NETLIST := build/place/$(TOP).v
 FINAL_DEF := build/final/$(TOP).def
-FLOW_FILES ?= $(shell find flow -type f 2>/dev/null | sort)
+# The hand-off views and the two-copy top read the final layout and do not make it.
+VIEWS_FLOW_FILES := flow/views.mk flow/views.sdc flow/views_layout.tcl flow/views_sdc.tcl flow/abstract.tcl \
+  flow/timing_model.tcl flow/compare_model.tcl flow/top_two_copies.tcl flow/top_two_copies_timing.tcl
+FLOW_FILES ?= $(filter-out $(VIEWS_FLOW_FILES),$(shell find flow -type f 2>/dev/null | sort))
 STAMPS := build/stamps
 
 .PHONY: xcheck synth cells equiv equiv-synth equiv-placed model bench mutants early check-layout ci signoff project-checks clean FORCE
@@ -138,6 +141,7 @@ project-checks:
 	$(MAKE) check-bump-offset
 	$(MAKE) ir-offset
 	$(MAKE) views
+	$(MAKE) views-compare top-two-copies check-two-copies
 	$(MAKE) checks-bad
 
 # Checks of the placed design

@@ -91,6 +91,9 @@ Hand-off views
    * - constraints
      - ``sdc/algedi_sdc_MODE_CORNER.sdc``
      - func and shift at SS, TT and FF, as sign-off's timer holds them on this layout
+   * - clock arrivals
+     - ``sdc/algedi_sdc_MODE_CORNER_arrival.tsv``
+     - early and late arrival of each clock at the register that the budgets count from
    * - parasitics
      - ``spef/algedi_sdc_CORNER.spef``
      - SS, TT and FF from one extraction, since ASAP7 has one set of rules
@@ -98,12 +101,14 @@ Hand-off views
      - ``lef/algedi_sdc.lef``
      - pins, supply pads and obstructions
    * - timing
-     - ``lib/algedi_sdc_CORNER.lib``
-     - the functional mode at SS, TT and FF
+     - ``lib/algedi_sdc_MODE_CORNER.lib``
+     - the functional mode at SS, TT and FF, shift at SS and FF
 
 Each port budget of the constraints counts from the register nearest the mean clock arrival, which differs between
 corners, so each corner has its own file. They are meant for timing the top flat with the block's netlist and
-parasitics.
+parasitics. A top timed with the timing models has no such register, so the arrival files give its clock arrival
+(252.2 ps early and 295.3 ps late for ``core_clk`` at SS). The top places the budgets on a virtual clock with that
+latency, late for late budgets and early for early ones.
 
 The abstract has every signal pin on its edge and layer (cores on M4 and M6 at west and east, the L2 on M5 at north,
 register port, scan, clocks and resets on M5 at south), and VDD and VSS with one port on M9 for each bump pad. M1 to
@@ -111,12 +116,24 @@ M6, M8 and M9 are obstructed over the whole die. M7 is obstructed in stripes tha
 (x = 0.144 um plus multiples of 0.192 um) open with 0.048 um on either side, enough for a minimum wire at minimum
 spacing. The abstract has nothing above M9, and ``make views`` runs the M7 reservation check on it.
 
-The timing models are written one corner at a time from ``flow/views.sdc``, the functional constraints without a
-driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
+The timing models are written one mode and corner at a time from ``flow/views.sdc``, the mode's constraints
+without a driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
 already hold the block's 5% derates. Their clock-to-output arcs do not, and the top derates them as it derates its
-own cells. Against the block's own timing the models agree within 2.9 ps on the worst bit of each port group. They
-read hold up to 2.4 ps short of the block on nine bits of ``core0_req_addr``, so the top should keep that margin at
-the core request ports (runs/views.rst). Without the derates they never read less hold than the block, so the
-shortfall comes from the derates folded into their hold tables. The models leave out the bounds between the two clocks, which can only make
-them tighter than the block.
+own cells. Against the block's own timing the models agree within 2.9 ps on the worst bit of each port group, apart from
+the setup of the scan inputs in shift (3.7 ps, on the safe side). They read hold up to 2.4 ps short of the block
+on some bits of ``core0_req_addr`` and ``l2_fill_data``, and up to 6.3 ps short on the scan inputs of the core
+chains in shift, so the top should keep those margins at those ports (runs/views.rst). Without the derates they never read less hold than the block, so the
+shortfall comes from the derates folded into their hold tables. The models leave out the bounds between the two
+clocks, which can only make them tighter than the block.
 
+A top of two copies
+-------------------
+
+``make top-two-copies`` reads the abstract and the models into a top of two copies stepped 300.096 um apart and
+times both modes at SS and FF, one session each, with every port budget of the views' constraints moved to the
+top's ports. It gives the block's own sign-off hold (+16.7 ps at SS, +7.7 ps at FF, on an L2 fill input) and
+leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
+both copies, the clock reached each copy 6 ps later than the budgets assume and hold missed by 0.6 ps at FF.
+``make check-two-copies`` holds the placed copies to the stepping rule above and checks that their abstracts
+overlap on no layer and that the free M7 tracks of every copy lie on one grid, so that the bus runs on the same
+tracks across every seam. runs/views.rst records both.

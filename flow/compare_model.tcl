@@ -1,24 +1,44 @@
-# A corner's Liberty model against the block's own timing at that corner
+# A Liberty model of one mode and corner against the block's own timing there
 # Run first by openroad with VIEWS_SIDE=block on the routed layout, then by sta with VIEWS_SIDE=model on
-# the model, with VIEWS_CORNER, VIEWS_LIBS and VIEWS_COMPARE_DIR in the environment for both.
+# the model, with VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBS and VIEWS_COMPARE_DIR in the environment for both.
 
 set side $::env(VIEWS_SIDE)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set block_table $::env(VIEWS_COMPARE_DIR)/block_$corner.tsv
+set run ${mode}_$corner
+set block_table $::env(VIEWS_COMPARE_DIR)/block_$run.tsv
 
 # Each probe is timed from its clock's edge at the clock port, which is where the model's arcs start:
-# an input's setup and hold against that edge, an output's latest and earliest arrival after it.
+# an input's setup and hold against that edge, an output's latest and earliest arrival after it. The
+# last field names ports of the pattern that belong to another probe.
 set probes {
-    input core0_req_addr* core_clk
-    input reg_req reg_clk
-    output core0_ret_data* core_clk
-    output reg_ack reg_clk
+    input core0_req_addr* core_clk {}
+    input l2_fill_data* core_clk {}
+    input reg_req reg_clk {}
+    output core0_ret_data* core_clk {}
+    output reg_ack reg_clk {}
+}
+# Shift mode adds the scan chains: chain 15 runs on reg_clk, the other fifteen on core_clk.
+if {$mode eq "shift"} {
+    lappend probes {*}{
+        input scan_in* core_clk {scan_in[15]}
+        input scan_in[15] reg_clk {}
+        output scan_out* core_clk {scan_out[15]}
+        output scan_out[15] reg_clk {}
+    }
+}
+
+proc probe_ports {direction pattern except} {
+    lmap port [get_ports $pattern -filter "direction == $direction"] {
+        if {[get_full_name $port] in $except} continue
+        set port
+    }
 }
 
 proc constrain_probes {} {
     set_clock_uncertainty 0 [all_clocks]
-    foreach {direction pattern clock} $::probes {
-        set ports [get_ports $pattern -filter "direction == $direction"]
+    foreach {direction pattern clock except} $::probes {
+        set ports [probe_ports $direction $pattern $except]
         if {$direction eq "input"} {
             set_input_delay 0 -clock $clock $ports
         } else {
@@ -60,9 +80,9 @@ proc measure {} {
         if {!$derated} {
             unset_timing_derate
         }
-        foreach {direction pattern clock} $::probes {
+        foreach {direction pattern clock except} $::probes {
             set period [get_property [get_clocks $clock] period]
-            foreach port [get_ports $pattern -filter "direction == $direction"] {
+            foreach port [probe_ports $direction $pattern $except] {
                 dict set found [get_full_name $port] $derated [figures $port $period]
             }
         }
@@ -105,7 +125,7 @@ regexp {module\s+\w+\s*\(([^;]*)\);} $head -> port_list
 set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\M[^;]*;} $head]
 set names [lmap name [split $port_list ,] { string trim $name }]
 
-set wrapper $::env(VIEWS_COMPARE_DIR)/model_$corner.v
+set wrapper $::env(VIEWS_COMPARE_DIR)/model_$run.v
 set out [open $wrapper w]
 puts $out "module views_probe ([join $names {, }]);"
 foreach declaration $declarations {
@@ -148,15 +168,15 @@ set_timing_derate -late 1.05 -net_delay
 # Each port, and for each group of ports the worst of the model and of the block with the top's
 # derates, where the block's worst lies and the largest difference of any one port
 set model [measure]
-set out [open $::env(VIEWS_COMPARE_DIR)/compare_$corner.tsv w]
-set summary [open $::env(VIEWS_COMPARE_DIR)/summary_$corner.txt w]
-puts $out [join {corner port clock kind model block model_plain block_plain} \t]
-puts $summary [join {corner ports kind model block at largest_difference count model_plain block_plain} \t]
-foreach {direction pattern clock} $probes {
+set out [open $::env(VIEWS_COMPARE_DIR)/compare_$run.tsv w]
+set summary [open $::env(VIEWS_COMPARE_DIR)/summary_$run.txt w]
+puts $out [join {mode corner port clock kind model block model_plain block_plain} \t]
+puts $summary [join {mode corner ports kind model block at largest_difference count model_plain block_plain} \t]
+foreach {direction pattern clock except} $probes {
     set kinds [expr {$direction eq "input" ? {setup hold} : {late early}}]
     foreach kind $kinds index {0 1} {
         set rows {}
-        foreach port [get_ports $pattern -filter "direction == $direction"] {
+        foreach port [probe_ports $direction $pattern $except] {
             set name [get_full_name $port]
             set model_figures [concat [dict get $model $name 0] [dict get $model $name 1]]
             set block_figures [dict get $block $name]
@@ -166,7 +186,7 @@ foreach {direction pattern clock} $probes {
                 lappend row [lindex $model_figures $at] [lindex $block_figures $at]
             }
             lappend rows $row
-            puts $out [join [list $corner $name $clock $kind {*}[lmap value [lrange $row 1 end] { format %.1f $value }]] \t]
+            puts $out [join [list $mode $corner $name $clock $kind {*}[lmap value [lrange $row 1 end] { format %.1f $value }]] \t]
         }
         if {![llength $rows]} {
             error "no port of $pattern has paths at $corner"
@@ -176,7 +196,7 @@ foreach {direction pattern clock} $probes {
         set model_worst [lindex [lsort -real $order -index 1 $rows] 0 1]
         set largest [tcl::mathfunc::max {*}[lmap row $rows { expr {abs([lindex $row 1] - [lindex $row 2])} }]]
         set plain [list [lindex [lsort -real $order -index 3 $rows] 0 3] [lindex [lsort -real $order -index 4 $rows] 0 4]]
-        puts $summary [join [list $corner $pattern $kind [format %.1f $model_worst] [format %.1f [lindex $worst 2]] [lindex $worst 0] \
+        puts $summary [join [list $mode $corner $pattern $kind [format %.1f $model_worst] [format %.1f [lindex $worst 2]] [lindex $worst 0] \
             [format %.1f $largest] [llength $rows] {*}[lmap value $plain { format %.1f $value }]] \t]
     }
 }

@@ -4,6 +4,10 @@ VIEWS_DIR := build/views
 VIEWS_FINAL := build/final
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
+# Timing models: the functional mode at every corner, shift at the two that bound it
+VIEWS_MODEL_CORNERS_func := SS TT FF
+VIEWS_MODEL_CORNERS_shift := SS FF
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_MODEL_CORNERS_$(mode))))
 VIEWS_DEF := $(VIEWS_DIR)/layout/$(TOP).def
 VIEWS_SPEF = $(VIEWS_DIR)/spef/$(TOP)_$(1).spef
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -55,18 +59,21 @@ $(VIEWS_DIR)/spef/$(TOP)_%.spef: $(VIEWS_DIR)/spef/$(TOP).spef
 
 views-spef: $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(corner)))
 
-# Constraints of each mode as the layout is timed at each corner
+# Constraints of each mode as the layout is timed at each corner, with the clock arrival at the
+# registers that their port budgets count from
 define views_sdc_rule
-$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: constraints/$(TOP)_$(1).sdc $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) \
-    flow/views_sdc.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
-	mkdir -p $$(@D)
+$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2)_arrival.tsv &: constraints/$(TOP)_$(1).sdc \
+    $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views_sdc.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
+	mkdir -p $(VIEWS_DIR)/sdc
 	VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) \
-	  VIEWS_SDC=$$< VIEWS_SDC_OUT=$$@ $(VIEWS_OPENROAD) flow/views_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
-	  || { tail -5 $$(@:.sdc=.log); exit 1; }
+	  VIEWS_SDC=$$< VIEWS_SDC_OUT=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc VIEWS_ARRIVAL_OUT=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2)_arrival.tsv \
+	  $(VIEWS_OPENROAD) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
 
-views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+views-sdc: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc \
+  $(VIEWS_DIR)/sdc/$(TOP)_$(mode)_$(corner)_arrival.tsv))
 
 # LEF abstract
 $(VIEWS_DIR)/lef/$(TOP).lef: $(VIEWS_DEF) flow/abstract.tcl $(VIEWS_SCRIPTS)
@@ -86,39 +93,40 @@ check-m7-abstract-bad:
 	grep -q "obstruction: M7 shape x 0.960 to 1.248 um on the reserved track at 1.104 um" $(VIEWS_DIR)/m7_abstract_bad.log
 	! grep -q "pin bus_in" $(VIEWS_DIR)/m7_abstract_bad.log
 
-# Liberty models, one session a corner
-# The functional constraints through flow/views.sdc, which keeps the clock ports free of a driving cell.
+# Liberty models, one session a mode and corner
+# The mode's constraints through flow/views.sdc, which keeps the clock ports free of a driving cell.
 define views_lib_rule
-$(VIEWS_DIR)/lib/$(TOP)_$(1).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(1)) flow/views.sdc $(FUNC_SDC) \
-    flow/timing_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(1))
+$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views.sdc constraints/$(TOP)_$(1).sdc \
+    flow/timing_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
 	mkdir -p $$(@D)
-	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(call VIEWS_SPEF,$(1)) \
-	  VIEWS_SDC=flow/views.sdc VIEWS_LIB_OUT=$$@ $$(VIEWS_PNR_CMD) flow/timing_model.tcl > $$(@:.lib=.log) 2>&1 \
-	  || { tail -5 $$(@:.lib=.log); exit 1; }
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) \
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) VIEWS_SDC=flow/views.sdc VIEWS_LIB_OUT=$$@ \
+	  $$(VIEWS_PNR_CMD) flow/timing_model.tcl > $$(@:.lib=.log) 2>&1 || { tail -5 $$(@:.lib=.log); exit 1; }
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib_rule,$(corner))))
+$(foreach model,$(VIEWS_MODELS),$(eval $(call views_lib_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 
-views-lib: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/$(TOP)_$(corner).lib)
+views-lib: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/lib/$(TOP)_$(model).lib)
 
 # Models against the block's own timing, outside the views
 # The block is timed by OpenROAD, as sign-off times it, and the model in a wrapper by OpenSTA.
 define views_compare_rule
-$(VIEWS_DIR)/compare/block_$(1).tsv: $(VIEWS_DEF) $(call VIEWS_SPEF,$(1)) flow/views.sdc $(FUNC_SDC) \
-    flow/compare_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(1))
+$(VIEWS_DIR)/compare/block_$(1)_$(2).tsv: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views.sdc constraints/$(TOP)_$(1).sdc \
+    flow/compare_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
 	mkdir -p $$(@D)
-	VIEWS_SIDE=block VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_DEF=$(VIEWS_DEF) \
-	  VIEWS_SPEF=$(call VIEWS_SPEF,$(1)) VIEWS_SDC=flow/views.sdc VIEWS_COMPARE_DIR=$$(@D) \
+	VIEWS_SIDE=block VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) \
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) VIEWS_SDC=flow/views.sdc VIEWS_COMPARE_DIR=$$(@D) \
 	  $(VIEWS_OPENROAD) flow/compare_model.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
 
-$(VIEWS_DIR)/compare/compare_$(1).tsv: $(VIEWS_DIR)/compare/block_$(1).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP).v
-	VIEWS_SIDE=model VIEWS_CORNER=$(1) VIEWS_LIBS="$(call views_libs,$(1))" VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/$(TOP)_$(1).lib \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_COMPARE_DIR=$$(@D) \
-	  $(VIEWS_STA) flow/compare_model.tcl > $$(@D)/model_$(1).log 2>&1 || { tail -5 $$(@D)/model_$(1).log; exit 1; }
+$(VIEWS_DIR)/compare/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib \
+    $(VIEWS_DIR)/$(TOP).v
+	VIEWS_SIDE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
+	  VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_COMPARE_DIR=$$(@D) \
+	  $(VIEWS_STA) flow/compare_model.tcl > $$(@D)/model_$(1)_$(2).log 2>&1 || { tail -5 $$(@D)/model_$(1)_$(2).log; exit 1; }
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_compare_rule,$(corner))))
+$(foreach model,$(VIEWS_MODELS),$(eval $(call views_compare_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 
-views-compare: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/compare_$(corner).tsv)
-	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/compare/summary_$(corner).txt)
+views-compare: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/compare/compare_$(model).tsv)
+	cat $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/compare/summary_$(model).txt)
 
 # Bumps of abutted copies
 # Copies step by 300.096 um in x, which moves the bumps 0.096 um a copy: 0.48 um over a row of six and
@@ -137,3 +145,52 @@ check-bump-offset-bad:
 ir-offset: $(VIEWS_FINAL)/$(TOP).def
 	$(SIGNOFF) run signoff/algedi_sdc_offset.toml --only ir -j 2 --out build/offset/ir
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only ir -j 2 --out build/offset/ir_base
+
+# A top of two copies
+# Copy b stands one step of the stepping rule east of copy a: 300.096 um, the multiple of 0.192 um
+# nearest to 300 um. The top is built from the views alone: the abstract, the models, the constraints
+# and the clock arrivals that their budgets count from.
+TWO_COPIES_DIR := build/top2
+TWO_COPIES_STEP_X := 300.096
+TWO_COPIES_STEP_Y := 0
+TWO_COPIES_MODELS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: top-two-copies check-two-copies check-two-copies-bad
+
+$(TWO_COPIES_DIR)/two_copies.v $(TWO_COPIES_DIR)/two_copies.def &: $(VIEWS_DIR)/lef/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+    flow/top_two_copies.tcl
+	mkdir -p $(TWO_COPIES_DIR)
+	VIEWS_LEF=$< VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v TWO_COPIES_NETLIST=$(TWO_COPIES_DIR)/two_copies.v \
+	  TWO_COPIES_DEF=$(TWO_COPIES_DIR)/two_copies.def TWO_COPIES_STEP_X=$(TWO_COPIES_STEP_X) TWO_COPIES_STEP_Y=$(TWO_COPIES_STEP_Y) \
+	  $(VIEWS_OPENROAD) flow/top_two_copies.tcl > $(TWO_COPIES_DIR)/two_copies.log 2>&1 \
+	  || { tail -5 $(TWO_COPIES_DIR)/two_copies.log; exit 1; }
+
+# Timing, one session a mode and corner
+# The data inputs' BUFx2 driver is the only cell the top needs from the corner's libraries.
+define two_copies_timing_rule
+$(TWO_COPIES_DIR)/timing_$(1)_$(2).tsv: $(TWO_COPIES_DIR)/two_copies.v $(VIEWS_DIR)/lef/$(TOP).lef \
+    $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2)_arrival.tsv \
+    flow/top_two_copies_timing.tcl
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS=$(VIEWS_NLDM)/asap7sc7p5t_INVBUF_LVT_$(2)_nldm_220122.lib.gz \
+	  VIEWS_LEF=$(VIEWS_DIR)/lef/$(TOP).lef TWO_COPIES_NETLIST=$(TWO_COPIES_DIR)/two_copies.v \
+	  TWO_COPIES_MODEL=$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib TWO_COPIES_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc \
+	  TWO_COPIES_ARRIVAL=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2)_arrival.tsv TWO_COPIES_REPORT=$$@ \
+	  $(VIEWS_OPENROAD) flow/top_two_copies_timing.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
+endef
+$(foreach model,$(TWO_COPIES_MODELS),$(eval $(call two_copies_timing_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
+
+top-two-copies: $(foreach model,$(TWO_COPIES_MODELS),$(TWO_COPIES_DIR)/timing_$(model).tsv)
+	cat $^
+
+# Obstructions and reserved M7 tracks of the two copies as placed
+check-two-copies: $(TWO_COPIES_DIR)/two_copies.def $(VIEWS_DIR)/lef/$(TOP).lef
+	python3 scripts/check_two_copies.py $< --lef $(VIEWS_DIR)/lef/$(TOP).lef
+
+# The check must reject a copy stepped 300.000 um, on the bump lattice but off the M7 period.
+check-two-copies-bad:
+	mkdir -p $(TWO_COPIES_DIR)
+	python3 scripts/check_two_copies.py tests/cases/two_copies_off_grid/top.def --lef tests/cases/two_copies_off_grid/abstract.lef \
+	  > $(TWO_COPIES_DIR)/two_copies_bad.log 2>&1; test $$? -eq 1
+	grep -q "u_copy_b is stepped (300.000, 0.000) um from u_copy_a: x is 0.096 um off a multiple of 0.192 um" $(TWO_COPIES_DIR)/two_copies_bad.log
+	grep -q "u_copy_b: free M7 tracks lie 0.096 um off those of u_copy_a" $(TWO_COPIES_DIR)/two_copies_bad.log
+	! grep -q "overlap\|outside" $(TWO_COPIES_DIR)/two_copies_bad.log

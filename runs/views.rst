@@ -292,8 +292,289 @@ columns of ``compare_CORNER.tsv``), the model asks for at least the block's hold
 the shortfall comes from the way the 5% derates are folded into the model's hold tables, not from its paths. A top
 should keep 2.4 ps of hold margin at the core request ports.
 
+Shift-mode models
+-----------------
+
+The shift mode (``constraints/algedi_sdc_shift.sdc``: both clocks at 10 ns, ``scan_en``, ``test_mode`` and both
+resets held at 1, a 5 ns budget on every port) now has models at SS and FF, made as the functional ones are: one
+session of the router for each mode and corner, with only that corner's libraries, from ``flow/views.sdc``, which
+now reads the constraints of the mode that ``VIEWS_MODE`` names and still keeps the clock ports free of a driving
+cell. The models carry the mode in their names, and the functional ones were renamed to match:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - file in ``build/views/lib``
+     - minimum period, ``core_clk`` / ``reg_clk`` (ps)
+   * - functional, SS, TT, FF
+     - ``algedi_sdc_func_CORNER.lib`` (library ``algedi_sdc_func_CORNER``)
+     - 788.6 / 346.0 at SS, 553.8 / 199.0 at FF
+   * - shift, SS and FF
+     - ``algedi_sdc_shift_CORNER.lib`` (library ``algedi_sdc_shift_CORNER``)
+     - 788.4 / 346.0 at SS, 553.8 / 199.0 at FF
+
+The functional models written under the new names equal those of release 1.2 line for line apart from the
+library name. The shift models hold the same pins and arcs, except that ``core_rst_n`` and ``reg_rst_n`` have
+none, being constants. Their minimum period is that of the registers on the layout, which the 10 ns of shift
+leaves far behind.
+
+The comparison ran exactly as for the functional models (``flow/compare_model.tcl``, with ``VIEWS_MODE`` naming
+the mode). Shift adds the scan chains to the probes: ``scan_in[14:0]`` and ``scan_out[14:0]`` on ``core_clk``,
+``scan_in[15]`` and ``scan_out[15]`` on ``reg_clk``. Both modes now also probe ``l2_fill_data[*]``, whose hold
+binds the block at SS and FF. The functional figures of the earlier probes came out exactly as in the e667066
+section above.
+
+.. code-block:: text
+
+   make -f Makefile -o build/final/algedi_sdc.def -j 4 views views-compare
+
+.. list-table:: Shift mode, model / block in ps, worst bit of each group, and the largest difference on one bit
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+     - largest difference
+   * - ``core0_req_addr[*]`` setup
+     - 30.6 / 29.1
+     - 7.0 / 5.2
+     - 5.9
+   * - ``core0_req_addr[*]`` hold
+     - 182.6 / 179.7
+     - 117.4 / 117.5
+     - 16.4
+   * - ``l2_fill_data[*]`` setup
+     - -24.1 / -24.3
+     - -30.5 / -30.5
+     - 2.1
+   * - ``l2_fill_data[*]`` hold
+     - 213.8 / 214.0
+     - 133.5 / 133.6
+     - 2.3
+   * - ``reg_req`` setup
+     - 114.3 / 114.3
+     - 61.5 / 61.5
+     - 0.1
+   * - ``reg_req`` hold
+     - 27.0 / 27.3
+     - 21.4 / 21.5
+     - 0.3
+   * - ``scan_in[14:0]`` setup
+     - -78.7 / -78.8
+     - -60.2 / -63.9
+     - 6.1
+   * - ``scan_in[14:0]`` hold
+     - 186.5 / 187.6
+     - 124.3 / 125.4
+     - 6.3
+   * - ``scan_in[15]`` setup
+     - 30.4 / 30.0
+     - 10.2 / 9.7
+     - 0.5
+   * - ``scan_in[15]`` hold
+     - 27.6 / 28.1
+     - 18.5 / 19.0
+     - 0.5
+   * - ``core0_ret_data[*]`` clock to output, late
+     - 547.5 / 547.1
+     - 303.0 / 302.9
+     - 0.7
+   * - ``core0_ret_data[*]`` clock to output, early
+     - 377.8 / 377.7
+     - 219.7 / 219.8
+     - 0.4
+   * - ``scan_out[14:0]`` clock to output, late
+     - 492.4 / 492.1
+     - 278.7 / 278.5
+     - 0.5
+   * - ``scan_out[14:0]`` clock to output, early
+     - 349.5 / 349.6
+     - 208.5 / 208.4
+     - 0.3
+   * - ``scan_out[15]`` clock to output, late
+     - 258.3 / 258.2
+     - 138.7 / 138.7
+     - 0.0
+   * - ``scan_out[15]`` clock to output, early
+     - 217.3 / 217.5
+     - 119.0 / 119.0
+     - 0.3
+   * - ``reg_ack`` clock to output, late and early
+     - 256.8 / 256.7, 220.0 / 220.1
+     - 137.5 / 137.4, 120.0 / 120.1
+     - 0.1
+
+The functional ports read the same in shift as in the functional mode, apart from the hold of ``reg_req``, which
+is 3.2 ps lower in the block at SS (27.3 against 30.5 ps) and 1.6 ps lower at FF, and the model follows it. Clock
+to output agrees within 0.7 ps everywhere.
+
+Two figures go beyond what the functional comparison allowed. The worst bit of ``scan_in[14:0]`` differs by 3.7 ps
+in setup at FF, on the safe side (the model asks for more). The hold of the scan inputs is the real difference:
+the model asks for up to 6.3 ps less hold than the block, on 14 of the 15 core chains at SS (13 at FF), against
+2.4 ps on the functional inputs. Timed without derates (the ``*_plain`` columns), the model asks for more hold than
+the block on every scan input (by 8.0 to 20.4 ps at SS), so the cause is again the way the 5% derates
+are folded into the model's hold tables. We traced it on ``scan_in[0]`` at SS with the block timed both ways:
+
+.. list-table:: ``scan_in[0]`` into ``u_return_path_0.ret_count[0]``, SS, ps
+   :header-rows: 1
+
+   * - 
+     - block, derated
+     - block, plain
+     - model
+   * - clock at the flop, late
+     - 275.1
+     - 262.0
+     - 
+   * - data at SI, early (three hold buffers)
+     - 117.0
+     - 123.2
+     - 
+   * - hold asked at the port
+     - 169.6
+     - 150.3
+     - 163.3
+
+The derates add 19.3 ps to the block's hold: 13.1 ps from the late clock and 6.2 ps from the early data. The model
+holds 13.0 ps over the plain block, which is the clock's share alone, so the early derate of the data path is
+missing from its hold table. On ``core0_req_addr[7]`` it holds 22.5 of the 24.8 ps (the clock's 14.1 ps and 8.4 of
+the data's 10.7 ps). The scan inputs run through hold buffers from the port (``hold10849``, ``hold12509``,
+``hold13007`` on chain 0), and it is their derate that goes missing. Why the router folds most of one data
+path's derate and none of the other's was not traced further. A top should keep 6.3 ps
+of hold margin at the scan inputs of the core chains, and 2.4 ps at the core request and L2 fill inputs, as before.
+
+Two of the views' SDC files changed in this run. At TT, OpenROAD now takes
+``u_return_path_2.wave_count[162]`` as the ``core_clk`` reference of both modes, 0.001 ps from the mean arrival of
+205.8 ps, where release 1.2's files had ``u_tag_pipe_1.read_line[26]``, 1.0 ps from it. The SS and FF files are
+unchanged byte for byte. The parasitics were extracted again, since the work tree is newer than ``build/views``,
+and the models and the other SDC files came out the same, so the TT change is at most a 1 ps move of the
+reference. Its cause was not found.
+
+A top of two copies
+-------------------
+
+The block's views were read into a small top of two copies, ``algedi_sdc_two_copies``, with copy ``u_copy_b``
+stepped 300.096 um east of ``u_copy_a`` (1,563 periods of 0.192 um, the step nearest 300 um) and both unturned.
+``flow/top_two_copies.tcl`` writes the top's netlist from the ports of the final netlist, places the copies on
+the abstract and writes the top's DEF (``build/top2/two_copies.v`` and ``.def``). The copies share ``scan_en`` and
+``test_mode``, copy a's scan outputs drive copy b's scan inputs, and every other port, the clocks included, is a
+port of its own (``a_core_clk``, ``b_l2_fill_data[*]``).
+
+.. code-block:: text
+
+   make -f Makefile -o build/final/algedi_sdc.def -j 4 top-two-copies check-two-copies check-two-copies-bad
+
+Timing
+~~~~~~
+
+``flow/top_two_copies_timing.tcl`` runs in OpenROAD once for each mode and corner, with the abstract, that mode's
+model at that corner and only the corner's buffer library (for the BUFx2 drivers), and links the top. It reads
+the views' SDC file of the same mode and corner and moves every command to the top's ports: the clocks with their
+BUFx2 drivers, case analysis, derates, loads, the bounds on the resets and between the clocks, and each port
+budget on both copies. The budgets count in the block from the register nearest the mean clock arrival, and the
+model folds that latency into its arcs. They are therefore placed on a virtual clock per block clock
+(``core_clk_outside``, ``reg_clk_outside``) whose latency is the arrival at that register, late for late budgets
+and early for early ones. ``flow/views_sdc.tcl`` writes those arrivals next to each SDC file
+(``sdc/algedi_sdc_MODE_CORNER_arrival.tsv``). At SS, ``core_clk`` reaches its reference 252.2 ps (early) to
+295.3 ps (late) after the port, and 156.0 to 179.9 ps at FF. The virtual clocks stand for the cores and the L2,
+which the chip's tree clocks with the block's registers, so they were preferred to the top's clock ports.
+
+.. list-table:: Two copies, worst slack in ps (``build/top2/timing_MODE_CORNER.tsv``)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - scan link a to b, setup / hold
+     - unconstrained endpoints
+   * - func, SS
+     - +120.9 (``a_l2_fill_data[101]`` in)
+     - +16.7 (``a_l2_fill_data[156]`` in)
+     - +482.5 / +153.1
+     - 0
+   * - func, FF
+     - +237.9 (``a_l2_fill_data[101]`` in)
+     - +7.7 (``a_l2_fill_data[156]`` in)
+     - +672.7 / +75.9
+     - 0
+   * - shift, SS
+     - +4578.4 (``a_core1_req_wave[1]`` in)
+     - +16.7 (``a_l2_fill_data[156]`` in)
+     - +9573.5 / +153.1
+     - 0
+   * - shift, FF
+     - +4747.6 (``a_core1_req_wave[5]`` in)
+     - +7.7 (``a_l2_fill_data[156]`` in)
+     - +9763.7 / +75.9
+     - 0
+
+The hold of the top equals the block's sign-off hold at SS and FF (+16.7 and +7.7 ps, runs/release_1.2.rst), on
+the same L2 fill input. Its functional setup at SS is 0.5 ps above the block's +120.4 ps. The model has no
+paths between the block's own registers, so the top sees only paths through the ports. No endpoint is unconstrained. ``check_setup`` names the four reset
+inputs of the functional mode (``u_copy_a/core_rst_n`` and the like), which have no input delay and no hold check
+by the constraints; the script finds each of them bounded by the 909 ps ``set_max_delay`` from its port (late
+slack +963.5 and +1037.4 ps at SS), and stops with an error on any endpoint without such a bound, on any other
+``check_setup`` finding or on negative slack.
+
+That stop was seen on the first version of the top, where both copies shared one ``core_clk`` and one
+``reg_clk`` port. The BUFx2 driver that the constraints put on the clock port then carried both copies, 9.6 fF
+against one copy's 4.8 fF, and reached each copy 12.8 ps after the edge instead of 6.8 ps, later than the budgets'
+virtual clock allows for:
+
+.. code-block:: text
+
+   two copies func FF: setup 241.9 ps, hold -0.6 ps, 4 endpoints bounded from their port, 0 unconstrained
+   Error: top_two_copies_timing.tcl, 234 two copies func FF: setup 241.9 ps, hold -0.6 ps
+   make: *** [flow/views.mk:180: build/top2/timing_func_FF.tsv] Error 1
+
+The path was ``a_reg_addr[6]`` into copy a at FF. With a clock port for each copy, as the block's constraints
+assume, it reads +7.8 ps. A chip top must likewise clock each copy as the block's constraints do, or move the
+budgets by the difference.
+
+Obstructions and reserved tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_two_copies.py`` reads the top's DEF and the abstract. It holds each copy to the stepping rule of
+``doc/integration.rst`` against the first (same orientation, x a multiple of 0.192 um and within 0.096 um of a
+multiple of 100 um, y a multiple of 100 um), checks that no shape of one copy, obstruction or pin, overlaps a
+shape of the other on any layer, and finds each copy's free M7 tracks from the gaps between its M7 obstruction
+stripes. They must step by exactly 0.192 um within a copy and lie on one grid across all copies.
+
+.. code-block:: text
+
+   $ make check-two-copies
+   u_copy_a: algedi_sdc at (0.000, 0.000) um N, 1431 free M7 tracks from x = 0.144 to 274.704 um
+   u_copy_b: algedi_sdc at (300.096, 0.000) um N, 1431 free M7 tracks from x = 300.240 to 574.800 um
+   u_copy_a and u_copy_b: obstructions and pins clear on 13 layers, the copies stand 25.344 um apart in x
+   u_copy_b: free M7 tracks on the grid of u_copy_a, the first 1563 periods of 0.192 um after its first
+   two copies: PASS
+
+The bad case ``tests/cases/two_copies_off_grid`` is a small abstract with the same M7 reservation and a top with
+copy b stepped 300.000 um, on the bump lattice but half a period off the tracks. ``make check-two-copies-bad``
+expects exit code 1 and these lines, and no overlap:
+
+.. code-block:: text
+
+   FAIL: u_copy_b is stepped (300.000, 0.000) um from u_copy_a: x is 0.096 um off a multiple of 0.192 um, the M7 reservation period
+   FAIL: u_copy_b: free M7 tracks lie 0.096 um off those of u_copy_a (x = 300.144 um, where the grid of u_copy_a has 300.048 and 300.240 um)
+   two copies: FAIL
+
+By hand, with the real abstract, the check also failed a copy mirrored (FN) at 300.096 um, whose free tracks lie
+0.096 um off, and a copy at 100.032 um, which overlaps copy a. It passed copies stacked 200 um in y,
+where all 1,431 free tracks run straight through both.
+
+Runs and times
+~~~~~~~~~~~~~~
+
+With the final DEF held as it stood (``-o build/final/algedi_sdc.def``), the views, the comparisons and the top
+took about 20 minutes of wall time on four threads over five runs, most of it in the block's OpenROAD sessions. Each
+timing session of the top takes about 8 seconds and the seam check under a second. Without ``-o`` make would
+build the layout again, because the layout's stamp hashes every file in ``flow/``, the views' scripts included.
+
 Not done
 --------
 
-The shift mode has no models, only the functional one was modelled. The views were not read into a chip top, and
-the abstract was not compared with the GDS.
+The abstract was not compared with the GDS. The two-copy top has no clock tree, power grid or routing of its own,
+so it checks the views and the stepping rule, not a chip top. Its timing used the models at SS and FF only, since
+shift has no TT model.

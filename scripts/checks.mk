@@ -16,7 +16,8 @@ SUPPLY_VOLTS ?= 0.7
 checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps
 
 checks-bad: scan-flush-bad check-vt-mix-bad check-utilization-bad check-m7-reservation-bad \
-            check-macro-power-bad ir-maps-bad check-m7-abstract-bad check-bump-offset-bad
+            check-macro-power-bad ir-maps-bad check-m7-abstract-bad check-bump-offset-bad \
+            check-two-copies-bad
 
 # Scan shift through every chain
 scan-flush:
