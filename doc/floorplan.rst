@@ -335,6 +335,27 @@ The router reads M7's capacity from the mean step of the two patterns, which com
 above two tracks in three. ``flow/tracks.tcl`` therefore derates M7 by 0.306 where the other layers
 take 0.25, so that M7 counts two tracks in three at the common derating.
 
+Clock tree and timing repair
+----------------------------
+
+The tree builder builds the ``core_clk`` and ``reg_clk`` trees from BUFx4, BUFx8 and BUFx12f with a 30 ps
+skew limit, and balances the branches behind the clock gates against the rest. The SRAM macros are taken
+off the clock before it runs (``flow/cts.tcl``) and put back afterwards (``flow/cts_post.tcl``), each on a
+buffer of its own beside its clock pin. That buffer hangs from the nearest net one buffer stage above the
+register leaves (``SRAM_CLOCK_LEVELS``), so a macro is clocked about one stage ahead of the flops. A macro
+input needs 50 ps of hold, and clocked with the leaves the macros took about 1,000 hold buffers on their
+write data and address. Their input paths keep over 190 ps of setup at SS, and the read paths of the tag
+macros, the tightest in the design, gain the stage.
+
+Timing repair after the tree works to a setup margin of 20 ps, the spread of setup at SS between layouts of
+one netlist, and a hold margin of 5 ps. ``flow/repair.tcl`` sets how every stage after the tree runs it.
+Hold is padded only where an end misses the margin, and the platform's delay cells (HB1xp67 to HB4xp67)
+may be used for it, where a chain of BUFx2 gives about 11 ps a cell at FF. The ECO stage on the routed
+layout (``flow/eco.tcl``) times the wires as sign-off extracts them. Its first round gives the setup slack
+above 30 ps back for power: cells are sized down and SLVT cells moved to LVT where the slack allows, with the
+clock tree and the port buffers held. Later rounds mend whatever hold, setup or slew that leaves.
+``runs/power_recovery.rst`` has the figures.
+
 Scan chains
 -----------
 

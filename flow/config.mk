@@ -45,6 +45,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export SCAN_CHAINS_CORE = 15
 
 # Routing
+# The stage's timing repair runs as flow/repair.tcl defines it.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -67,9 +69,14 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 # A scan flop's SI input, fed straight from its neighbour on the same leaf, meets hold by about
 # 17 ps at the fast corner. A larger margin buffers nearly every chain link.
 export HOLD_SLACK_MARGIN = 5
-# Every repair works setup up to this margin, not only to zero. Hold buffers on the L2 and core input
-# nets then no longer set the worst setup path (runs/ir_hotspots.rst).
-export SETUP_SLACK_MARGIN = 80
+# Every repair works setup up to this margin, the spread of setup at SS between layouts of one netlist
+# (runs/ir_hotspots.rst). The ECO stage reads setup within 2 ps of sign-off (runs/correlation.rst), so
+# it holds the same margin on the routed layout.
+export SETUP_SLACK_MARGIN = 20
+# Hold repair may use the platform's delay cells (flow/repair.tcl).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# The SRAM macros are clocked this many buffer stages ahead of the register leaves.
+export SRAM_CLOCK_LEVELS = 1
 
 # IR hot spots
 # Local straps in the bank channels and the tag band (flow/ir_hotspots.tcl) and the channels' clock
@@ -82,6 +89,10 @@ export IR_CLOCK_RAIL_RUN = 2.7
 # Hold in ps and slew and capacitance in percent, from the correlation with sign-off.
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 10
+# The first ECO round gives setup slack over this margin back for power (flow/eco.tcl): the margin
+# above plus 10 ps for the round's own hold and slew repair.
+export ECO_RECOVER_POWER = 1
+export ECO_RECOVER_MARGIN = 30
 export EXTRACT_EXE = openroad
 
 # Fill

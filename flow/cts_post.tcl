@@ -29,10 +29,44 @@ proc register_leaves {net} {
   return $leaves
 }
 
+# Net that feeds the buffer driving a clock net, or the net itself at the root
+proc clock_net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Distance from a point to the nearest pin of a net
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best == "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 # SRAM clock pins
-# Each macro gets a buffer of its own beside its clock pin, driven from the net ahead of the
-# register leaf whose driver is nearest. The macro then sees about the leaf's arrival without
-# loading the leaf, whose flops keep their balance.
+# Each macro gets a buffer of its own beside its clock pin, a copy of the nearest register leaf's
+# driver. It is driven from the nearest net SRAM_CLOCK_LEVELS levels above the register leaves, so the
+# macro is clocked that many buffer stages ahead of the flops. A macro input needs 50 ps of hold, and
+# clocked with the leaves the macros took about 1,000 hold buffers on their write data and address.
+# Their input paths have over 190 ps of setup to spare at SS, and the tag macros' read paths gain what
+# the clock gives (runs/power_recovery.rst).
+set tap_nets [dict create]
+foreach leaf [register_leaves [$block findNet [lindex $::sram_clock_pins 0 1]]] {
+  set driver [$leaf getFirstOutput]
+  set tap [[[$driver getInst] findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set tap [clock_net_above $tap]
+  }
+  dict set tap_nets [$tap getName] $tap
+}
 foreach entry $::sram_clock_pins {
   lassign $entry pin net_name
   set macro [$pin getInst]
@@ -41,32 +75,38 @@ foreach entry $::sram_clock_pins {
   set nearest ""
   set nearest_distance 0
   foreach leaf [register_leaves [$block findNet $net_name]] {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest == "" || $distance < $nearest_distance} {
-          set nearest [$iterm getInst]
-          set nearest_distance $distance
-        }
-      }
+    set driver [$leaf getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest == "" || $distance < $nearest_distance} {
+      set nearest [$driver getInst]
+      set nearest_distance $distance
     }
   }
   if {$nearest == ""} {
     error "no register leaf of $net_name for [$macro getName]"
   }
+  set tap ""
+  set tap_distance 0
+  dict for {name net} $tap_nets {
+    set distance [net_distance $net $pin_x $pin_y]
+    if {$tap == "" || $distance < $tap_distance} {
+      set tap $net
+      set tap_distance $distance
+    }
+  }
   set name "[$macro getName].clock_buffer"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
   set net [odb::dbNet_create $block "$name.clock"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $pin connect $net
   set side [expr {[$macro getOrient] == "MY" ? 1 : -1}]
   $buffer setLocation [expr {$pin_x + $side * round(3.0 * [$block getDbUnitsPerMicron])}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock: %s from the input of %s, %.1f um away" [$macro getName] [$nearest getName] \
-    [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "Clock: %s from %s, %d levels above the register leaves, %.1f um away" [$macro getName] \
+    [$tap getName] $::env(SRAM_CLOCK_LEVELS) [expr {double($tap_distance) / [$block getDbUnitsPerMicron]}]]
 }
 detailed_placement
 
@@ -92,6 +132,7 @@ report_clock_skew
 
 # Timing repair
 # Setup is repaired at the slow corner and hold at both.
+source [file join [file dirname [info script]] repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 # The flow's stages bar the weak fractional cells each time they load the design, and so must this one,
 # or the repair rebuffers long nets with them.
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair.tcl]
 
 # Parasitics as sign-off extracts them
 # Sign-off extracts with the open extractor, whose wire capacitance reads about 5% under this tool's
@@ -46,7 +47,8 @@ proc net_pins {} {
   foreach net [[ord::get_db_block] getNets] {
     set list {}
     foreach iterm [$net getITerms] {
-      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -76,6 +78,10 @@ puts "ECO: [llength $port_buffers] port buffers held"
 # A round runs on a routed setup, slew or capacitance miss, or on hold under the ECO's hold margin. Nets whose pins changed or moved
 # lose their wires, and the router then connects them again around the rest. A round's new buffers can
 # miss the slew limit once their wires are real, so up to three rounds run.
+# The first round also gives the setup slack over ECO_RECOVER_MARGIN back for power: cells are sized
+# down and SLVT cells moved to LVT, on extracted wires, and keep their places. The repair takes such a
+# step back itself where it would leave a setup miss.
+set recovered [expr {!$::env(ECO_RECOVER_POWER)}]
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -84,13 +90,32 @@ for {set round 1} {$round <= 3} {incr round} {
   set capacitance_misses [sta::max_capacitance_violation_count]
   set_case_analysis 0 $test_inputs
   puts "ECO round $round: setup $setup, hold $hold, slew misses $slew_misses, capacitance misses $capacitance_misses"
-  if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $slew_misses == 0 && $capacitance_misses == 0} {
+  if {$recovered && $setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $slew_misses == 0 && $capacitance_misses == 0} {
     break
   }
 
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
+  if {!$recovered} {
+    # The clock tree keeps its cells, so that its skew and the hold it gives stay as they are.
+    set clock_cells {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] == "CLOCK"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend clock_cells [[$iterm getInst] getName]
+          }
+        }
+      }
+    }
+    set_dont_touch [get_cells $clock_cells]
+    repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN) -skip_cell_moves
+    unset_dont_touch [get_cells $clock_cells]
+    report_worst_slack -max
+    report_worst_slack -min
+    set recovered 1
+  }
 
   # The margins are sized from the correlation of this stage's figures with sign-off's, which
   # runs/correlation.rst keeps.

@@ -30,7 +30,8 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # or to the scripts of the floorplan and placement clears every stage here.
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR),floorplan.tcl pins.tcl tracks.tcl pdn.tcl pdn_post.tcl \
   layer_rc.tcl scan_swap.tcl scan_stitch.tcl scan_enable.tcl scan_common.tcl)
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl ir_hotspots.tcl clock_spread.tcl scan_order.tcl scan_common.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl ir_hotspots.tcl clock_spread.tcl scan_order.tcl scan_common.tcl \
+  repair.tcl)
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_CONFIG) $(PLACE_SCRIPTS)
 	mkdir -p $(LAYOUT_RESULTS)
@@ -64,7 +65,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl $(FLOW_DIR)extract.tcl
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl $(FLOW_DIR)extract.tcl $(FLOW_DIR)repair.tcl
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@
