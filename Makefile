@@ -23,6 +23,7 @@ endif
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow/views.mk
 
 # Layout results
@@ -142,6 +143,7 @@ project-checks:
 	$(MAKE) ir-offset
 	$(MAKE) views
 	$(MAKE) views-compare top-two-copies check-two-copies
+	$(MAKE) power-table
 	$(MAKE) checks-bad
 
 # Checks of the placed design
