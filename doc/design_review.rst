@@ -5,7 +5,9 @@ The plan of algedi-sdc was reviewed before design work by readers who had no par
 and the plan. Each fault below was shown with a concrete failing case. Rows R1 to R14 come from the first review of the
 plan, and rows S1 to S5 from a second review of the plan and the requirements. Rows F1 to F7 come from a review of the
 floorplan at the specification's outline, by a reader given only the requirements and the floorplan document. Row T1
-is a weakness that a directed test found. The last column names the test or run that covers the row, as it stands in
+is a weakness that a directed test found. Rows G1 to G6 come from a review of the finer clock gating of the wave
+counters, miss-table lines and tag bits (specification, section Clock gates), by a reader given only the requirements
+and the changed plan. The last column names the test or run that covers the row, as it stands in
 the testbench and run records now.
 
 .. list-table::
@@ -201,3 +203,44 @@ the testbench and run records now.
      - The RTL is frozen. The interface forbids a 16-dword load from a core that gives only 1 credit and states that
        the wait bound does not hold while such a load waits; the reference model checks it.
      - 16-dword loads on two credits with the second credit late by 0 to 40 cycles (``+test=directed_d``)
+   * - G1
+     - The wave-counter gates take their enable from the core request port. With the gate's clock pin about 190 ps
+       ahead of the registers, as the request-queue gates once were, the enable keeps about 300 ps for the port's
+       buffer, the accept and a wave decode, and those gates missed setup by about 100 ps.
+     - serious
+     - None in the RTL. A wave gate drives 40 flops and hangs near the leaves, so its clock pin is not 190 ps early. The
+       enables are timed by sign-off with the other paths, and the specification names the exception.
+     - sign-off setup at every wave gate's enable on the recovered layout (runs/power_recovery.rst)
+   * - G2
+     - The valid-bit gate's terms named no invalidate of one line. Built from the list, a clear of one line's set in an
+       idle group is lost, and a load accepted after the acknowledge hits the old line.
+     - minor
+     - An invalidate of one line clears its set through the walk register as a walk of one row, which the walk term
+       covers. The specification now says so.
+     - invalidate of a resident idle line and of an outstanding miss, each followed by a load that must miss
+       (``+test=directed_c``); invalidates in ``+test=random``
+   * - G3
+     - The plan did not name the register behind each enable term. Read as the port register, the last-beat term
+       opens one edge late, the counter never falls to 0 and the wave never completes.
+     - minor
+     - Each enable is built from the signals that change the register's next state, and the specification names them
+       (the beat descriptor registered at edge 7 for the last beat).
+     - every random and directed run of the testbench, which checks each ``ret_pending``
+   * - G4
+     - The group sizes were argued from one accepted and one retired load a cycle per core, but the power virus
+       takes a 16-dword hit every second cycle.
+     - minor
+     - The specification now states half a load a cycle. The choice of eight waves a gate stands.
+     - power tables of runs/power_recovery.rst
+   * - G5
+     - The miss-table gate's enable is the allocation decision, formed late at the compare stage, against a gate clock
+       that may be early.
+     - minor
+     - None. Sign-off times it.
+     - sign-off setup at every miss-table gate's enable on the recovered layout (runs/power_recovery.rst)
+   * - G6
+     - An enable taken from an unreset register stays unknown after reset in four-state simulation.
+     - minor
+     - Every register that an enable is taken from is reset, and the reset term opens the gates of the reset
+       registers.
+     - four-state reset check (``make xcheck``) and sign-off's gate simulation from random starts

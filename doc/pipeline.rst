@@ -280,8 +280,9 @@ catches every single and double bit error.
 
 The compare looks only at valid ways. A valid way hits when its tag matches and it is not failing. A valid failing
 way is counted in ``TAG_ERROR_COUNT`` and its valid bit is cleared at edge 5. The lowest hitting way wins. The 512
-valid bits and the 3 pseudo-LRU bits of each set are flops, cleared by core reset. The pseudo-LRU bits point away
-from a way on a hit (at edge 5) and on a fill's tag write.
+valid bits and the 3 pseudo-LRU bits of each set are flops, cleared by core reset. They are clocked in groups of
+eight sets, whose gate opens only in a cycle with a write that may reach the group (specification, section Clock
+gates). The pseudo-LRU bits point away from a way on a hit (at edge 5) and on a fill's tag write.
 
 The hit register drives the read of the first half's bank, and a register one stage later drives bank 1 for a
 16-dword load. Member data then walks two more stages and leaves as beat descriptors, the first beats in the cycle
@@ -291,7 +292,8 @@ where the fill path's writes come in.
 Miss table
 ----------
 
-The miss table has 16 entries. An entry's index is its L2 request ID.
+The miss table has 16 entries. An entry's index is its L2 request ID. An entry's line and way sit behind a clock gate
+of their own, which opens only at the allocation that writes them.
 
 .. list-table:: Miss-table entry fields
    :header-rows: 1

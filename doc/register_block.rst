@@ -234,7 +234,8 @@ wave, so both changes at that edge are included.
 The accept inputs come in late, so the logic is arranged for them. The counter of the beat's wave is read by a 64:1
 select on the registered ``stage_wave``, and both candidates, with and without an accept, are formed from it. Each
 counter forms its own two candidates in the same way. The accept port then only compares or decodes its wave ID and
-selects a candidate.
+selects a candidate. The counters are clocked in groups of eight waves, and the accept port also reaches the
+enables of their clock gates through a decode of wave bits 5 to 3 (specification, section Clock gates).
 
 The edge at which the core samples a beat is one edge after the port edge, so a load accepted at that sampling edge is
 not in the beat's ``ret_pending``. Take wave 9 with one outstanding load Y of 16 dwords, whose first beat is loaded at

@@ -133,12 +133,63 @@ register handshake (request and acknowledge through two-flop synchronizers, with
 stable while the handshake is up) and the state of the core reset seen in ``reg_clk``. In scan shift both clocks run at
 10 ns.
 
+Clock gates
+~~~~~~~~~~~
+
 Clock gates sit in front of the wide registers: request queue entries, the bank output registers, the crossbar and
 port registers, and the fill buffer slots. Each is a kit ICG cell behind the wrapper ``sdc_clock_gate``, with its test
-enable on ``scan_en``, so scan shift reaches every flop. No gate's enable comes from an input port, because a gate's
-clock pin is about 190 ps earlier than the registers that the port budgets count from. A queue entry or fill slot is
-therefore clocked while it is the next free one, loads whatever the port shows, and is marked taken only on a
-transfer.
+enable on ``scan_en``, so scan shift reaches every flop. No gate's enable comes from an input port, except those of
+the wave counters below, because a gate's clock pin is about 190 ps earlier than the registers that the port budgets
+count from. A queue entry or fill slot is therefore clocked while it is the next free one, loads whatever the port
+shows, and is marked taken only on a transfer.
+
+State that changes rarely is gated as well, in groups. At a typical load (the random run of the testbench) these
+registers took the clock in almost every cycle while their data held, and such a flop costs about 1.3 uW at 1.1 GHz
+whatever its data does (runs/power_recovery.rst, clock gating report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - flops a gate
+     - enable, and the registers it is taken from
+   * - wave counters
+     - 8 per core, one per 8 waves (wave bits 5 to 3)
+     - 40
+     - reset, an accepted load of a wave of the group (the accept port), or the last beat of such a load (the beat
+       descriptor registered at edge 7)
+   * - miss-table line and way
+     - 16, one per entry
+     - 44
+     - the allocation of the entry by either half, formed at the compare stage
+   * - valid and pseudo-LRU bits
+     - 8 per tag half, one per 8 sets (set bits 5 to 3)
+     - 56
+     - reset, a lookup of the group (the compare register), a fill's tag write (the registered tag read of the fill
+       slot), a release clear (the release register) or a walk row (the walk register)
+
+Every register keeps the next-state logic it had without the gate, and each enable is built from the same signals
+that make that logic change the register. So while a gate is closed the next state equals the held value and no write
+is lost. The lookup term of the valid and pseudo-LRU gates opens for any lookup, hit or miss, which covers the hit
+update, the clear of failing ways and the victim clear, since each of these comes only with a lookup. It is taken
+from the compare register beside the bits and not from the victim clear, which arrives late from the miss table. An
+invalidate of one line clears its set through the walk register, as a walk of one row, so the walk term covers both
+commands. The enables of the reset registers include the reset, so the reset loads them at the same edge as before,
+and every register that an enable is taken from is reset. The miss-table lines have no reset.
+
+Group sizes follow from the power virus, at which each core takes a sixteen-dword hit every second cycle, so it
+accepts and retires about one load every two cycles. At most two of a core's eight wave groups then open in a cycle.
+A gate costs about as much as one flop. Groups of four waves would save under 0.1 mW more in all, for twice the gates
+and twice the enables that the accept port must reach. Each tag half compares at most one lookup a cycle, so one of
+its eight groups is open beside the occasional fill, release or walk row, and groups of four sets would save about
+0.05 mW more for 16 more gates.
+
+The wave counters take their enable from the core port, since a counter counts up at the edge that accepts its load.
+Their gates decode only the accepted valid and wave bits 5 to 3. The request-queue gates once missed setup by about
+100 ps when they were fed from the port (``runs/grt_first.rst``), because those gates drove deep branches and sat
+about 190 ps ahead of their registers. The wave gates drive 40 flops each, and their enable paths are timed by
+sign-off like every other path (``runs/power_recovery.rst``).
 
 Resets
 ------
@@ -230,6 +281,10 @@ the same RTL and the floorplan at the specification's outline:
      - tag macros on the north edge (46.8 um), a 2.4 um gap, the bank row (84 um) and the south strip (32.4 um)
    * - bump lattice
      - 6 columns by 4 rows at 50 um, south-west pad (VDD) centred at (12.376, 10.860) um
+
+The RTL changed once after the freeze, for the finer clock gates of *Clock gates*, whose reason is the clock gating
+report of runs/power_recovery.rst. The function is unchanged. The changed RTL synthesizes to 54,381 cells (11,650
+registers, 99 clock gates against 35), and the outline stays as it is.
 
 The first full pass had a 290.304 by 180.900 um die, set by a taller macro stack. At the specification's outline the
 tag macros moved to the north edge, beside the L2 side and the fill buffer, and half of the crossing bus takes the

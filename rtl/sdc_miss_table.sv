@@ -9,6 +9,7 @@ module sdc_miss_table (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  check_enable,
+  input  logic                  scan_en,
 
   input  logic [1:0][41:0]      read_line,
   input  logic [1:0][3:0]       read_valid_ways,
@@ -473,13 +474,35 @@ module sdc_miss_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (allocate[h]) begin
-        entry_line[free_entry[h]] <= compare_line[h];
-        way[free_entry[h]] <= victim_choice[h];
+  // Line and way
+  // Only the allocation of an entry writes them, so each entry is clocked only then.
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic        gated_clk;
+    logic        entry_write;
+    logic [41:0] line;
+    logic [1:0]  fill_way;
+
+    assign entry_write = allocate[0] && free_entry[0] == 4'(e)
+                      || allocate[1] && free_entry[1] == 4'(e);
+
+    sdc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int h = 0; h < 2; h++) begin
+        if (allocate[h] && free_entry[h] == 4'(e)) begin
+          line <= compare_line[h];
+          fill_way <= victim_choice[h];
+        end
       end
     end
+
+    assign entry_line[e] = line;
+    assign way[e] = fill_way;
   end
 
   // event counts

@@ -30,6 +30,8 @@ module sdc_return_path (
 );
 
   localparam int Waves = 64;
+  localparam int GroupWaves = 8;
+  localparam int WaveGroups = Waves / GroupWaves;
 
   logic                  crossbar_clk;
   logic                  port_clk;
@@ -115,12 +117,35 @@ module sdc_return_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wave_count <= '0;
-    end else begin
-      wave_count <= wave_count_next;
+  // Wave groups
+  // Each group of eight waves has a clock gate, open on reset and on an acquire or release in the group. The
+  // acquire term decodes the accept port, which makes it the only gate enable fed from an input port, so keep
+  // it to the valid and three wave bits.
+  for (genvar g = 0; g < WaveGroups; g++) begin : g_wave_group
+    logic                       gated_clk;
+    logic                       group_enable;
+    logic [GroupWaves-1:0][4:0] count;
+
+    assign group_enable = !rst_n
+                       || accept_valid && accept_wave[5:3] == 3'(g)
+                       || stage_valid && stage_last && stage_wave[5:3] == 3'(g);
+
+    sdc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(group_enable),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= wave_count_next[GroupWaves * g +: GroupWaves];
+      end
     end
+
+    assign wave_count[GroupWaves * g +: GroupWaves] = count;
   end
 
   // Pending count of the beat's wave

@@ -9,6 +9,7 @@ module sdc_tag_pipeline (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  check_enable,
+  input  logic                  scan_en,
   input  logic                  inject_error,
 
   input  logic                  lookup_valid,
@@ -86,6 +87,9 @@ module sdc_tag_pipeline (
   endfunction
 
   // valid and pseudo-LRU bits
+  localparam int GroupSets = 8;
+  localparam int SetGroups = 64 / GroupSets;
+
   logic [63:0][3:0] valid;
   logic [63:0][2:0] lru;
 
@@ -284,54 +288,92 @@ module sdc_tag_pipeline (
   end
 
   // valid and pseudo-LRU updates
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      lru <= '0;
-    end else begin
-      if (compare_hit) begin
-        lru[compare_line[6:1]][0] <= ~compare_way[1];
-        if (compare_way[1]) begin
-          lru[compare_line[6:1]][2] <= ~compare_way[0];
-        end else begin
-          lru[compare_line[6:1]][1] <= ~compare_way[0];
-        end
-      end
+  logic [63:0][3:0] valid_next;
+  logic [63:0][2:0] lru_next;
 
-      if (read_fill) begin
-        valid[read_set][read_fill_way] <= 1'b1;
-        lru[read_set][0] <= ~read_fill_way[1];
-        if (read_fill_way[1]) begin
-          lru[read_set][2] <= ~read_fill_way[0];
-        end else begin
-          lru[read_set][1] <= ~read_fill_way[0];
-        end
-      end
+  always_comb begin
+    valid_next = valid;
+    lru_next = lru;
 
-      if (compare_lookup) begin
-        for (int w = 0; w < 4; w++) begin
-          if (compare_errors[w]) begin
-            valid[compare_line[6:1]][w] <= 1'b0;
-          end
-        end
+    if (compare_hit) begin
+      lru_next[compare_line[6:1]][0] = ~compare_way[1];
+      if (compare_way[1]) begin
+        lru_next[compare_line[6:1]][2] = ~compare_way[0];
+      end else begin
+        lru_next[compare_line[6:1]][1] = ~compare_way[0];
       end
+    end
 
-      if (victim_clear) begin
-        valid[compare_line[6:1]][victim_way] <= 1'b0;
+    if (read_fill) begin
+      valid_next[read_set][read_fill_way] = 1'b1;
+      lru_next[read_set][0] = ~read_fill_way[1];
+      if (read_fill_way[1]) begin
+        lru_next[read_set][2] = ~read_fill_way[0];
+      end else begin
+        lru_next[read_set][1] = ~read_fill_way[0];
       end
+    end
 
-      if (release_valid) begin
-        valid[release_set][release_way] <= 1'b0;
-      end
-
-      if (walk_valid) begin
-        for (int w = 0; w < 4; w++) begin
-          if (!walk_keep[w]) begin
-            valid[walk_set][w] <= 1'b0;
-          end
+    if (compare_lookup) begin
+      for (int w = 0; w < 4; w++) begin
+        if (compare_errors[w]) begin
+          valid_next[compare_line[6:1]][w] = 1'b0;
         end
       end
     end
+
+    if (victim_clear) begin
+      valid_next[compare_line[6:1]][victim_way] = 1'b0;
+    end
+
+    if (release_valid) begin
+      valid_next[release_set][release_way] = 1'b0;
+    end
+
+    if (walk_valid) begin
+      for (int w = 0; w < 4; w++) begin
+        if (!walk_keep[w]) begin
+          valid_next[walk_set][w] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Set groups
+  // Each group of eight sets has a clock gate, open on reset and whenever a write may address the group. The
+  // compare term opens on every lookup, which covers the hit update, the failing ways and a miss's victim clear,
+  // since all three come only with a lookup. It stays off the victim clear, which comes late from the miss table.
+  for (genvar g = 0; g < SetGroups; g++) begin : g_set_group
+    logic                      gated_clk;
+    logic                      group_enable;
+    logic [GroupSets-1:0][3:0] group_valid;
+    logic [GroupSets-1:0][2:0] group_lru;
+
+    assign group_enable = !rst_n
+                       || compare_lookup && compare_line[6:4] == 3'(g)
+                       || read_fill && read_set[5:3] == 3'(g)
+                       || release_valid && release_set[5:3] == 3'(g)
+                       || walk_valid && walk_set[5:3] == 3'(g);
+
+    sdc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(group_enable),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        group_valid <= '0;
+        group_lru <= '0;
+      end else begin
+        group_valid <= valid_next[GroupSets * g +: GroupSets];
+        group_lru <= lru_next[GroupSets * g +: GroupSets];
+      end
+    end
+
+    assign valid[GroupSets * g +: GroupSets] = group_valid;
+    assign lru[GroupSets * g +: GroupSets] = group_lru;
   end
 
   assign install_valid = read_fill;
@@ -476,6 +518,7 @@ module sdc_tag_pipeline (
       assert (!(bank_read[0] && bank_write[0]));
       assert (!(bank_read[1] && bank_write[1]));
       assert (!(compare_hit && compare_first && bank_hit && bank_second));
+      assert (!victim_clear || compare_lookup);
       for (int c = 0; c < 4; c++) begin
         assert (!(early_valid[c] && late_valid[c]));
       end
