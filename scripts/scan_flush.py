@@ -84,7 +84,8 @@ class Connectivity:
                 cell, pins = self.cells[name]
                 if cell.startswith("SDF") and pin == "SI":
                     reached.append((name, inversions))
-                elif pin == "A" and re.match(r"(BUF|INV|CKINV)", cell) and "Y" in pins:
+                # Hold repair may put the kit's delay cells (HB*) on a chain link.
+                elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", cell) and "Y" in pins:
                     inverting = 1 if cell.startswith(("INV", "CKINV")) else 0
                     queue.append((self.find(pins["Y"]), inversions + inverting))
         return reached, port_inversions
