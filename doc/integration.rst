@@ -33,8 +33,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` must reach every copy at 909 ps or slower, and the copy's port budgets assume that the cores and the L2
-sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 180 ps after
-the ``core_clk`` port at FF and about 295 ps at SS in the release 1.2 layout (the reference pins of the SDC views), and
+sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 195 ps after
+the ``core_clk`` port at FF and about 321 ps at SS in the release 1.3 layout (the reference pins of the SDC views), and
 the timing models carry it in their arcs. ``reg_clk`` is asynchronous and may
 be shared by all copies. ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs with a minimum length of 40 ns each.
 The cores and the L2 slice of a copy must be reset together with its ``core_rst_n``, because both credit counts restart
@@ -57,9 +57,9 @@ Static IR drop
 
 The specification allows 3% per rail at 1.25 times the power-virus power. The block's share of it is signed off with
 the chip's bumps as the feed points, so the top's own drop down to the bumps must be added to the block's figure.
-In the release 1.2 run (runs/release_1.2.rst) the block drops 1.03% on VDD and 1.01% on VSS at the power-virus
-power of 62.8 mW, which is 1.28% and 1.26% at 1.25 times. With the bumps moved by the largest offset of a row of 24
-copies it is 1.39% and 1.38% at 1.25 times, so the top may take 1.6% of the 3% on each rail. The
+In the release 1.3 run (runs/release_1.3.rst) the block drops 1.02% on VDD and 0.92% on VSS at the power-virus
+power of 57.2 mW, which is 1.28% and 1.15% at 1.25 times. With the bumps moved by the largest offset of a row of 24
+copies it is 1.36% and 1.25% at 1.25 times, so the top may take 1.6% of the 3% on each rail. The
 SRAM power in these figures rests on the macros' typical-only model and is an estimate: each data macro counts
 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the specification, so the tag part
 is conservative.
@@ -107,7 +107,7 @@ Hand-off views
 Each port budget of the constraints counts from the register nearest the mean clock arrival, which differs between
 corners, so each corner has its own file. They are meant for timing the top flat with the block's netlist and
 parasitics. A top timed with the timing models has no such register, so the arrival files give its clock arrival
-(252.2 ps early and 295.3 ps late for ``core_clk`` at SS). The top places the budgets on a virtual clock with that
+(296.8 ps early and 346.0 ps late for ``core_clk`` at SS in release 1.3). The top places the budgets on a virtual clock with that
 latency, late for late budgets and early for early ones.
 
 The abstract has every signal pin on its edge and layer (cores on M4 and M6 at west and east, the L2 on M5 at north,
@@ -119,10 +119,10 @@ spacing. The abstract has nothing above M9, and ``make views`` runs the M7 reser
 The timing models are written one mode and corner at a time from ``flow/views.sdc``, the mode's constraints
 without a driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
 already hold the block's 5% derates. Their clock-to-output arcs do not, and the top derates them as it derates its
-own cells. Against the block's own timing the models agree within 2.9 ps on the worst bit of each port group, apart from
-the setup of the scan inputs in shift (3.7 ps, on the safe side). They read hold up to 2.4 ps short of the block
-on some bits of ``core0_req_addr`` and ``l2_fill_data``, and up to 6.3 ps short on the scan inputs of the core
-chains in shift, so the top should keep those margins at those ports (runs/views.rst). Without the derates they never read less hold than the block, so the
+own cells. Against the block's own timing the models agree within 0.8 ps on clock to output and 0.2 ps on setup where
+they ask less than the block. In release 1.3 they read hold up to 8.3 ps short of the block on ``l2_fill_data``
+(6.9 ps at FF) and up to 2.8 ps short on the scan inputs, so the top should keep those margins at those ports
+(runs/views.rst). Without the derates they never read less hold than the block, so the
 shortfall comes from the derates folded into their hold tables. The models leave out the bounds between the two
 clocks, which can only make them tighter than the block.
 
@@ -131,8 +131,9 @@ A top of two copies
 
 ``make top-two-copies`` reads the abstract and the models into a top of two copies stepped 300.096 um apart and
 times both modes at SS and FF, one session each, with every port budget of the views' constraints moved to the
-top's ports. It gives the block's own sign-off hold (+16.7 ps at SS, +7.7 ps at FF, on an L2 fill input) and
-leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
+top's ports. In release 1.3 it reads hold +17.9 ps at SS and +6.7 ps at FF and setup +14.9 ps at SS, on
+``core1_req_ready``, whose output budget it counts from the early arrival where the block counts from the late one,
+and leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
 both copies, the clock reached each copy 6 ps later than the budgets assume and hold missed by 0.6 ps at FF.
 ``make check-two-copies`` holds the placed copies to the stepping rule above and checks that their abstracts
 overlap on no layer and that the free M7 tracks of every copy lie on one grid, so that the bus runs on the same

@@ -470,6 +470,27 @@ over all modules and all 20 drawn in control logic, with survivor 25 left.
      - Invalidate-all of outstanding misses (directed_c). A line that was outstanding hit after the acknowledge.
        Caught.
 
+On the RTL with the finer clock gates (commit b8c6493) the mutants are drawn anew. The check catches 29 of the 30
+mutants drawn over all modules, with survivor 25 again, and 18 of the 20 drawn in control logic, and it proves two
+more equivalent: each keeps a clock gate open in more cycles than it must, which cannot change a register. The
+testbench is locked, so the two survivors below stand as weaknesses of the bench, listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+   * - 97
+     - Tag half 0 updates its pseudo-LRU bits at every lookup, as if each were a hit on the way of the compare
+       register.
+     - Not caught. The bench checks the data of every load, and a fill may take any way that the rules leave free,
+       so the replacement choice is never checked. A test would count the misses of a known access pattern.
+   * - 101
+     - Bit 4 of a wave counter of core 2 (wave 16) is stuck at 0.
+     - Not caught. No run has 16 or more loads of one wave outstanding, so no counter reaches 16. A test would
+       issue 16 misses of one wave and read ``ret_pending``.
+
 Four-state reset check
 ----------------------
 

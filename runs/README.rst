@@ -203,3 +203,39 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 52
      - 0
      - 9,585 (cells)
+   * - ``power_recovery``, e1 (release netlist, first fixes)
+     - c240577 with trial settings
+     - sign-off of slack, electrical, power
+     - +34.2 (SS)
+     - 0
+     - +10.4 (FF)
+     - not read
+     - not run
+     - 
+   * - ``power_recovery``, e5 (placement not timing-driven)
+     - b8c6493 with ``GPL_TIMING_DRIVEN=0``
+     - sign-off of slack, electrical, power
+     - +42.4 (SS)
+     - 0
+     - +5.1 (FF)
+     - not read
+     - not run
+     - 
+   * - ``ir_hotspots``, same flow without the work (e7)
+     - b8c6493 with ``IR_HOTSPOTS=0``
+     - sign-off of slack, electrical, power, IR, DRC
+     - +26.8 (SS)
+     - 0
+     - +5.2 (FF)
+     - 235
+     - 0
+     - 
+   * - ``power_recovery``, recovered layout
+     - b8c6493
+     - whole sign-off
+     - +33.1 (SS)
+     - 0
+     - +5.1 (FF)
+     - 148
+     - 0
+     - 9,321 (cells)

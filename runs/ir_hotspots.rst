@@ -222,6 +222,67 @@ layout and its stages' logs.
      - +18.9 ps
      - +10.3 ps
 
+On the flow of commit b8c6493
+-----------------------------
+
+The comparison was made again on the flow and netlist of the recovered layout (runs/power_recovery.rst). Before
+is trial e7, ``make finish IR_HOTSPOTS=0`` of the same commit, timed with ``signoff run --only
+slack,electrical,power,ir`` and checked with ``--only drc,antenna``. After is the layout of commit b8c6493 as
+committed, whole sign-off run. The maps before and after are ``runs/pictures/ir_before_*_hotspots.png`` and
+``ir_after_*_hotspots.png``, rendered from those two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``IR_HOTSPOTS=0``)
+     - after (b8c6493)
+     - after less before
+   * - worst VDD drop at the power-virus power
+     - 1.11% (7.79 mV)
+     - 1.02% (7.17 mV)
+     - -0.09 points
+   * - worst VSS drop at the power-virus power
+     - 1.32% (9.25 mV)
+     - 0.92% (6.43 mV)
+     - -0.40 points
+   * - power-virus power
+     - 57.18 mW
+     - 57.20 mW
+     -
+   * - setup, func, SS / TT / FF (ps)
+     - +26.8 / +150.3 / +208.1
+     - +33.1 / +142.3 / +201.3
+     - +6.3 / -8.0 / -6.8
+   * - hold, func, SS / TT / FF (ps)
+     - +14.8 / +10.3 / +5.2
+     - +15.5 / +10.6 / +5.1
+     - +0.7 / +0.3 / -0.1
+   * - setup, shift, SS / TT / FF (ns)
+     - +4.4874 / +4.6296 / +4.7057
+     - +4.4866 / +4.6279 / +4.7055
+     - -0.8 / -1.7 / -0.2 ps
+   * - hold, shift
+     - as func
+     - as func
+     - as func
+   * - DRC
+     - pass, no violation
+     - pass, no violation
+     -
+
+Hold at SS, which release 1.2 lost after the work on three L2 fill inputs into the late gated clock of fill slot
+2, is now 0.7 ps higher after it. Release 1.2's hold repair kept slack in hand at ends that already met its margin,
+and how much it kept varied between layouts of one netlist, by up to 10 ps at SS on the fill inputs whose gated
+clock arrived late. The repair now pads only the ends that miss its margin (``flow/repair.tcl``), and in both
+layouts the worst hold sits at the ECO stage's 5 ps margin at FF and near 15 ps at SS. The setup that the ECO stage works to, at SS, is 6.3 ps better after the work.
+
+The strict reading, every figure no worse, still fails. Setup at TT and FF is 8.0 and 6.8 ps lower after the work,
+shift setup 0.2 to 1.7 ps lower, and hold at FF 0.1 ps lower. No stage works to the setup of TT and FF, which lies
+over 140 ps above its limit: the ECO stage gives back the slack at SS above 30 ps, and the cells it sizes down move
+TT and FF by a few ps either way. The 0.1 ps at FF lies within how closely the ECO stage meets its hold margin.
+This stands as an open item in ``signoff/pending``.
+
 What remains
 ------------
 

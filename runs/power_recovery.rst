@@ -3,8 +3,8 @@ Power by role and clock gating
 
 Sign-off times the power of one load, the testbench's power virus, and gives a single figure for the block. To
 see where the power goes we group its per-instance table by the role of each instance, and we measure a typical
-load of our own on the same layout with the same power engine. Every figure here is of the release 1.2 layout
-(commit e667066, ``build/final``) at the TT corner.
+load of our own on the same layout with the same power engine. Every figure is at the TT corner. The first
+sections are of the release 1.2 layout (commit e667066), and the last one is of the recovered layout.
 
 Roles are found on the final DEF in OpenROAD (``scripts/power_roles.tcl``) rather than from names, with two
 exceptions that the layout cannot tell apart. The clock tree is traced from the ports whose nets the DEF marks
@@ -381,4 +381,271 @@ clock gates and buffers that gating would add. The failure of the bench on the R
 Recovered layout
 ----------------
 
-The figures of the recovered layout follow.
+The recovered layout is that of commit b8c6493: the RTL with the finer clock gates (specification, section Clock
+gates) and the layout flow of commit c240577. Its whole sign-off run gave SIGNOFF PASS, and its figures below come
+from that run (``build/signoff/algedi_sdc``) and from ``make power-table`` and ``make power-typical`` on it.
+Trial layouts of the same flow are named e1 to e8 and listed at the end.
+
+.. list-table:: Standard-cell power by group, release 1.2 against the recovered layout (mW, TT)
+   :header-rows: 1
+
+   * - group
+     - cells, 1.2
+     - cells, recovered
+     - power virus, 1.2
+     - power virus, recovered
+     - typical, 1.2
+     - typical, recovered
+   * - flops
+     - 11,650
+     - 11,650
+     - 13.59
+     - 10.11
+     - 12.28
+     - 8.58
+   * - clock gates
+     - 35
+     - 99
+     - 0.03
+     - 0.07
+     - 0.03
+     - 0.06
+   * - clock-tree buffers
+     - 619
+     - 825
+     - 5.69
+     - 4.42
+     - 5.47
+     - 4.21
+   * - hold buffers
+     - 4,303
+     - 1,411
+     - 1.01
+     - 0.24
+     - 1.12
+     - 0.28
+   * - repair buffers (``rebuffer*``)
+     - 3,910
+     - 3,932
+     - 1.64
+     - 1.12
+     - 1.74
+     - 1.31
+   * - other repair cells
+     - 624
+     - 428
+     - 0.15
+     - 0.13
+     - 0.17
+     - 0.19
+   * - scan_en tree
+     - 304
+     - 440
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - port buffers
+     - 1,777
+     - 1,778
+     - 1.58
+     - 1.50
+     - 1.02
+     - 0.89
+   * - logic
+     - 41,675
+     - 42,032
+     - 4.64
+     - 5.03
+     - 4.00
+     - 4.46
+   * - standard cells
+     - 
+     - 
+     - 28.33
+     - 22.62
+     - 25.84
+     - 19.99
+   * - SRAM macros
+     - 10
+     - 10
+     - 31.38
+     - 31.45
+     - 31.31
+     - 31.37
+
+Standard cells draw 20.1% less at the power virus (22.62 against 28.33 mW) and 22.7% less at the typical load
+(19.99 against 25.84 mW). The SRAM macros' internal power (29.64 mW) and leakage (1.29 mW) are the same, and
+their switching, the load of their read data, rose from 0.45 to 0.53 mW. Sign-off reads 57.204 mW in all against
+62.835 mW. The typical load is the same run as above (``+test=random``, seed 1, 1,000 to 8,000 ns), which passes
+on the recovered netlist as well.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Flops and clock gates. The report above names four ungated groups that hold their data on 99.8% of their edges.
+They are now gated in groups of 8 waves, one miss-table entry and 8 sets (64 gates). At the typical load their
+idle edges now cost 0.17 mW in all against 4.3 mW: a wave group's gate opens on 3.7% of the cycles, a tag group's
+on 6.6% and a miss-table entry's on 0.9% (``gating.txt`` of the recovered layout). Flops fell from 13.59 to
+10.11 mW at the power virus, and the clock tree from 5.69 to 4.42 mW, because the branches behind the new gates
+idle. The gates' own power is 0.04 mW. The wave gates take their enable from the core port, which the review of
+the change called a likely setup miss (design review row G1). On the recovered layout the worst enable keeps
++171.7 ps of setup at SS at a wave gate, +115.7 ps at a miss-table gate and +89.8 ps at a tag gate (the timer on
+sign-off's SS parasitics).
+
+Hold buffers. Of release 1.2's 4,303 hold buffers about 1,650 sat on input ports, 1,040 on SRAM write data and
+address, about 500 on scan links and the rest on short register paths. Three causes were found.
+
+- A port's hold budget counts from the mean clock arrival with the full derate on both clock paths and no common
+  path to credit. On ``l2_fill_data[156]`` at FF the reference register's early arrival was 156.0 ps and the fill
+  slot's late one 176.8 ps, so every input bit needs about 28 ps of delay besides its port buffer.
+- A macro input needs 50 ps of hold, and the macros were clocked with the register leaves.
+- Hold repair kept slack in hand at ends that already met its margin. At global route on trial e1 it put 1,147
+  of its 1,687 buffers on such ends.
+
+The fix pads only the ends that miss the margin and lets the repair use the platform's delay cells, which give up
+to 29 ps in one cell at FF where a BUFx2 gives 11 (``flow/repair.tcl``), and clocks each macro from the nearest net
+one stage above the register leaves (``flow/cts_post.tcl``). Two other fixes were tried and dropped. Moving the
+gates of registers that take input ports one level up the tree (trial e1) cut the buffers between ports and port
+buffers from 1,268 to 429, but the request queue's pick registers, which capture from those entries, then took
+656 instead of 134. Tapping each macro's clock two levels above its nearest leaf took a far net, and the macro's
+buffer, at the end of a long wire, came out 50 ps slow, so nothing was gained. On the release netlist the fixes
+left 1,221 hold buffers (trial e3), and on the recovered layout 1,411, a third of release 1.2's. The hold margin
+stays at 5 ps: the ECO stage reads hold within 1.7 ps of sign-off (runs/correlation.rst), and sign-off's worst
+hold, +5.06 ps at FF, is the ECO stage's last reading less 0.07 ps.
+
+Setup margin and repair buffers. The 80 ps margin of release 1.2 was set because hold buffers on the port inputs
+set the worst setup path. It is now 20 ps, the spread between layouts of one netlist at SS (runs/ir_hotspots.rst),
+and the ECO stage, which reads setup within 2 ps of sign-off, gives the slack above 30 ps back for power: on the
+recovered layout it sized 2,519 cells down, 256 up and moved 642 between threshold voltages, with the clock tree and
+port buffers held. SLVT cells fell from 5.2% to 0.3%. The repair buffers did not halve, and the two groups that
+hold them are named here.
+
+- 3,963 ``rebuffer*`` cells come from timing-driven global placement, before the tree. Without it (trial e5) the
+  layout kept 2,269, but the repair after the tree then inserted 2,309 buffers and standard cells took 0.33 mW more.
+- After the tree the repair of the recovered layout inserted 1,012 buffers and removed 1,015 (its table in
+  ``4_1_cts.log``: sizing alone leaves 20 ends failing at -6.4 ps, and its buffering pass mends them), then 99 at
+  global route and 103 in the ECO stage. Limited to a few cells at a time (trial e6) it left setup at -59 ps.
+
+Clock tree. The tree of release 1.2 had 594 buffers in 9 levels for 11,566 sinks, 479 leaf buffers, 368 of them
+BUFx12f, 22.7 mm of wire and 294 to 315 ps of latency at SS. Its leaves aim at a 32.6 ps slew. A looser aim was
+tried twice. At 60 ps on the release netlist (trial e2) the tree fell to 455 buffers, but setup before repair
+fell to -116 ps and the older hold repair added 600 buffers. At 50 ps on the recovered netlist (trial e8) the tree
+grew to 1,016 buffers, and the ECO stage's recovery took itself back. The stock aim stays. With the new gates the
+tree has 803 buffers in up to 12 levels, 29.7 mm of wire and 334 to 357 ps of latency, and it costs 4.42 mW against
+5.69.
+
+Port buffers stay, because sign-off's electrical check asks for a buffer at every port that switches.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.2
+     - recovered layout
+   * - standard-cell power, power virus
+     - 28.33 mW
+     - 22.62 mW (-20.1%)
+   * - standard-cell power, typical load
+     - 25.84 mW
+     - 19.99 mW (-22.7%)
+   * - SRAM power (internal and leakage)
+     - 30.93 mW
+     - 30.93 mW
+   * - hold buffers
+     - 4,303 (2,860 after the tree)
+     - 1,411 (1,159 after the tree)
+   * - repair buffers after the tree, inserted
+     - 755
+     - 1,214, named above
+   * - setup at SS, func and shift
+     - +120.4 ps, +4.58 ns
+     - +33.1 ps, +4.49 ns (at least +20 ps)
+   * - hold, worst of every corner and mode
+     - +7.7 ps at FF
+     - +5.1 ps at FF
+   * - IR drop, power virus
+     - 1.03% VDD, 1.01% VSS
+     - 1.02% VDD, 0.92% VSS
+   * - DRC, routing, die, SLVT, peak, hit latency
+     - pass, 47,180 um2, 5.2%, 32, 8
+     - pass, 47,180 um2, 0.3%, 32, 8
+
+Trial layouts
+~~~~~~~~~~~~~
+
+Each trial is the whole layout flow from synthesis, at 8 threads. Sign-off runs of trials were
+``--only slack,electrical,power`` (and ``ir`` where given).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - netlist
+     - change against the one before
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold buffers
+     - standard cells (mW)
+   * - e1
+     - release 1.2
+     - margin 20, delay cells, ECO recovery, SRAM taps two levels up, port gates one level up
+     - +34.2
+     - +10.4
+     - 4,030
+     - 27.59
+   * - e2
+     - release 1.2
+     - e1 with leaves aimed at 60 ps
+     - not timed
+     - 
+     - 4,613
+     - 
+   * - e3
+     - release 1.2
+     - hold padded only where missed, SRAM tap one stage up at the nearest net, port gates back
+     - +30.3 (ECO)
+     - +5.1 (ECO)
+     - 1,221
+     - 
+   * - e4
+     - gated (b8c6493)
+     - e3's flow; byte for byte the recovered layout
+     - +33.1
+     - +5.1
+     - 1,411
+     - 22.62
+   * - e5
+     - gated
+     - placement not timing-driven
+     - +42.4
+     - +5.1
+     - 1,567
+     - 22.95
+   * - e6
+     - gated
+     - repair limited to a few cells at a time
+     - stopped at -59 before routing
+     - 
+     - 
+     - 
+   * - e7
+     - gated
+     - e4 without the hot-spot stages (``IR_HOTSPOTS=0``)
+     - +26.8
+     - +5.2
+     - 
+     - 
+   * - e8
+     - gated
+     - e4 with leaves aimed at 50 ps
+     - +54.2 (ECO, recovery taken back)
+     - 
+     - 
+     - 
+
+Not run: the typical load of the trials, and the whole sign-off of any trial but e4. The idle-edge estimates rest
+on typical-only views.

@@ -569,8 +569,8 @@ Runs and times
 
 With the final DEF held as it stood (``-o build/final/algedi_sdc.def``), the views, the comparisons and the top
 took about 20 minutes of wall time on four threads over five runs, most of it in the block's OpenROAD sessions. Each
-timing session of the top takes about 8 seconds and the seam check under a second. Without ``-o`` make would
-build the layout again, because the layout's stamp hashes every file in ``flow/``, the views' scripts included.
+timing session of the top takes about 8 seconds and the seam check under a second. At that time the layout's
+stamp hashed every file in ``flow/``, the views' scripts included; since commit 465521e it leaves them out.
 
 Not done
 --------
@@ -578,3 +578,76 @@ Not done
 The abstract was not compared with the GDS. The two-copy top has no clock tree, power grid or routing of its own,
 so it checks the views and the stepping rule, not a chip top. Its timing used the models at SS and FF only, since
 shift has no TT model.
+
+Views of the layout of b8c6493
+------------------------------
+
+The views, the five comparisons, the two-copy top and its seam check were made again on the recovered layout
+(``make -j 4 views views-compare top-two-copies check-two-copies``, layout of commit b8c6493).
+
+.. list-table:: Comparison, largest shortfall of the model against the block on one bit (ps)
+   :header-rows: 1
+
+   * - model
+     - hold the model asks less than the block
+     - setup the model asks less
+     - clock to output, largest difference
+   * - func SS
+     - 8.3 (``l2_fill_data[32]``)
+     - 0.1
+     - 0.6
+   * - func TT
+     - 8.1 (``l2_fill_data[32]``)
+     - 0.1
+     - 0.8
+   * - func FF
+     - 6.9 (``l2_fill_data[32]``)
+     - 0.1
+     - 0.6
+   * - shift SS
+     - 8.3 (``l2_fill_data[32]``); scan inputs 2.8
+     - 0.2
+     - 0.6
+   * - shift FF
+     - 6.9 (``l2_fill_data[32]``); scan inputs 2.8
+     - 0.1
+     - 0.3
+
+The shortfall on hold has moved to the L2 fill inputs, whose hold is now padded with delay cells, and is larger
+than on the release 1.2 layout. As there, it comes from the derates folded into the models' hold tables, so a top
+should keep 8.3 ps of hold margin at the L2 fill inputs and 2.8 ps at the scan inputs.
+
+.. list-table:: Two copies, worst slack per mode and corner (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - scan link a to b, setup / hold
+     - unconstrained endpoints
+   * - func SS
+     - +14.9 (``core1_req_ready``)
+     - +17.9
+     - +476.1 / +115.5
+     - 0
+   * - func FF
+     - +201.4
+     - +6.7
+     - +669.8 / +55.8
+     - 0
+   * - shift SS
+     - +4,465.9
+     - +17.9
+     - +9,567.1 / +115.5
+     - 0
+   * - shift FF
+     - +4,703.6
+     - +6.7
+     - +9,760.8 / +55.8
+     - 0
+
+The seam check passed (``two copies: PASS``). Setup at SS reads +14.9 ps at the top against +33.1 ps in the block.
+The path is the output ``core1_req_ready``, whose data arrives at 803.6 ps in both. The block counts the output's
+budget from the late arrival of its reference register (346.0 ps at SS) and reads +64.4 ps there, while the top's
+virtual clock counts it from the early arrival (296.8 ps), so the top is the stricter reading by the derate on
+that register's clock. Both meet the budget.

@@ -8,7 +8,7 @@ layout = "final"
 [files]
 synth = "build/synth/algedi_sdc.v"
 def = "build/$layout/algedi_sdc.def"
-gds = "build/final/algedi_sdc.gds"
+gds = "build/$layout/algedi_sdc.gds"
 
 # Modes
 [[mode]]
