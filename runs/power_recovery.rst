@@ -647,5 +647,6 @@ Each trial is the whole layout flow from synthesis, at 8 threads. Sign-off runs 
      - 
      - 
 
-Not run: the typical load of the trials, and the whole sign-off of any trial but e4. The idle-edge estimates rest
+Not run: the typical load of the trials, and the whole sign-off of any trial but e4. The clock tree was read as a
+whole from the tree builder's report, not per bank channel and tag macro. The idle-edge estimates rest
 on typical-only views.
