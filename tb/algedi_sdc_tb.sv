@@ -411,6 +411,9 @@ module algedi_sdc_tb;
     for (int c = 0; c < 4; c++) begin
       if (ret_valid[c] === 1'b1) begin
         load_t done;
+        // The model takes two-state values, so unknown bits would be read as 0 there.
+        if ($isunknown({ret_data[c], ret_dest[c], ret_count[c], ret_wave[c], ret_pending[c]}))
+          fail($sformatf("core %0d return beat with unknown bits", c));
         if (model.return_beat(c, edge_count, ret_data[c], ret_dest[c], ret_count[c], ret_wave[c],
                               ret_pending[c], done)) begin
           beats_seen[c]++;
@@ -487,6 +490,8 @@ module algedi_sdc_tb;
       if (!core_rst_n && core_low_edges > 3) begin
         fail("l2 request transferred in reset");
       end else begin
+        if ($isunknown({l2_req_addr, l2_req_id}))
+          fail("l2 request with unknown address or id");
         model.line_request(l2_req_addr, l2_req_id);
         requests_of_line[l2_req_addr] = requests_of_line.exists(l2_req_addr) ?
                                         requests_of_line[l2_req_addr] + 1 : 1;
@@ -794,6 +799,8 @@ module algedi_sdc_tb;
         return;
       end
       if (reg_ack === 1'b1) begin
+        if ($isunknown({reg_rdata, reg_error}))
+          fail($sformatf("register access to %h acknowledged with unknown data or error", address));
         rdata = reg_rdata;
         error = reg_error;
         break;
