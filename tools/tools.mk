@@ -50,3 +50,46 @@ SIM_CMD = $(SIM_EXE) sim --seed $(SIM_SEED)
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml
+
+# Testbench in four states
+# Every run of design.json on the RTL and on a routed netlist. The CI run takes the first random run and peak.
+BENCH_4STATE_DIR := build/bench-4state
+BENCH_NETLIST ?= build/final/$(TOP).v
+BENCH_CI_RUNS ?= 1 4
+BENCH_STUCK := tests/cases/bench_stuck_data/stuck_data_bit.sv
+BENCH_SCRIPT := tools/sim/bench.sh
+
+.PHONY: bench-4state-rtl bench-4state-netlist bench-4state-ci bench-4state-bad bench-4state-bad-netlist
+
+bench-4state-rtl:
+	$(BENCH_SCRIPT) rtl $(BENCH_4STATE_DIR)/rtl
+
+bench-4state-netlist:
+	$(BENCH_SCRIPT) netlist $(BENCH_4STATE_DIR)/netlist $(BENCH_NETLIST)
+
+bench-4state-ci:
+	BENCH_RUNS="$(BENCH_CI_RUNS)" $(BENCH_SCRIPT) rtl $(BENCH_4STATE_DIR)/ci
+
+# Bad inputs on the RTL: a stuck return data bit fails its runs, and a missing netlist or simulator fails at once.
+bench-4state-bad:
+	mkdir -p $(BENCH_4STATE_DIR)/bad
+	BENCH_EXTRA_FILES=$(BENCH_STUCK) BENCH_RUNS="1 4" $(BENCH_SCRIPT) rtl $(BENCH_4STATE_DIR)/bad/stuck_rtl \
+	  > $(BENCH_4STATE_DIR)/bad/stuck_rtl.log 2>&1; test $$? -eq 1
+	test "$$(grep -c '^FAIL .* checks failed, first at [0-9]*: core 0: load' $(BENCH_4STATE_DIR)/bad/stuck_rtl.log)" -eq 2
+	grep -qx "bench rtl: 0 passed, 2 failed" $(BENCH_4STATE_DIR)/bad/stuck_rtl.log
+	$(BENCH_SCRIPT) netlist $(BENCH_4STATE_DIR)/bad/missing $(BENCH_4STATE_DIR)/bad/missing.v \
+	  > $(BENCH_4STATE_DIR)/bad/missing.log 2>&1; test $$? -eq 2
+	grep -q "FAIL: no file $(BENCH_4STATE_DIR)/bad/missing.v" $(BENCH_4STATE_DIR)/bad/missing.log
+	SIM_EXE=$(SIM_EXE)-missing $(BENCH_SCRIPT) rtl $(BENCH_4STATE_DIR)/bad/no_tool > $(BENCH_4STATE_DIR)/bad/no_tool.log 2>&1; \
+	  test $$? -eq 2
+	grep -q "FAIL: $(SIM_EXE)-missing not found" $(BENCH_4STATE_DIR)/bad/no_tool.log
+
+# Bad inputs on the netlist: the stuck bit, and a run cut off by a one-second limit.
+bench-4state-bad-netlist:
+	mkdir -p $(BENCH_4STATE_DIR)/bad
+	BENCH_EXTRA_FILES=$(BENCH_STUCK) BENCH_RUNS=4 $(BENCH_SCRIPT) netlist $(BENCH_4STATE_DIR)/bad/stuck_netlist \
+	  $(BENCH_NETLIST) > $(BENCH_4STATE_DIR)/bad/stuck_netlist.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* test=peak: [0-9]* checks failed, first at [0-9]*: core 0: load" $(BENCH_4STATE_DIR)/bad/stuck_netlist.log
+	BENCH_TIMEOUT_S=1 BENCH_RUNS=2 $(BENCH_SCRIPT) netlist $(BENCH_4STATE_DIR)/bad/timeout $(BENCH_NETLIST) \
+	  > $(BENCH_4STATE_DIR)/bad/timeout.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* time-out after 1 s" $(BENCH_4STATE_DIR)/bad/timeout.log
