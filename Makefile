@@ -125,7 +125,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # The whole sign-off run and every project check run even where one fails, and the target fails if
-# any of them did. The scan flush and the Vt count read the final netlist.
+# any of them did. The scan flush, the Vt count and the four-state gate-level bench runs read the final netlist.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
@@ -139,6 +139,8 @@ project-checks:
 	$(MAKE) $(PLACED_DEF)
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FINAL_NETLIST)
 	$(MAKE) xcheck
+	$(MAKE) bench-4state-rtl
+	$(MAKE) bench-4state-netlist bench-4state-bad-netlist BENCH_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-bump-offset
 	$(MAKE) ir-offset
 	$(MAKE) views
@@ -170,7 +172,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) checks-bad
 	$(MAKE) xcheck
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) bench-4state-ci bench-4state-bad
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf build/*
