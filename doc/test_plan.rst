@@ -499,6 +499,16 @@ with every input at a known value and then checks on 60 cycles that no ``req_rea
 ``l2_req_valid``, ``l2_fill_credit``, ``reg_ack`` or ``reg_error`` is unknown. It ends with a fatal error when any is.
 The script that runs it is in ``tools/sim``.
 
+Four-state runs of the bench
+----------------------------
+
+Every run of the bench also passes in the four-state simulator, on the RTL and on the routed netlist
+(``make bench-4state-rtl``, ``make bench-4state-netlist``). There a register or SRAM word that was never written
+stays unknown, while sign-off's runs give it some value. The reference model and the register host take two-state
+values and would read an unknown bit as 0, so the bench fails a return beat, a line request or a register reply
+with unknown bits at the edge where it samples them. With the kit's data SRAM model as installed, whose write ORs
+into the unknown word, this check fails first, at 107 ns of the random run.
+
 Not checked
 -----------
 

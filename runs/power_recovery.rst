@@ -339,7 +339,8 @@ How the typical run is made
 
 The simulation is in Verilator (``tools/sim/power_sim.sh``). The simulator of ``tools/README.rst`` was tried
 first, and there the bench failed its checks on the RTL as well as on the netlist, so the open simulator stands
-in for this step. Two things in
+in for this step. Those failures were later traced to the OR-write below, which that run had read unchanged
+(``tools/README.rst``). Two things in
 the models had to change, both in copies under the build folder.
 
 - The kit's SRAM models as installed write ``wd_in | mem[addr_in]``, an OR into the old word, which made the bench
