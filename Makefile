@@ -143,8 +143,8 @@ project-checks:
 	$(MAKE) bench-4state-netlist bench-4state-bad-netlist BENCH_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-bump-offset
 	$(MAKE) ir-offset
-	$(MAKE) views
-	$(MAKE) views-compare top-two-copies check-two-copies
+	$(MAKE) -j 5 views
+	$(MAKE) -j 5 views-compare top-two-copies check-two-copies
 	$(MAKE) power-table
 	$(MAKE) checks-bad
 

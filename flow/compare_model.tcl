@@ -1,48 +1,43 @@
 # A Liberty model of one mode and corner against the block's own timing there
 # Run first by openroad with VIEWS_SIDE=block on the routed layout, then by sta with VIEWS_SIDE=model on
-# the model, with VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBS and VIEWS_COMPARE_DIR in the environment for both.
+# the model, with VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBS, VIEWS_ARCS, VIEWS_BLOCK_TABLE and VIEWS_COMPARE_DIR
+# in the environment for both.
 
 set side $::env(VIEWS_SIDE)
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set run ${mode}_$corner
-set block_table $::env(VIEWS_COMPARE_DIR)/block_$run.tsv
+set block_table $::env(VIEWS_BLOCK_TABLE)
 
-# Each probe is timed from its clock's edge at the clock port, which is where the model's arcs start:
-# an input's setup and hold against that edge, an output's latest and earliest arrival after it. The
-# last field names ports of the pattern that belong to another probe.
-set probes {
-    input core0_req_addr* core_clk {}
-    input l2_fill_data* core_clk {}
-    input reg_req reg_clk {}
-    output core0_ret_data* core_clk {}
-    output reg_ack reg_clk {}
-}
-# Shift mode adds the scan chains: chain 15 runs on reg_clk, the other fifteen on core_clk.
-if {$mode eq "shift"} {
-    lappend probes {*}{
-        input scan_in* core_clk {scan_in[15]}
-        input scan_in[15] reg_clk {}
-        output scan_out* core_clk {scan_out[15]}
-        output scan_out[15] reg_clk {}
+# Every port with an arc in the model is a probe, timed from its clock's edge at the clock port, which
+# is where the model's arcs start: an input's setup and hold against that edge, an output's latest and
+# earliest arrival after it. The arcs file lists each port, its direction, clock and kinds of figure.
+# The resets are asynchronous. The block bounds them from their ports by set_max_delay, with no clock
+# relation, so the setup arcs that the model gives them do not compare with any figure of the block.
+set asynchronous {core_rst_n reg_rst_n}
+set probes {}
+set handle [open $::env(VIEWS_ARCS)]
+while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name direction clock kinds
+    if {$name in $asynchronous} {
+        puts "not compared: $name $kinds against $clock, an asynchronous input"
+        continue
     }
+    lappend probes $name $direction $clock [split $kinds ,]
 }
-
-proc probe_ports {direction pattern except} {
-    lmap port [get_ports $pattern -filter "direction == $direction"] {
-        if {[get_full_name $port] in $except} continue
-        set port
-    }
+close $handle
+if {![llength $probes]} {
+    error "no arcs in $::env(VIEWS_ARCS)"
 }
 
 proc constrain_probes {} {
     set_clock_uncertainty 0 [all_clocks]
-    foreach {direction pattern clock except} $::probes {
-        set ports [probe_ports $direction $pattern $except]
+    foreach {name direction clock kinds} $::probes {
+        set port [get_ports $name]
         if {$direction eq "input"} {
-            set_input_delay 0 -clock $clock $ports
+            set_input_delay 0 -clock $clock $port
         } else {
-            set_output_delay 0 -clock $clock $ports
+            set_output_delay 0 -clock $clock $port
         }
     }
 }
@@ -60,17 +55,20 @@ proc worst_slack {port side} {
     return ""
 }
 
-# Setup and hold of an input, or latest and earliest arrival of an output, in ps
-proc figures {port period} {
-    set late [worst_slack $port max]
-    set early [worst_slack $port min]
-    if {$late eq "" || $early eq ""} {
-        return {}
+# Setup and hold of an input, or latest and earliest arrival of an output, in ps, for the kinds of
+# figure that the model has an arc for. A kind without a path stays empty.
+proc figures {port period kinds} {
+    set found {}
+    foreach kind $kinds {
+        set side [expr {$kind in {setup late} ? "max" : "min"}]
+        set slack [worst_slack $port $side]
+        if {$slack eq "" || $slack eq "INF"} {
+            dict set found $kind ""
+            continue
+        }
+        dict set found $kind [expr {$kind eq "early" ? $slack : $kind eq "hold" ? -$slack : $period - $slack}]
     }
-    if {[get_property $port direction] eq "input"} {
-        return [list [expr {$period - $late}] [expr {-$early}]]
-    }
-    list [expr {$period - $late}] $early
+    return $found
 }
 
 # Every probe port with the derates in force, then without any
@@ -80,11 +78,9 @@ proc measure {} {
         if {!$derated} {
             unset_timing_derate
         }
-        foreach {direction pattern clock except} $::probes {
+        foreach {name direction clock kinds} $::probes {
             set period [get_property [get_clocks $clock] period]
-            foreach port [probe_ports $direction $pattern $except] {
-                dict set found [get_full_name $port] $derated [figures $port $period]
-            }
+            dict set found $name $derated [figures [get_ports $name] $period $kinds]
         }
     }
     return $found
@@ -106,7 +102,9 @@ if {$side eq "block"} {
         puts $out [join [list period [get_full_name $clock] [get_property $clock period]] \t]
     }
     dict for {name values} [measure] {
-        puts $out [join [list port $name {*}[dict get $values 0] {*}[dict get $values 1]] \t]
+        dict for {kind value} [dict get $values 1] {
+            puts $out [join [list port $name $kind $value [dict get $values 0 $kind]] \t]
+        }
     }
     close $out
     exit
@@ -149,7 +147,7 @@ while {[gets $handle line] >= 0} {
     if {[lindex $fields 0] eq "period"} {
         create_clock -name [lindex $fields 1] -period [lindex $fields 2] [get_ports [lindex $fields 1]]
     } else {
-        dict set block [lindex $fields 1] [lrange $fields 2 end]
+        dict set block [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 end]
     }
 }
 close $handle
@@ -165,40 +163,46 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Each port, and for each group of ports the worst of the model and of the block with the top's
-# derates, where the block's worst lies and the largest difference of any one port
+# Each arc, and for each group of ports the worst of the model and of the block with the top's derates,
+# where the block's worst lies and the largest difference of any one port. An arc with a path on one
+# side only is an error, since the model would then hold an arc that the block has not got, or lack one.
 set model [measure]
 set out [open $::env(VIEWS_COMPARE_DIR)/compare_$run.tsv w]
 set summary [open $::env(VIEWS_COMPARE_DIR)/summary_$run.txt w]
 puts $out [join {mode corner port clock kind model block model_plain block_plain} \t]
 puts $summary [join {mode corner ports kind model block at largest_difference count model_plain block_plain} \t]
-foreach {direction pattern clock except} $probes {
-    set kinds [expr {$direction eq "input" ? {setup hold} : {late early}}]
-    foreach kind $kinds index {0 1} {
-        set rows {}
-        foreach port [probe_ports $direction $pattern $except] {
-            set name [get_full_name $port]
-            set model_figures [concat [dict get $model $name 0] [dict get $model $name 1]]
-            set block_figures [dict get $block $name]
-            if {[llength $model_figures] != 4 || [llength $block_figures] != 4} continue
-            set row [list $name]
-            foreach at [list [expr {$index + 2}] $index] {
-                lappend row [lindex $model_figures $at] [lindex $block_figures $at]
+set groups {}
+set missing {}
+foreach {name direction clock kinds} $probes {
+    regsub -all {\[\d+\]} $name {[*]} group
+    foreach kind $kinds {
+        lassign [dict get $block $name $kind] block_derated block_plain
+        set model_derated [dict get $model $name 1 $kind]
+        set model_plain [dict get $model $name 0 $kind]
+        set empty [lmap value [list $model_derated $block_derated $model_plain $block_plain] { expr {$value eq ""} }]
+        if {"1" in $empty} {
+            if {"0" in $empty} {
+                lappend missing "$name $kind"
             }
-            lappend rows $row
-            puts $out [join [list $mode $corner $name $clock $kind {*}[lmap value [lrange $row 1 end] { format %.1f $value }]] \t]
+            continue
         }
-        if {![llength $rows]} {
-            error "no port of $pattern has paths at $corner"
-        }
-        set order [expr {$kind eq "early" ? "-increasing" : "-decreasing"}]
-        set worst [lindex [lsort -real $order -index 2 $rows] 0]
-        set model_worst [lindex [lsort -real $order -index 1 $rows] 0 1]
-        set largest [tcl::mathfunc::max {*}[lmap row $rows { expr {abs([lindex $row 1] - [lindex $row 2])} }]]
-        set plain [list [lindex [lsort -real $order -index 3 $rows] 0 3] [lindex [lsort -real $order -index 4 $rows] 0 4]]
-        puts $summary [join [list $mode $corner $pattern $kind [format %.1f $model_worst] [format %.1f [lindex $worst 2]] [lindex $worst 0] \
-            [format %.1f $largest] [llength $rows] {*}[lmap value $plain { format %.1f $value }]] \t]
+        set row [list $name $model_derated $block_derated $model_plain $block_plain]
+        dict lappend groups [list $group $clock $kind] $row
+        puts $out [join [list $mode $corner $name $clock $kind {*}[lmap value [lrange $row 1 end] { format %.3f $value }]] \t]
     }
 }
 close $out
+if {[llength $missing]} {
+    error "[llength $missing] arcs have a path on one side only, first [lindex $missing 0]"
+}
+dict for {key rows} $groups {
+    lassign $key group clock kind
+    set order [expr {$kind eq "early" ? "-increasing" : "-decreasing"}]
+    set worst [lindex [lsort -real $order -index 2 $rows] 0]
+    set model_worst [lindex [lsort -real $order -index 1 $rows] 0 1]
+    set largest [tcl::mathfunc::max {*}[lmap row $rows { expr {abs([lindex $row 1] - [lindex $row 2])} }]]
+    set plain [list [lindex [lsort -real $order -index 3 $rows] 0 3] [lindex [lsort -real $order -index 4 $rows] 0 4]]
+    puts $summary [join [list $mode $corner $group $kind [format %.1f $model_worst] [format %.1f [lindex $worst 2]] [lindex $worst 0] \
+        [format %.1f $largest] [llength $rows] {*}[lmap value $plain { format %.1f $value }]] \t]
+}
 close $summary

@@ -52,10 +52,12 @@ proc clocks {text} {
 # Clocks
 # Each copy's clocks come in at top ports of its own, with the driver that the block's constraints
 # give them, and are ideal at the top, since the model carries the latency into the block in its arcs.
-# The budgets count from the clock at the block's port registers, where the chip's tree also clocks
-# the cores and the L2. A virtual clock for each, with the block's arrival at its reference register as
-# latency, places them there: the late arrival for late budgets and the early one for early budgets,
-# as the reference pin does in the block.
+# The budgets count from the clock at the block's reference register, where the chip's tree also
+# clocks the cores and the L2, and they count from it as the block's reference pin does: the late
+# arrival for a late budget (-max) and the early arrival for an early one (-min), at inputs and
+# outputs alike. A virtual clock without latency for each, with the arrival added to every budget,
+# places them there. Latencies on the virtual clock would be read the other way round at the
+# outputs, where the top's capture takes the early arrival for setup and the late one for hold.
 set handle [open $::env(TWO_COPIES_ARRIVAL)]
 gets $handle
 set arrival {}
@@ -90,9 +92,6 @@ foreach command [split $text \n] {
             }
             create_clock -name $clock -period $period [top_ports $clock]
             create_clock -name ${clock}_outside -period $period
-            lassign [dict get $arrival $clock] early late
-            set_clock_latency -min $early [get_clocks ${clock}_outside]
-            set_clock_latency -max $late [get_clocks ${clock}_outside]
         }
         set_clock_uncertainty {
             if {![regexp {(-setup|-hold) (\S+) (\S+)$} $command -> side value clock]} {
@@ -147,6 +146,9 @@ foreach command [split $text \n] {
                 if {![regexp {^\S+ (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) -add_delay} $command -> value clock side]} {
                     unread $command
                 }
+                lassign [dict get $arrival $clock] early late
+                set at [expr {$side eq "-max" ? $late : $early}]
+                set value [expr {$verb eq "set_input_delay" ? $value + $at : $value - $at}]
                 $verb $value -clock [get_clocks ${clock}_outside] $side -add_delay $ports
             }
         }

@@ -20,7 +20,7 @@ VIEWS_SCRIPTS := flow/views_layout.tcl
 # count would pass down to the final layout's stamp, which records the router's command line.
 VIEWS_PNR_CMD = $(subst -threads $(TOOL_THREADS),-threads 1,$(PNR_CMD))
 
-.PHONY: views views-sdc views-spef views-lef views-lib views-compare \
+.PHONY: views views-sdc views-spef views-lef views-lib views-compare check-model-margin-bad \
         check-m7-abstract check-m7-abstract-bad check-bump-offset check-bump-offset-bad ir-offset
 
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v views-sdc views-spef views-lef views-lib
@@ -95,8 +95,9 @@ check-m7-abstract-bad:
 
 # Liberty models, one session a mode and corner
 # The mode's constraints through flow/views.sdc, which keeps the clock ports free of a driving cell.
+# The router writes the raw model, and the margins below make the one that is handed over.
 define views_lib_rule
-$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views.sdc constraints/$(TOP)_$(1).sdc \
+$(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views.sdc constraints/$(TOP)_$(1).sdc \
     flow/timing_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
 	mkdir -p $$(@D)
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) \
@@ -105,28 +106,62 @@ $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow
 endef
 $(foreach model,$(VIEWS_MODELS),$(eval $(call views_lib_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 
-views-lib: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/lib/$(TOP)_$(model).lib)
+views-lib: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/lib/$(TOP)_$(model).lib $(VIEWS_DIR)/compare/check_$(model).txt)
 
 # Models against the block's own timing, outside the views
-# The block is timed by OpenROAD, as sign-off times it, and the model in a wrapper by OpenSTA.
+# The block is timed by OpenROAD, as sign-off times it, and the model in a wrapper by OpenSTA, on every
+# port that has an arc in the model. The models are characterized with an ideal ramp at each input,
+# while the block and a top drive it through a cell into the block's wires, so a model can ask for
+# less setup or hold than the block (runs/views.rst). Each arc that the raw model leaves short gets
+# the shortfall as a margin, and the model with the margins must then be short on none.
 define views_compare_rule
+$(VIEWS_DIR)/compare/arcs_$(1)_$(2).tsv: $(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib scripts/model_margin.py
+	mkdir -p $$(@D)
+	python3 scripts/model_margin.py arcs $$< --out $$@
+
 $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv: $(VIEWS_DEF) $(call VIEWS_SPEF,$(2)) flow/views.sdc constraints/$(TOP)_$(1).sdc \
-    flow/compare_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2))
+    flow/compare_model.tcl $(VIEWS_SCRIPTS) $(call views_libs,$(2)) $(VIEWS_DIR)/compare/arcs_$(1)_$(2).tsv
 	mkdir -p $$(@D)
 	VIEWS_SIDE=block VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_DEF=$(VIEWS_DEF) \
-	  VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) VIEWS_SDC=flow/views.sdc VIEWS_COMPARE_DIR=$$(@D) \
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) VIEWS_SDC=flow/views.sdc VIEWS_ARCS=$(VIEWS_DIR)/compare/arcs_$(1)_$(2).tsv \
+	  VIEWS_BLOCK_TABLE=$$@ VIEWS_COMPARE_DIR=$$(@D) \
 	  $(VIEWS_OPENROAD) flow/compare_model.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
 
-$(VIEWS_DIR)/compare/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib \
-    $(VIEWS_DIR)/$(TOP).v
+$(VIEWS_DIR)/compare/raw/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv $(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib \
+    $(VIEWS_DIR)/$(TOP).v flow/compare_model.tcl
+	mkdir -p $$(@D)
 	VIEWS_SIDE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
-	  VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_COMPARE_DIR=$$(@D) \
+	  VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  VIEWS_ARCS=$(VIEWS_DIR)/compare/arcs_$(1)_$(2).tsv VIEWS_BLOCK_TABLE=$$< VIEWS_COMPARE_DIR=$$(@D) \
 	  $(VIEWS_STA) flow/compare_model.tcl > $$(@D)/model_$(1)_$(2).log 2>&1 || { tail -5 $$(@D)/model_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib: $(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/compare/raw/compare_$(1)_$(2).tsv \
+    scripts/model_margin.py
+	python3 scripts/model_margin.py apply $$^ $$@
+
+$(VIEWS_DIR)/compare/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib \
+    $(VIEWS_DIR)/$(TOP).v flow/compare_model.tcl
+	VIEWS_SIDE=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" \
+	  VIEWS_LIB_OUT=$(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  VIEWS_ARCS=$(VIEWS_DIR)/compare/arcs_$(1)_$(2).tsv VIEWS_BLOCK_TABLE=$$< VIEWS_COMPARE_DIR=$$(@D) \
+	  $(VIEWS_STA) flow/compare_model.tcl > $$(@D)/model_$(1)_$(2).log 2>&1 || { tail -5 $$(@D)/model_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_DIR)/compare/check_$(1)_$(2).txt: $(VIEWS_DIR)/compare/compare_$(1)_$(2).tsv scripts/model_margin.py
+	python3 scripts/model_margin.py check $$< > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
 endef
 $(foreach model,$(VIEWS_MODELS),$(eval $(call views_compare_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 
-views-compare: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/compare/compare_$(model).tsv)
+views-compare: $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/compare/check_$(model).txt)
 	cat $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/compare/summary_$(model).txt)
+	cat $^
+
+# The check must reject a model that asks for less hold than the block on one bit.
+check-model-margin-bad:
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/model_margin.py check tests/cases/model_hold_short/compare.tsv > $(VIEWS_DIR)/model_margin_bad.log 2>&1; test $$? -eq 1
+	grep -q "optimistic: func SS l2_fill_data\[32\] hold model 201.1 block 209.4 ps (8.3 ps)" $(VIEWS_DIR)/model_margin_bad.log
+	grep -q "model check: FAIL, 1 of 4 arcs optimistic" $(VIEWS_DIR)/model_margin_bad.log
 
 # Bumps of abutted copies
 # Copies step by 300.096 um in x, which moves the bumps 0.096 um a copy: 0.48 um over a row of six and
