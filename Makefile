@@ -145,6 +145,7 @@ project-checks:
 	$(MAKE) views-compare top-two-copies check-two-copies
 	$(MAKE) power-table
 	$(MAKE) checks-bad
+	$(MAKE) check-abstract check-abstract-bad
 
 # Checks of the placed design
 # The sign-off checks of macros and supply pins run on the placed layout in place of the final one.

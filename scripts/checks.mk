@@ -8,10 +8,13 @@ UTILIZATION_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?= $(FINAL_DEF)
 SIGNOFF_OUT ?= build/signoff/algedi_sdc
 SUPPLY_VOLTS ?= 0.7
+ABSTRACT_GDS ?= build/views/$(TOP).gds
+ABSTRACT_LEF ?= build/views/lef/$(TOP).lef
+PYTHON_EXE ?= python3
 
 .PHONY: checks checks-bad scan-flush scan-flush-bad check-vt-mix check-vt-mix-bad \
         check-utilization check-utilization-bad check-m7-reservation check-m7-reservation-bad \
-        check-macro-power check-macro-power-bad ir-maps ir-maps-bad
+        check-macro-power check-macro-power-bad ir-maps ir-maps-bad check-abstract check-abstract-bad
 
 checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps
 
@@ -88,3 +91,19 @@ ir-maps-bad:
 	  > $(CHECKS_WORK)/ir_maps_bad.log 2>&1; test $$? -eq 1
 	grep -q "line 4 is incomplete" $(CHECKS_WORK)/ir_maps_bad.log
 	test ! -e $(CHECKS_WORK)/ir_bad.png
+
+# Abstract against the GDS
+# Both read the hand-off views, which CI does not build, so they run with the project checks only.
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py
+ABSTRACT_BAD := $(CHECKS_WORK)/abstract_bad
+
+check-abstract:
+	$(CHECK_ABSTRACT) $(ABSTRACT_GDS) $(ABSTRACT_LEF)
+
+# One M7 signal wire of the GDS moves a pitch east, onto a reserved track between two obstruction stripes.
+check-abstract-bad:
+	mkdir -p $(ABSTRACT_BAD)
+	$(PYTHON_EXE) tests/cases/abstract_m7_track/move_shape.py $(ABSTRACT_GDS) $(ABSTRACT_BAD)/moved.gds > $(ABSTRACT_BAD)/moved.txt
+	$(CHECK_ABSTRACT) $(ABSTRACT_BAD)/moved.gds $(ABSTRACT_LEF) > $(ABSTRACT_BAD)/check.log 2>&1; test $$? -eq 1
+	grep -qF "FAIL: M7 shape $$(cat $(ABSTRACT_BAD)/moved.txt) lies outside every obstruction and pin" $(ABSTRACT_BAD)/check.log
+	grep -q "^FAIL: M7: 1 shape outside every obstruction and pin$$" $(ABSTRACT_BAD)/check.log
