@@ -6,7 +6,8 @@ A few targets of the specification lie outside what it measures, and the short s
 them. Each one is a make target of ``scripts/checks.mk``, and each fails when it cannot run, so a
 missing file, a line it cannot read or a crash never counts as a pass. Each also has a ``-bad``
 target that runs it on a small wrong input in ``tests/cases/`` and passes only when the check
-rejects that input for the expected reason. ``make checks`` and ``make checks-bad`` run them all.
+rejects that input for the expected reason. ``make checks`` and ``make checks-bad`` run all of them
+except the abstract check, which reads the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,11 @@ rejects that input for the expected reason. ``make checks`` and ``make checks-ba
      - none, the drop limit is judged by sign-off
      - ``ir_map_truncated/VDD.voltage.csv``, a cut-off line
      - not run, for the same reason
+   * - ``check-abstract``
+     - the LEF abstract against the GDS of the views: shapes, pins and outline
+     - no GDS shape outside the obstructions and its own net's pins, every pin drawn and labelled
+     - the views' GDS with one M7 wire moved onto a reserved track (made at run time)
+     - not run, since it reads the views
 
 The placed design in the last column is the flow's placed DEF of the full netlist (74,162
 components, 13,056 scan flops), and its netlist was written from that DEF.
@@ -77,6 +83,9 @@ command line.
    * - ``SIGNOFF_OUT``
      - ``build/signoff/algedi_sdc``
      - ``check-macro-power``, ``ir-maps``
+   * - ``ABSTRACT_GDS``, ``ABSTRACT_LEF``
+     - ``build/views/algedi_sdc.gds``, ``build/views/lef/algedi_sdc.lef``
+     - ``check-abstract``
    * - ``CHECKS_WORK``
      - ``build/checks``
      - all, for logs, simulation builds and maps
@@ -140,3 +149,30 @@ IR maps
 worst node of each cell, and marks the worst instance pin, which is the figure that sign-off
 reports. The drop is taken from 0.7 V on VDD and from 0 V on VSS. It draws with matplotlib, which
 the build machine lacks by default, so it is installed with ``python3 -m pip install matplotlib``.
+
+Abstract against the GDS
+------------------------
+
+``scripts/check_abstract.py`` reads the GDS flat into KLayout regions, one for each of M1 to M9 and the cut
+layers V1 to V8, with the layer numbers taken from the PDK's KLayout technology file at run time. A shape must
+lie under an obstruction of its layer in the abstract, or inside a pin of its own net. The check subtracts the
+obstructions and pins from each layer as a whole, so a layer inside its obstructions costs only a box test.
+Each pin shape must be covered by drawn metal of its layer (datatype 0, the only one that the technology
+file connects) and by a pin shape, and each port must carry a label of its pin's name and no other. Every
+label must name a pin on its layer. The LEF ``SIZE`` and ``ORIGIN`` must give exactly the ``DIEAREA`` box of
+the top cell. A LEF statement that the check does not read, a layer that the tech LEF or the layer map lacks,
+or a layer with no GDS shape stops it with a failure.
+
+The net of a shape is the net name that the GDS carries on every routed shape, written from the DEF's nets
+when the layout was streamed out. We prefer it to the pin labels, which name only the pin shapes, so a wire
+of another net running through a pin would go unseen. Via cells and the standard cells carry no net. A via
+takes the net of the routed shapes that it lands on. Any other shape without a net counts as outside every pin.
+VDD and VSS are held to the LEF's supply pins in the same way.
+
+The check is informative where the abstract leaves room. On a layer obstructed over the whole die it only
+shows that nothing lies outside the die. The SRAM macros have no GDS of their own in the PDK, so their
+interiors are not compared. A short between two nets inside a pin is not seen, since both shapes lie in the
+pin. The bad case moves the westmost M7 signal wire that runs one pitch west of a reserved track by 0.064 um
+onto that track (``tests/cases/abstract_m7_track/move_shape.py``), and the check must report that wire and
+no other M7 shape. Both targets read the views, which CI does not build, so ``make project-checks`` runs
+them and ``make checks`` and ``make checks-bad`` do not.
