@@ -651,3 +651,85 @@ The path is the output ``core1_req_ready``, whose data arrives at 803.6 ps in bo
 budget from the late arrival of its reference register (346.0 ps at SS) and reads +64.4 ps there, while the top's
 virtual clock counts it from the early arrival (296.8 ps), so the top is the stricter reading by the derate on
 that register's clock. Both meet the budget.
+
+Abstract against the GDS, release 1.3
+-------------------------------------
+
+The abstract of the release 1.3 views (layout of commit b8c6493) was compared with their GDS for the first
+time, by ``scripts/check_abstract.py`` (doc/checks.rst). The make variables pointed at the release build's
+``views/algedi_sdc.gds`` (sha256 a0b910f6332a...) and ``views/lef/algedi_sdc.lef`` (a80f8610e738...). The run
+took 24 s on one thread and 1.1 GB, and the check fails:
+
+.. code-block:: text
+
+   $ make check-abstract ABSTRACT_GDS=.../views/algedi_sdc.gds ABSTRACT_LEF=.../views/lef/algedi_sdc.lef
+   outline: SIZE 274.752 BY 171.720 at ORIGIN 0.000 0.000 (not given, so 0 0), GDS DIEAREA 0.000 0.000 274.752 171.720 um
+   layer     shapes  obstruction      pin shapes   outside other net
+   M1       1297906  whole die                 0         0         0
+   V1       3200825  none                      0   3200825         0
+   ...
+   M6        115497  whole die               585         0         0
+   V6         32863  none                      0     32863         0
+   M7         58239  1431 shapes               0         0         0
+   V7          8404  none                      0      8404         0
+   M8          9768  whole die                 0         0         0
+   V8        261268  none                      0    261268         0
+   M9          1491  whole die                72         0         0
+   pins: 1819 (VDD, VSS supply), 1841 ports, 1841 GDS labels on M1 to M9
+   FAIL: V6 shape 137.344 140.224 137.376 140.256 um (net net7372, in VIA_VIA67) lies outside every obstruction and pin
+   FAIL: V1: 3200825 shapes outside every obstruction and pin
+   FAIL: pin core0_req_addr[0]: M4 shape 0.000 170.880 0.084 170.904 um is not covered by drawn GDS M4
+   FAIL: pin core1_req_addr[0]: M6 shape 0.000 14.976 0.069 15.008 um is not covered by drawn GDS M6
+   abstract against GDS: FAIL (24 s)
+
+.. list-table:: Release 1.3 views, abstract against the GDS
+   :header-rows: 1
+
+   * - rule
+     - result
+   * - metal shapes under an obstruction or in a pin of their net
+     - pass on M1 to M9, all 58,239 M7 shapes inside the 1,431 stripes
+   * - cut shapes under an obstruction
+     - fail, 4,253,858 cuts of V1 to V8 and no obstruction on any cut layer
+   * - each pin drawn, marked and labelled in the GDS
+     - fail on 8 of 1,819 pins, which have no drawn metal
+   * - each GDS label names a pin on its layer
+     - pass, 1,841 labels
+   * - ``SIZE`` and ``ORIGIN`` against ``DIEAREA``
+     - pass
+
+The metals agree with the abstract. M1 to M6, M8 and M9 are obstructed over the whole die, and no M7 shape
+of the GDS comes near a reserved track. The cut layers fail because ``flow/abstract.tcl`` keeps the router's
+obstructions, and those cover the metals and the implants but no cut layer. A top cannot place a via on
+V1 to V8 over the block today, since every one of them has a fully obstructed metal on one side, so the gap
+costs nothing in routing. The abstract still does not describe the GDS, and a tool that checks cut spacing
+against the block sees no cuts at all. Adding a whole-die obstruction on V1 to V8 to ``flow/abstract.tcl``
+would fix it without closing any reserved track, because the top's bus runs on M7 alone.
+
+The eight pins are bits 1 and 0 of the four request addresses (``core0_req_addr[1:0]`` to
+``core3_req_addr[1:0]``), which the cache ignores (doc/interface.rst). Their nets hold only the pin, so the
+router drew no wire to them, and the GDS has the pin shape (datatype 251) and the label but no metal. The
+technology file connects only datatype 0, so a top wire that ends on one of these pins ends on nothing in the
+GDS, and a top LVS will show it as an open stub. The layout should draw metal under every pin, the unused
+ones included. Until that and the cut obstructions are in, ``make signoff`` fails at this check. It runs
+last in ``make project-checks``, so the other checks still run.
+
+The bad case moved the M7 wire of ``core1_ret_data[237]`` from x 0.064 to 0.096 um onto the reserved track at
+0.144 um. ``make check-abstract-bad`` passed in 28 s, with the copy of the GDS:
+
+.. code-block:: text
+
+   M7         58239  1431 shapes               0         1         0
+   FAIL: M7 shape 0.128 9.216 0.160 9.824 um (net core1_ret_data[237]) lies outside every obstruction and pin
+   FAIL: M7: 1 shape outside every obstruction and pin
+
+We also ran the check by hand on abstracts edited in a temporary folder, which are not kept in
+``tests/cases``. Without the M4 obstruction, 366,796 M4 shapes failed and none inside the 807 M4 pins, so
+the wires and via landings there took their pins' nets. With the ports of ``core0_req_addr[10]`` and
+``[12]`` swapped, 8 shapes failed as lying in a pin of another net, and both ports failed on their labels.
+A wider ``SIZE`` failed the outline, and a renamed pin failed on its label both ways. An ``ANTENNAGATEAREA``
+line, a layer that the tech LEF lacks and a layer map that puts M7 on an empty GDS layer each stopped the
+check with a failure.
+
+Not compared: the interiors of the SRAM macros, which are empty cells in the GDS, the layers below M1 and
+above M9, and shorts between nets inside a pin.
