@@ -67,6 +67,21 @@ if {![regsub {(\n\s*LAYER M7 ;\n)(\s*RECT[^;]*;\n)+} $obs "\\1[join $stripes \n]
     error "the abstract has no M7 obstruction to cut"
 }
 
+# Cut layers
+# The tool obstructs no cut layer, though the block's vias fill V1 to V8 over the die. A top could not use
+# them, since a metal that it cannot reach lies on one side of each, but the abstract says so itself.
+set cuts {}
+foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {[$tech findLayer $layer] eq "NULL"} {
+        error "the technology has no layer $layer"
+    }
+    if {[regexp "\\mLAYER $layer ;" $obs]} {
+        error "the abstract already obstructs $layer"
+    }
+    append cuts "    LAYER $layer ;\n     RECT  [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] ;\n"
+}
+set obs [string replace $obs 0 [string length "  OBS\n"]-1 "  OBS\n$cuts"]
+
 # Nothing above M9
 foreach layer {V9 Pad} {
     if {[regexp "\\mLAYER $layer ;" $text]} {

@@ -159,5 +159,7 @@ foreach corner $::env(CORNERS) {
   set_case_analysis 0 $test_inputs
 }
 
+source [file join [file dirname [info script]] pin_metal.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -65,7 +65,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl $(FLOW_DIR)extract.tcl $(FLOW_DIR)repair.tcl
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(FLOW_DIR)eco.tcl $(FLOW_DIR)extract.tcl $(FLOW_DIR)repair.tcl $(FLOW_DIR)pin_metal.tcl
 	rm -f $@
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(FLOW_DIR)eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@

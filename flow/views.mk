@@ -137,7 +137,7 @@ $(VIEWS_DIR)/compare/raw/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_
 
 $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib: $(VIEWS_DIR)/lib/raw/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/compare/raw/compare_$(1)_$(2).tsv \
     scripts/model_margin.py
-	python3 scripts/model_margin.py apply $$^ $$@
+	python3 scripts/model_margin.py apply $$(word 1,$$^) $$(word 2,$$^) $$@
 
 $(VIEWS_DIR)/compare/compare_$(1)_$(2).tsv: $(VIEWS_DIR)/compare/block_$(1)_$(2).tsv $(VIEWS_DIR)/lib/$(TOP)_$(1)_$(2).lib \
     $(VIEWS_DIR)/$(TOP).v flow/compare_model.tcl
