@@ -107,33 +107,49 @@ Hand-off views
 Each port budget of the constraints counts from the register nearest the mean clock arrival, which differs between
 corners, so each corner has its own file. They are meant for timing the top flat with the block's netlist and
 parasitics. A top timed with the timing models has no such register, so the arrival files give its clock arrival
-(296.8 ps early and 346.0 ps late for ``core_clk`` at SS in release 1.3). The top places the budgets on a virtual clock with that
-latency, late for late budgets and early for early ones.
+at that register (296.8 ps early and 346.0 ps late for ``core_clk`` at SS). A top must count every budget from that
+arrival exactly as the block's reference pin does: a late budget (``-max``) from the late arrival and an early
+budget (``-min``) from the early one, at inputs and outputs alike. At an input that is the pessimistic side. At an
+output it means that the block's setup counts from the late arrival and its hold from the early one, so the top's
+capture registers must see the clock no earlier than the late arrival for setup and no later than the early one for
+hold, or the top takes the difference (49.2 ps at SS) from its own side of the budget. Latencies on a virtual clock
+do not give this reading, because the top's capture then takes the early latency for setup and the late one for
+hold. The two-copy top below therefore puts the arrival into each budget and uses a virtual clock without latency.
 
 The abstract has every signal pin on its edge and layer (cores on M4 and M6 at west and east, the L2 on M5 at north,
-register port, scan, clocks and resets on M5 at south), and VDD and VSS with one port on M9 for each bump pad. M1 to
-M6, M8 and M9 are obstructed over the whole die. M7 is obstructed in stripes that leave each reserved track
+register port, scan, clocks and resets on M5 at south), and VDD and VSS with one port on M9 for each bump pad. Each
+pin has drawn metal of its own shape in the GDS, the unread address bits included. M1 to M6, M8, M9 and the cut
+layers V1 to V8 are obstructed over the whole die. M7 is obstructed in stripes that leave each reserved track
 (x = 0.144 um plus multiples of 0.192 um) open with 0.048 um on either side, enough for a minimum wire at minimum
-spacing. The abstract has nothing above M9, and ``make views`` runs the M7 reservation check on it.
+spacing. The abstract has nothing above M9. ``make views`` runs the M7 reservation check on it, and ``make
+check-abstract`` holds it to the GDS: every shape of M1 to M9 and of the cuts between them lies under an
+obstruction of its layer or inside a pin of its own net, every pin is drawn and labelled, and the outline is the
+die.
 
 The timing models are written one mode and corner at a time from ``flow/views.sdc``, the mode's constraints
 without a driving cell on the clock ports, so that a top's own clock driver is counted once. Their setup and hold checks
 already hold the block's 5% derates. Their clock-to-output arcs do not, and the top derates them as it derates its
-own cells. Against the block's own timing the models agree within 0.8 ps on clock to output and 0.2 ps on setup where
-they ask less than the block. In release 1.3 they read hold up to 8.3 ps short of the block on ``l2_fill_data``
-(6.9 ps at FF) and up to 2.8 ps short on the scan inputs, so the top should keep those margins at those ports
-(runs/views.rst). Without the derates they never read less hold than the block, so the
-shortfall comes from the derates folded into their hold tables. The models leave out the bounds between the two
-clocks, which can only make them tighter than the block.
+own cells. The models leave out the bounds between the two clocks, which can only make them tighter than the block,
+and give the asynchronous resets setup arcs that stand for no check of the block, which bounds them with
+``set_max_delay`` from their ports. A top should treat the resets as the block does.
+
+The models are characterized with an ideal ramp at each input port, while the block, and a top, drive the port from a
+cell through the block's own wires. On a port with a long net the model then asks for less hold than the block, up
+to 8.8 ps on ``l2_fill_id[3]`` at SS in the raw models (runs/views.rst). Every arc of the raw model is compared
+with the block on the routed layout, with the block's BUFx2 drivers and 5 fF loads, and each arc that asks for less
+setup or hold, or gives a later early or an earlier late arrival, gets the difference rounded up to 0.1 ps plus
+0.5 ps as a margin in its tables. The models handed over are short of the block on no arc of any port, at any corner,
+in either mode, and ``make views`` fails if one is. A top that drives the ports much harder or softer than a BUFx2
+should time the block flat.
 
 A top of two copies
 -------------------
 
 ``make top-two-copies`` reads the abstract and the models into a top of two copies stepped 300.096 um apart and
 times both modes at SS and FF, one session each, with every port budget of the views' constraints moved to the
-top's ports. In release 1.3 it reads hold +17.9 ps at SS and +6.7 ps at FF and setup +14.9 ps at SS, on
-``core1_req_ready``, whose output budget it counts from the early arrival where the block counts from the late one,
-and leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
+top's ports and counted from the reference arrival as above. On the release 1.3 layout it reads setup +32.6 ps at
+SS (on ``core3_req_valid``, where the block reads +33.1 ps at worst) and hold +17.7 ps at SS and +6.6 ps at FF, and
+leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
 both copies, the clock reached each copy 6 ps later than the budgets assume and hold missed by 0.6 ps at FF.
 ``make check-two-copies`` holds the placed copies to the stepping rule above and checks that their abstracts
 overlap on no layer and that the free M7 tracks of every copy lie on one grid, so that the bus runs on the same

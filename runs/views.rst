@@ -733,3 +733,134 @@ check with a failure.
 
 Not compared: the interiors of the SRAM macros, which are empty cells in the GDS, the layers below M1 and
 above M9, and shorts between nets inside a pin.
+
+Views of release 1.4
+--------------------
+
+The layout of release 1.4 is that of commit b8c6493 with one change in the ECO stage (``flow/pin_metal.tcl``):
+the eight pins whose nets have no wire, bits 1 and 0 of the four request addresses, get a special wire of their
+own pin shape, so the GDS draws metal under them. The final netlist is byte-identical to release 1.3's, and the DEF
+differs only in those eight nets, which moved from ``NETS`` to ``SPECIALNETS``. The sign-off run on it gave SIGNOFF
+PASS with the same figures as release 1.3 (setup +33.137 ps, hold +5.061 ps, 57.204 mW). ``flow/abstract.tcl`` now
+also obstructs V1 to V8 over the die. The views were built again from that layout (``make -j5 views views-compare
+top-two-copies check-two-copies``, 20 minutes).
+
+Abstract against the GDS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With both fixes the check passes on every layer (``make check-abstract``, 41 s):
+
+.. code-block:: text
+
+   V1       3200825  whole die                 0         0         0
+   M4        368012  whole die               807         0         0
+   M7         58239  1431 shapes               0         0         0
+   V8        261268  whole die                 0         0         0
+   pins: 1819 (VDD, VSS supply), 1841 ports, 1841 GDS labels on M1 to M9
+   abstract against GDS: PASS (41 s)
+
+The M7 reservation check of the abstract still finds the 1,431 stripes and no pin on a reserved track, and the
+two-copy seam check passes as before.
+
+Timing models against the block on every arc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison of ``flow/compare_model.tcl`` now takes every port with an arc in the model as a probe (581 inputs
+with setup and hold, 1,222 outputs with late and early arrival, 3,606 figures a model), where it took six groups
+of ports before. The two resets are left out and named in the log: they are asynchronous, the block bounds them by
+``set_max_delay`` from their ports, and the setup arc that the model gives them stands for no check of the block.
+
+We traced the hold shortfall of release 1.3 on ``l2_fill_data[32]`` at SS, whose net carries 14.6 fF into two hold
+buffers. The derates are not its cause, as runs/views.rst had said. A model written with the derates removed asks for
+8.7 ps less hold than the block timed without derates, the same shortfall as with them. The cause is the model's
+input drive. Timed with an ideal ramp at the port, the block's hold there is 205.4 ps at a 75 ps ramp, which is
+exactly the model's table. Driven by the BUFx2 of the constraints through the port's RC net, the same port slew
+(74.9 ps) gives 224.2 ps, because the data reaches the first hold buffer 18.7 ps sooner after the port's 50% point
+than the ideal ramp's. In the wrapper, the BUFx2 sees the model's lumped pin capacitance and gives 7.5 ps less
+delay and 11 ps less slew than into the RC net, which takes back part of it. The net difference is 8.3 ps. Ports
+with a light net (``l2_fill_data[183]``, 1 fF) agree within 0.2 ps.
+
+The characterization cannot be given a driving cell, so the margin goes into the models' own checks.
+``scripts/model_margin.py`` compares the raw model of each mode and corner with the block, adds to each short arc
+its shortfall rounded up to 0.1 ps plus 0.5 ps (in both tables of a setup or hold group, or of the late or early
+group of an output), and the model with the margins is compared again and must be short on no arc.
+
+.. list-table:: Raw models against the block on the release 1.4 layout, and the models handed over
+   :header-rows: 1
+
+   * - model
+     - short arcs, raw
+     - worst hold, raw
+     - worst setup, raw
+     - worst output, raw
+     - handed over
+   * - func SS
+     - 850 of 3,606
+     - 8.8 ps, ``l2_fill_id[3]``
+     - 0.07 ps, ``l2_fill_data[137]``
+     - 0.55 ps late, ``core0_ret_data[196]``
+     - none short
+   * - func TT
+     - 735
+     - 8.2 ps, ``l2_fill_id[3]``
+     - 0.08 ps, ``core1_req_addr[36]``
+     - 0.20 ps late, ``core2_ret_data[114]``
+     - none short
+   * - func FF
+     - 740
+     - 7.1 ps, ``l2_fill_id[3]``
+     - 0.07 ps, ``l2_fill_data[12]``
+     - 0.17 ps early, ``core0_ret_data[66]``
+     - none short
+   * - shift SS
+     - 859
+     - 8.8 ps, ``l2_fill_id[3]``
+     - 0.61 ps, ``l2_req_ready``
+     - 0.55 ps late, ``core0_ret_data[196]``
+     - none short
+   * - shift FF
+     - 745
+     - 7.1 ps, ``l2_fill_id[3]``
+     - 0.44 ps, ``core0_req_valid``
+     - 0.17 ps early, ``core0_ret_data[66]``
+     - none short
+
+On ``l2_fill_id[3]`` at SS the model asked 185.4 ps of hold against the block's 194.2 ps and now asks 194.7 ps.
+The largest margin is therefore 9.3 ps. The
+check fails on ``tests/cases/model_hold_short/compare.tsv``, which holds the raw figure of release 1.3 on
+``l2_fill_data[32]`` (``make check-model-margin-bad``).
+
+Port budgets of the two-copy top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-copy top of release 1.3 counted an output's late budget from the early arrival of the reference register,
+because it gave the virtual clock the early and late arrivals as latencies and the capture of a setup check takes
+the early one. The block's reference pin counts a late budget from the late arrival and an early budget from the
+early one, at inputs and outputs alike. We timed ``core1_req_ready`` in the block at SS to see this: the required
+time counts from 346.0 ps for setup and from 296.8 ps for hold. The top now gives each budget that arrival itself,
+on a virtual clock without latency, and reads the block's figures:
+
+.. list-table:: Two-copy top, release 1.3 reading and now, ps
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+     - release 1.4
+   * - func SS setup
+     - +14.9 (``core1_req_ready``)
+     - +32.6 (``core3_req_valid``; the block +33.1)
+   * - func SS hold
+     - +17.9
+     - +17.7 (``scan_in[15]``)
+   * - func FF hold
+     - +6.7
+     - +6.6 (``scan_in[15]``)
+   * - shift SS and FF hold
+     - +17.9, +6.7
+     - +17.7, +6.6
+
+The hold figures fell by 0.1 to 0.2 ps with the margins of the models. We kept the block's reading rather than the
+top's stricter one. The port budgets are the specification's, counted from the clock at the port registers as the
+sign-off command's own reference pin counts them, and the stricter reading would charge the block's own on-chip
+variation of that register's clock (49.2 ps at SS) to the outside as well. doc/integration.rst states what a top
+must then assume of its own capture clock.

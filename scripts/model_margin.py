@@ -193,7 +193,7 @@ def check(args):
         print(f"model check: FAIL, {len(optimistic)} of {len(rows)} arcs optimistic, worst {shortfall(worst):.1f} ps "
               f"on {worst['port']} {worst['kind']}")
         sys.exit(1)
-    print(f"model check: PASS, {len(rows)} arcs, none optimistic; closest {-shortfall(worst):.1f} ps on "
+    print(f"model check: PASS, {len(rows)} arcs, none optimistic; closest {0.0 - shortfall(worst) + 0.0:.1f} ps on "
           f"{worst['port']} {worst['kind']}")
 
 
