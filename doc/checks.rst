@@ -6,8 +6,9 @@ A few targets of the specification lie outside what it measures, and the short s
 them. Each one is a make target of ``scripts/checks.mk``, and each fails when it cannot run, so a
 missing file, a line it cannot read or a crash never counts as a pass. Each also has a ``-bad``
 target that runs it on a small wrong input in ``tests/cases/`` and passes only when the check
-rejects that input for the expected reason. ``make checks`` and ``make checks-bad`` run all of them
-except the abstract check, which reads the hand-off views.
+rejects that input for the expected reason. ``make checks`` runs all of them except the abstract check and
+the model check, which read the hand-off views and run with them. ``make checks-bad`` runs every bad case but
+the abstract check's, which needs the views' GDS.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,11 @@ except the abstract check, which reads the hand-off views.
      - none, the drop limit is judged by sign-off
      - ``ir_map_truncated/VDD.voltage.csv``, a cut-off line
      - not run, for the same reason
+   * - ``views-compare`` (``scripts/model_margin.py check``)
+     - each timing model of the views against the routed block, on every port with an arc
+     - no arc asks for less setup or hold than the block, or gives a later early or an earlier late arrival
+     - ``model_hold_short/compare.tsv``, the raw hold of ``l2_fill_data[32]`` at SS of release 1.3, 8.3 ps short
+     - not run, since it reads the views
    * - ``check-abstract``
      - the LEF abstract against the GDS of the views: shapes, pins and outline
      - no GDS shape outside the obstructions and its own net's pins, every pin drawn and labelled
