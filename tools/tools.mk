@@ -51,6 +51,9 @@ PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml
 
+# Typical-load activity, four-state on a routed netlist, for scripts/power.mk
+POWER_SIM_SCRIPT := tools/sim/power_sim.sh
+
 # Testbench in four states
 # Every run of design.json on the RTL and on a routed netlist. The CI run takes the first random run and peak.
 BENCH_4STATE_DIR := build/bench-4state
