@@ -32,7 +32,7 @@ POWER_OPENROAD ?= openroad -no_splash -no_init -threads 1 -exit
 POWER_ENV = PLATFORM_DIR=$(POWER_PLATFORM) POWER_LIBS="$(POWER_LIBS)" POWER_DEF=$(POWER_DEF)
 POWER_TYPICAL := $(POWER_DIR)/typical_$(POWER_TEST)_$(POWER_SEED)_$(POWER_FROM_NS)_$(POWER_TO_NS)
 
-.PHONY: power-table power-typical power-table-bad power-layout-stamp
+.PHONY: power-table power-typical power-table-bad power-saif-bad power-typical-bad power-layout-stamp
 
 # Layout stamp
 # The layout files are never prerequisites here, because the main Makefile would rebuild the final layout for
@@ -73,11 +73,9 @@ $(POWER_DIR)/spef/$(TOP).spef: $(POWER_STAMP) flow/extract.tcl
 	  $(POWER_OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
 
 # Activity of the typical load on the final netlist
-$(POWER_TYPICAL)/activity.saif: $(POWER_STAMP) tools/sim/power_sim.sh tools/sim/power_saif.cpp \
-                                scripts/power_cell_models.py scripts/power_saif.py
-	tools/sim/power_sim.sh $(POWER_NETLIST) $(POWER_TYPICAL)/sim $(POWER_TEST) $(POWER_SEED) $(POWER_FROM_NS) $(POWER_TO_NS)
-	python3 scripts/power_saif.py $(POWER_TYPICAL)/sim/activity.from.saif $(POWER_TYPICAL)/sim/activity.to.saif $@ \
-	  --scope TOP/$(TOP)_tb/dut --pins $(POWER_TYPICAL)/pins.tsv
+# The simulator's script writes the window's SAIF and pins.tsv through scripts/power_saif.py.
+$(POWER_TYPICAL)/activity.saif: $(POWER_STAMP) $(POWER_SIM_SCRIPT) scripts/power_cell_models.py scripts/power_saif.py
+	$(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_TYPICAL) $(POWER_TEST) $(POWER_SEED) $(POWER_FROM_NS) $(POWER_TO_NS)
 
 power-typical: $(POWER_TYPICAL)/activity.saif $(POWER_DIR)/spef/$(TOP).spef $(POWER_DIR)/roles.tsv $(POWER_MACRO_LIBS)
 	$(POWER_ENV) POWER_SPEF=$(POWER_DIR)/spef/$(TOP).spef POWER_SDC=$(FUNC_SDC) POWER_ACTIVITY=$(POWER_TYPICAL)/pins.tsv \
@@ -99,3 +97,44 @@ power-table-bad:
 	python3 scripts/power_table.py tests/cases/power_table_garbled/instances.tsv tests/cases/power_table_garbled/roles.tsv \
 	  > $(POWER_DIR)/table_garbled.log 2>&1; test $$? -eq 1
 	grep -q "instances.tsv line 5: 5 fields, 6 expected" $(POWER_DIR)/table_garbled.log
+
+# The window's activity on a small netlist: exact pins.tsv from good files, and a failure for a run that ended
+# elsewhere, a pin whose net the SAIF lacks and a net unknown for the whole window
+POWER_SAIF_CASE := tests/cases/power_saif_window
+POWER_SAIF_BAD = python3 scripts/power_saif.py $(1) $(POWER_DIR)/saif_cases/window.saif --scope tb/dut \
+  --duration 7000000 --pins $(POWER_DIR)/saif_cases/pins.tsv > $(POWER_DIR)/saif_cases/$(2).log 2>&1; test $$? -eq 1
+
+power-saif-bad:
+	mkdir -p $(POWER_DIR)/saif_cases
+	python3 scripts/power_saif.py $(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif $(POWER_DIR)/saif_cases/window.saif \
+	  --scope tb/dut --netlist $(POWER_SAIF_CASE)/netlist.v --duration 7000000 --pins $(POWER_DIR)/saif_cases/pins.tsv
+	diff $(POWER_SAIF_CASE)/pins.expected $(POWER_DIR)/saif_cases/pins.tsv
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to_late.saif --netlist $(POWER_SAIF_CASE)/netlist.v,late)
+	grep -q "FAIL: the files differ by 6500000 ps, not the window's 7000000 ps" $(POWER_DIR)/saif_cases/late.log
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif --netlist $(POWER_SAIF_CASE)/missing_net.v,missing)
+	grep -q "FAIL: pins on nets that from.saif lacks: 1, first floating" $(POWER_DIR)/saif_cases/missing.log
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from_unknown.saif $(POWER_SAIF_CASE)/to.saif --netlist $(POWER_SAIF_CASE)/netlist.v,unknown)
+	grep -q "FAIL: pins on nets unknown for the whole window: 1, first bus\[1\]" $(POWER_DIR)/saif_cases/unknown.log
+
+# The simulator's script on the final netlist: no netlist and no simulator end it before any run, a test that the
+# bench does not know fails its first run, a window past the load phase fails after both runs, and a one-second
+# limit ends the first run.
+POWER_BAD_DIR := $(POWER_DIR)/typical_bad
+
+power-typical-bad:
+	mkdir -p $(POWER_BAD_DIR)
+	$(POWER_SIM_SCRIPT) $(POWER_BAD_DIR)/missing.v $(POWER_BAD_DIR)/missing random 1 1000 8000 \
+	  > $(POWER_BAD_DIR)/missing.log 2>&1; test $$? -eq 2
+	grep -q "FAIL: no file $(POWER_BAD_DIR)/missing.v" $(POWER_BAD_DIR)/missing.log
+	SIM_EXE=$(SIM_EXE)-missing $(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/no_tool random 1 1000 8000 \
+	  > $(POWER_BAD_DIR)/no_tool.log 2>&1; test $$? -eq 2
+	grep -q "FAIL: $(SIM_EXE)-missing not found" $(POWER_BAD_DIR)/no_tool.log
+	$(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/unknown_test no_such_test 1 1000 8000 \
+	  > $(POWER_BAD_DIR)/unknown_test.log 2>&1; test $$? -eq 1
+	grep -q "FAIL .* run from 1000 ns: [0-9]* checks failed, first .*unknown test no_such_test" $(POWER_BAD_DIR)/unknown_test.log
+	$(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/late random 1 1000 8500 > $(POWER_BAD_DIR)/late.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "FAIL (window 1000 to 8500 ns leaves the phase from 0 to [0-9]* ps)" $(POWER_BAD_DIR)/late.log
+	POWER_SIM_TIMEOUT_S=1 $(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/timeout random 1 1000 8000 \
+	  > $(POWER_BAD_DIR)/timeout.log 2>&1; test $$? -eq 1
+	grep -q "FAIL .* run from 1000 ns: time-out after 1 s" $(POWER_BAD_DIR)/timeout.log
