@@ -106,14 +106,18 @@ POWER_SAIF_BAD = python3 scripts/power_saif.py $(1) $(POWER_DIR)/saif_cases/wind
 
 power-saif-bad:
 	mkdir -p $(POWER_DIR)/saif_cases
-	python3 scripts/power_saif.py $(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif $(POWER_DIR)/saif_cases/window.saif \
-	  --scope tb/dut --netlist $(POWER_SAIF_CASE)/netlist.v --duration 7000000 --pins $(POWER_DIR)/saif_cases/pins.tsv
+	python3 scripts/power_saif.py $(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif \
+	  $(POWER_DIR)/saif_cases/window.saif --scope tb/dut --netlist $(POWER_SAIF_CASE)/netlist.v --duration 7000000 \
+	  --pins $(POWER_DIR)/saif_cases/pins.tsv
 	diff $(POWER_SAIF_CASE)/pins.expected $(POWER_DIR)/saif_cases/pins.tsv
-	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to_late.saif --netlist $(POWER_SAIF_CASE)/netlist.v,late)
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to_late.saif \
+	  --netlist $(POWER_SAIF_CASE)/netlist.v,late)
 	grep -q "FAIL: the files differ by 6500000 ps, not the window's 7000000 ps" $(POWER_DIR)/saif_cases/late.log
-	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif --netlist $(POWER_SAIF_CASE)/missing_net.v,missing)
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from.saif $(POWER_SAIF_CASE)/to.saif \
+	  --netlist $(POWER_SAIF_CASE)/missing_net.v,missing)
 	grep -q "FAIL: pins on nets that from.saif lacks: 1, first floating" $(POWER_DIR)/saif_cases/missing.log
-	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from_unknown.saif $(POWER_SAIF_CASE)/to.saif --netlist $(POWER_SAIF_CASE)/netlist.v,unknown)
+	$(call POWER_SAIF_BAD,$(POWER_SAIF_CASE)/from_unknown.saif $(POWER_SAIF_CASE)/to.saif \
+	  --netlist $(POWER_SAIF_CASE)/netlist.v,unknown)
 	grep -q "FAIL: pins on nets unknown for the whole window: 1, first bus\[1\]" $(POWER_DIR)/saif_cases/unknown.log
 
 # The simulator's script on the final netlist: no netlist and no simulator end it before any run, a test that the
@@ -131,7 +135,8 @@ power-typical-bad:
 	grep -q "FAIL: $(SIM_EXE)-missing not found" $(POWER_BAD_DIR)/no_tool.log
 	$(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/unknown_test no_such_test 1 1000 8000 \
 	  > $(POWER_BAD_DIR)/unknown_test.log 2>&1; test $$? -eq 1
-	grep -q "FAIL .* run from 1000 ns: [0-9]* checks failed, first .*unknown test no_such_test" $(POWER_BAD_DIR)/unknown_test.log
+	grep -q "FAIL .* run from 1000 ns: [0-9]* checks failed, first .*unknown test no_such_test" \
+	  $(POWER_BAD_DIR)/unknown_test.log
 	$(POWER_SIM_SCRIPT) $(POWER_NETLIST) $(POWER_BAD_DIR)/late random 1 1000 8500 > $(POWER_BAD_DIR)/late.log 2>&1; \
 	  test $$? -eq 1
 	grep -q "FAIL (window 1000 to 8500 ns leaves the phase from 0 to [0-9]* ps)" $(POWER_BAD_DIR)/late.log
