@@ -337,11 +337,11 @@ is in ``build/power/typical_random_1_1000_8000/gating.txt`` and ``gating.tsv``.
 How the typical run is made
 ---------------------------
 
-The simulation is in Verilator (``tools/sim/power_sim.sh``). The simulator of ``tools/README.rst`` was tried
-first, and there the bench failed its checks on the RTL as well as on the netlist, so the open simulator stands
-in for this step. Those failures were later traced to the OR-write below, which that run had read unchanged
-(``tools/README.rst``). Two things in
-the models had to change, both in copies under the build folder.
+The figures in the sections above were made with an open simulator, which stood in for this step while the
+bench failed its checks in the simulator of ``tools/README.rst``. Those failures were later traced to the
+OR-write below, and since commit 7427d3e the activity comes from the project's simulator again, four-state
+(``tools/sim/power_sim.sh``, last section). Two things in the models had to change, both in copies under the
+build folder, and both runs read the same copies.
 
 - The kit's SRAM models as installed write ``wd_in | mem[addr_in]``, an OR into the old word, which made the bench
   fail on the RTL too (6,959 failed data checks). The copy writes the word as given, as the macro's Liberty and
@@ -349,11 +349,12 @@ the models had to change, both in copies under the build folder.
 - With zero-delay cells, a flop whose clock leaf settles a few steps later took the new value of a flop
   upstream, so each flop output and each SRAM read follows its clock by 1 ps.
 
-The SAIF writer counts from time 0 whenever its file is opened, and two writers on one model lose toggles, so
-the bench runs twice, to 1,000 and to 8,000 ns, and ``scripts/power_saif.py`` takes the difference. The timer
-takes a clock's own activity over the simulation's on every pin the clock reaches, and it sets aside the read
-data of a macro whose read arc is a register's, so the power run defines no clock and reads a copy of the macro
-views with the read arc combinational, as sign-off's power run does.
+The simulator writes activity from a given start to the end of the run, so the bench runs twice, from 1,000 and
+from 8,000 ns, and ``scripts/power_saif.py`` takes the difference and gives every pin the activity of its net in
+the netlist. The open simulator's SAIF writer counted from time 0 instead, and its runs went to each end of the
+window. The timer takes a clock's own activity over the simulation's on every pin the clock reaches, and it sets
+aside the read data of a macro whose read arc is a register's, so the power run defines no clock and reads a copy
+of the macro views with the read arc combinational, as sign-off's power run does.
 
 .. list-table:: Run times (4 threads at most)
    :header-rows: 1
@@ -364,10 +365,10 @@ views with the read arc combinational, as sign-off's power run does.
      - 25 s, 1 s
    * - extraction
      - 35 s
-   * - Verilator build of the netlist
-     - 14 min
-   * - two bench runs with the SAIF writer
-     - 9 min each
+   * - two bench runs in the simulator and the window's pins (since 7427d3e)
+     - 47 s
+   * - before 7427d3e: build of the netlist in the open simulator, then its two bench runs
+     - 14 min, then 9 min each
    * - per-instance power and flops with the clock alone
      - 4 min
 
@@ -377,7 +378,7 @@ Not run and open
 Sign-off's tables were not rerun, and the typical load was measured on one seed and one window. The
 power-virus activity was not put through our own chain, so our simulation and sign-off's are not compared
 pin by pin. The idle-edge power is an estimate from the typical-only SRAM and cell views, and it leaves out the
-clock gates and buffers that gating would add. The failure of the bench on the RTL in the other simulator was not traced.
+clock gates and buffers that gating would add.
 
 Recovered layout
 ----------------
@@ -651,3 +652,77 @@ Each trial is the whole layout flow from synthesis, at 8 threads. Sign-off runs 
 Not run: the typical load of the trials, and the whole sign-off of any trial but e4. The clock tree was read as a
 whole from the tree builder's report, not per bank channel and tag macro. The idle-edge estimates rest
 on typical-only views.
+
+Typical load in the project's simulator
+---------------------------------------
+
+Since commit 7427d3e the typical load's activity comes from the simulator of ``tools/README.rst``, four-state,
+in place of the open simulator. We ran ``make power-typical`` on the recovered layout (commit b8c6493, the layout
+of release 1.3) both ways: with the scripts of 2f38fca, which give the figures of the open simulator again, and
+with those of d16836a. The bench passes in both runs (``BENCH PASS``, 6,000 loads). Standard cells read 20.000 mW
+against 19.985 mW, and the SRAM macros 31.02 against 31.37 mW.
+
+::
+
+  power sim: PASS, window 1000 to 8000 ns inside the phase from 0 to 8439156 ps
+  power_saif: 65470 nets in algedi_sdc_tb/dut, 1024 unknown for part of the window (1.15% of net time)
+  power_instances: 269363 pins of cells, 2 without activity from pins.tsv (0.00%)
+
+.. list-table:: Typical load on the layout of b8c6493, TT (mW)
+   :header-rows: 1
+
+   * - group
+     - open simulator (2f38fca)
+     - project's simulator (d16836a)
+   * - SRAM macros
+     - 31.37
+     - 31.02
+   * - flops
+     - 8.58
+     - 8.56
+   * - clock gates
+     - 0.06
+     - 0.06
+   * - clock-tree buffers
+     - 4.21
+     - 4.23
+   * - hold buffers
+     - 0.28
+     - 0.28
+   * - repair buffers (``rebuffer*``)
+     - 1.31
+     - 1.32
+   * - other repair cells
+     - 0.19
+     - 0.19
+   * - scan_en tree
+     - 0.00
+     - 0.00
+   * - port buffers
+     - 0.89
+     - 0.91
+   * - logic
+     - 4.46
+     - 4.46
+   * - standard cells
+     - 19.99
+     - 20.00
+   * - total from Liberty
+     - 51.35
+     - 51.02
+
+Two things move the figures. The bench draws its traffic from the simulator's own random numbers, so seed 1
+gives another load in each (1,224 line requests in a load phase of 9,284 cycles against 1,298 in 9,592), and the
+pins that no unknown reaches toggle 0.8% more in the new run. The kit's data SRAM model drives its read data to
+unknown on every cycle without a read, which is 73% of the window. The project's simulator counts no toggle into
+or out of an unknown, while the open one gave the unknown a fixed random word per macro and counted every bit
+that changed. The read data and the D pins of ``u_data_bank_N.read_data`` that it feeds toggle 79 times per ns
+in all against 491, so the macros' switching falls from 0.45 to 0.10 mW and the internal power of those flops
+from 0.47 to 0.39 mW. We ran a copy of the model that holds its read data as an experiment. It gives 276 toggles
+per ns, 0.26 mW of macro switching and 20.05 mW for the standard cells, which is what a read port that keeps its
+last word would draw. Neither simulator counts zero-width pulses and the cells have no delay, so glitches play no
+part. Two full-adder outputs that no net connects take the timer's own activity.
+
+The clock-gating report ranks the same 14 groups first, and the idle-edge power of all flops is 5.81 against
+5.79 mW. The typical load was run on seed 1 and one window only, and the power virus was not put through our own
+chain.
