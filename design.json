@@ -61,7 +61,8 @@
       "+test=directed_a",
       "+test=directed_b",
       "+test=directed_c",
-      "+test=directed_d"
+      "+test=directed_d",
+      "+test=directed_e"
     ]
   },
   "spec": "doc/spec.rst",

@@ -202,8 +202,11 @@ module algedi_sdc_tb;
   longint    first_open_edge;
   longint    first_accept_after_reset[4];
   realtime   reg_raised_time;
+  longint    reg_raised_edge;
   longint    beats_seen[4];
   longint    dwords_seen[4];
+  int        pending_watch[4];
+  bit [4:0]  pending_log[4][$];
   longint    window_dwords;
   bit        window_open;
 
@@ -223,6 +226,8 @@ module algedi_sdc_tb;
   longint      fill_credit_edges[$];
   longint      l2_requests_seen;
   bit          l2_prev_stalled;
+  bit          l2_prev_shown;
+  longint      l2_idle_edge;
   bit [41:0]   l2_prev_addr;
   bit [3:0]    l2_prev_id;
 
@@ -314,6 +319,7 @@ module algedi_sdc_tb;
     fill_credit_edges.delete();
     l2_credits = 4;
     l2_prev_stalled = 0;
+    l2_prev_shown = 0;
   endfunction
 
   function automatic void schedule_fill(bit [3:0] id, line_t line, int unsigned ver);
@@ -356,6 +362,7 @@ module algedi_sdc_tb;
     check_reset_outputs();
     if (core_reset_seen) begin
       monitor_returns();
+      model.check_outstanding_limit();
       monitor_credits();
       monitor_accepts();
       monitor_l2();
@@ -427,6 +434,8 @@ module algedi_sdc_tb;
             credit_due[c].push_back(edge_count + $urandom_range(credit_delay_max[c]));
           if (model.last_beat_index == 0)
             last_latency = edge_count - 1 - model.last_beat_accept_edge;
+          if (ret_wave[c] == pending_watch[c])
+            pending_log[c].push_back(ret_pending[c]);
         end
         last_progress = edge_count;
         held_data[c] = ret_data[c];
@@ -482,6 +491,14 @@ module algedi_sdc_tb;
       if (l2_req_valid !== 1'b1 || l2_req_addr !== l2_prev_addr || l2_req_id !== l2_prev_id)
         fail("l2 request changed or dropped before its transfer");
     end
+
+    // The request register was loaded at the edge before, and it was idle at that edge if it was empty before
+    // and after it.
+    if (l2_req_valid === 1'b1 && !l2_prev_stalled && core_rst_n && core_low_edges == 0)
+      model.request_shown(l2_req_addr, l2_req_id, edge_count - 1, l2_idle_edge);
+    if (l2_req_valid !== 1'b1 && !l2_prev_shown)
+      l2_idle_edge = edge_count - 1;
+    l2_prev_shown = l2_req_valid === 1'b1;
     l2_prev_stalled = 0;
     if (l2_req_valid === 1'b1 && l2_req_ready) begin
       if (!core_rst_n && core_low_edges > 3) begin
@@ -605,6 +622,7 @@ module algedi_sdc_tb;
         next_l2_fill_beat = fill.beat;
         next_l2_fill_data = model.line_half(fill.line, fill.version, fill.beat);
         model.fill_beat_sent(fill.id);
+        model.replacement.note_beat(fill.id, edge_count + 1);
         beat_edge[{fill.line, fill.beat}] = edge_count + 1;
         last_progress = edge_count;
       end else begin
@@ -741,6 +759,7 @@ module algedi_sdc_tb;
       end
     end
     tick(4);
+    model.replacement.settle(edge_count);
   endtask
 
   task automatic load_and_wait(int core, bit [47:0] addr, bit [2:0] size, bit [5:0] wave = 0);
@@ -772,8 +791,27 @@ module algedi_sdc_tb;
 
   // register host
 
+  // Writes that can change the cache's contents are told to the replacement model: invalidates with the window
+  // in which they act, CTRL bit 1 with the time it may be set, and any write that a register reset abandoned.
   task automatic reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
                             output bit error, output bit completed, input int limit_cycles = 4000);
+    reg_handshake(write, address, data, rdata, error, completed, limit_cycles);
+    if (!write)
+      return;
+    if (address == 8'h04 && data[1])
+      model.replacement.note_inject(1, reg_raised_edge);
+    if (!completed && (address == 8'h08 || address == 8'h0C || address == 8'h10))
+      model.replacement.note_uncertain(reg_raised_edge);
+    if (!completed || error)
+      return;
+    if (address == 8'h04 && !data[1])
+      model.replacement.note_inject(0, edge_count);
+    if (address == 8'h10 && (data == 32'h1 || data == 32'h2))
+      model.replacement.note_command(data == 32'h1, model.invalidate_target(), reg_raised_edge, edge_count);
+  endtask
+
+  task automatic reg_handshake(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] rdata,
+                               output bit error, output bit completed, input int limit_cycles);
     int waited;
     completed = 0;
     rdata = 0;
@@ -786,6 +824,7 @@ module algedi_sdc_tb;
     reg_wdata <= #(skew) data;
     reg_req <= #(skew) 1;
     reg_raised_time = $realtime;
+    reg_raised_edge = edge_count;
     waited = 0;
     forever begin
       @(posedge reg_clk);
@@ -927,6 +966,9 @@ module algedi_sdc_tb;
   task automatic finish_run();
     $display("%s: %0d loads completed, %0d line requests, %0d cycles", test_name, model.loads_completed,
              model.line_requests, edge_count);
+    $display("replacement: %0d hits and %0d line requests checked, %0d of the requests from a single state; %0d hits and %0d requests in open sets",
+             model.replacement.checked_hits, model.replacement.checked_requests,
+             model.replacement.single_state_requests, model.replacement.open_hits, model.replacement.open_requests);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2707,6 +2749,70 @@ module algedi_sdc_tb;
     end
   endtask
 
+
+  // Seven loads of one wave outstanding, the most that a core can have. Core c waits on a held miss, then takes a
+  // 16-dword hit at edge E - 8 and two one-dword hits in line half 1 at E - 7 and E - 6, which join the 16-dword
+  // loads of cores a and b as second-beat members, so all three hits leave the queue with their beats still to
+  // come. Misses refill the three freed entries at E - 2, E - 1 and E, and the first beat of the 16-dword hit, at
+  // edge E, must show 7. The held fills are then released one at a time, down to 0.
+  task automatic test_largest_wave_count();
+    for (int c = 0; c < 4; c++) begin
+      int          a;
+      int          b;
+      bit [5:0]    wave;
+      line_t       wide;
+      line_t       joined[2];
+      line_t       missing[4];
+      longint      target;
+      bit [4:0]    expected[$];
+      a = (c + 1) % 4;
+      b = (c + 2) % 4;
+      wave = 6'(40 + c);
+      wide = make_line(64'hA000 + c, 2 * c);
+      joined[0] = make_line(64'hA010 + c, 2 * c + 1);
+      joined[1] = make_line(64'hA020 + c, 2 * c + 8);
+      for (int k = 0; k < 4; k++) begin
+        missing[k] = make_line(64'hA100 + 4 * c + k, 16 + 2 * k + (k & 1));
+        hold_line[missing[k]] = 1;
+      end
+      preload('{wide, joined[0], joined[1]});
+
+      pending_watch[c] = wave;
+      pending_log[c].delete();
+      push_load(c, line_address(missing[0]), 0, wave, 0, 1);
+      while (requests_for(missing[0]) == 0)
+        tick();
+      tick(10);
+
+      target = edge_count + 20;
+      push_load(c, line_address(wide), 4, wave, target - 8, 1);
+      push_load(c, {joined[0], 6'h20}, 0, wave, target - 7, 1);
+      push_load(c, {joined[1], 6'h24}, 0, wave, target - 6, 1);
+      push_load(a, line_address(joined[0]), 4, 6'(50), target - 7, 1);
+      push_load(b, line_address(joined[1]), 4, 6'(50), target - 6, 1);
+      for (int k = 1; k < 4; k++)
+        push_load(c, line_address(missing[k]), 0, wave, target - 3 + k, 1);
+      while (model.outstanding[c].size() > 4 || queued_loads() > 0)
+        tick();
+      wait_core(a);
+      wait_core(b);
+
+      for (int k = 0; k < 4; k++) begin
+        hold_line[missing[k]] = 0;
+        while (model.outstanding[c].size() > 3 - k)
+          tick();
+      end
+      wait_quiet();
+      pending_watch[c] = -1;
+
+      for (int k = 7; k >= 0; k--)
+        expected.push_back(5'(k));
+      if (pending_log[c] != expected)
+        fail($sformatf("core %0d: wave %0d pending %p over its beats, expected %p", c, wave, pending_log[c],
+                       expected));
+    end
+  endtask
+
   task automatic test_directed_d();
     run_step("named_wait_waking_entry");
     test_named_wait_waking_entry();
@@ -2714,6 +2820,116 @@ module algedi_sdc_tb;
     test_waits_beside_streams();
     run_step("wide_loads_two_credits");
     test_wide_loads_two_credits();
+  endtask
+
+
+  // One load of a set on a quiet cache, checked against the replacement model: a predicted hit makes no line
+  // request, a predicted miss exactly one. With partner >= 0 a second core loads the same line on the same edge,
+  // so both are served by one lookup.
+  task automatic policy_load(int core, line_t line, int partner = -1);
+    int     predicted;
+    bit     evicts;
+    line_t  victim;
+    longint requests_before;
+    int     line_before;
+    longint start;
+    bit [2:0] size;
+    wait_quiet();
+    tick(20);
+    predicted = model.replacement.predict(line, edge_count, evicts, victim);
+    if (predicted < 0) begin
+      fail($sformatf("replacement policy: the model holds %0d states for the set of line %h",
+                     model.replacement.state_count(line), line));
+      return;
+    end
+    requests_before = l2_requests_seen;
+    line_before = requests_for(line);
+    start = edge_count + 4;
+    size = 3'($urandom_range(4));
+    push_load(core, load_address(line, $urandom_range(15), size), size, 6'(36), start, 1);
+    if (partner >= 0)
+      push_load(partner, line_address(line), 4, 6'(37), start, 1);
+    wait_quiet();
+    if (l2_requests_seen - requests_before != (predicted ? 0 : 1) || requests_for(line) - line_before != (predicted ? 0 : 1)) begin
+      string expected;
+      expected = predicted ? "a hit" : evicts ? $sformatf("a miss evicting %h", victim) : "a miss into an invalid way";
+      fail($sformatf("replacement policy: load of line %h made %0d line requests (%0d of the line), predicted %s", line,
+                     l2_requests_seen - requests_before, requests_for(line) - line_before, expected));
+    end
+  endtask
+
+  // In each tag half, four lines fill the four ways of a cleared set, they are touched in one of the 24 orders,
+  // a fifth line misses, and all five are loaded again. Every load is checked against the model's prediction.
+  task automatic test_replacement_policy();
+    for (int half = 0; half < 2; half++) begin
+      int set;
+      set = 96 + half;
+      for (int order = 0; order < 24; order++) begin
+        line_t lines[5];
+        int    touch[4];
+        int    left[$];
+        int    pick;
+        pick = order;
+        left = '{0, 1, 2, 3};
+        for (int k = 0; k < 4; k++) begin
+          touch[k] = left[pick % left.size()];
+          left.delete(pick % left.size());
+          pick = pick / (4 - k);
+        end
+        for (int k = 0; k < 5; k++)
+          lines[k] = make_line(64'hD000 + 8 * order + k, set);
+        invalidate_line(lines[0]);
+        for (int k = 0; k < 4; k++)
+          policy_load(k, lines[k]);
+        for (int k = 0; k < 4; k++)
+          policy_load((k + order) % 4, lines[touch[k]], k == 2 ? (k + order + 1) % 4 : -1);
+        policy_load(order % 4, lines[4]);
+        for (int k = 0; k < 5; k++)
+          policy_load((k + 1) % 4, lines[(k + order) % 5]);
+      end
+    end
+  endtask
+
+
+  // With CTRL = 3 every fill carries a bad check bit. A load whose tag read comes right after the tag write still
+  // matches the entry, now filled, and is sent back to its queue to look up again, where it misses on the failing
+  // way and the line is requested anew. Three cores load the line from 2 to 9 edges after its last beat, so one
+  // of them reads at that edge. The loads complete once CTRL is back at 1.
+  task automatic test_replay_after_fill();
+    wait_quiet();
+    for (int half = 0; half < 2; half++) begin
+      for (int offset = 2; offset <= 9; offset++) begin
+        line_t  line;
+        longint release_edge;
+        line = make_line(64'hE000 + 16 * half + offset, 100 + 2 * offset + half);
+        reg_write32(8'h04, 32'h3);
+        hold_line[line] = 1;
+        push_load(0, line_address(line), 0, 6'(38));
+        while (requests_for(line) == 0)
+          tick();
+        tick(5);
+        release_edge = edge_count + 2;
+        forced_order.push_back('{id: 0, beat: 0, line: line, version: 0, due: 0});
+        forced_order.push_back('{id: 0, beat: 1, line: line, version: 0, due: 0});
+        hold_line[line] = 0;
+        for (int c = 1; c < 4; c++)
+          push_load(c, load_address(line, $urandom_range(15), 0), 0, 6'(38), release_edge + offset + c - 1, 1);
+        tick(80);
+        reg_write32(8'h04, 32'h1);
+        wait_quiet();
+      end
+    end
+    invalidate_all();
+    clear_counters();
+  endtask
+
+  task automatic test_directed_e();
+    run_step("replacement_policy");
+    test_replacement_policy();
+    run_step("largest_wave_count");
+    test_largest_wave_count();
+    run_step("replay_after_fill");
+    test_replay_after_fill();
   endtask
 
   initial begin
@@ -2778,6 +2994,7 @@ module algedi_sdc_tb;
       held_known[c] = 0;
       beats_seen[c] = 0;
       dwords_seen[c] = 0;
+      pending_watch[c] = -1;
     end
     set_cores(80, 16, 4);
     clear_agents();
@@ -2804,6 +3021,7 @@ module algedi_sdc_tb;
       "directed_b":  test_directed_b();
       "directed_c":  test_directed_c();
       "directed_d":  test_directed_d();
+      "directed_e":  test_directed_e();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
