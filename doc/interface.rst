@@ -109,6 +109,12 @@ not. A wave's loads are done when the core sees 0 and has no load of that wave a
 
 Loads of one core may complete in any order. A hit accepted after a miss usually returns first.
 
+A core has at most 7 loads outstanding at any edge, whatever their waves, so ``corei_ret_pending`` never exceeds 7
+and the count of a wave never reaches 16. The bound comes from the request queue and the return timing
+(specification, section Outstanding loads). A core reaches 7 only with one load waiting in its queue, three hits
+that have left the queue with beats still to come, and three new loads accepted into the entries that those hits
+freed.
+
 Return credits
 ~~~~~~~~~~~~~~
 
@@ -389,6 +395,126 @@ on the new data.
 The cache grants every waiting load within a bounded number of cycles, whatever the other cores do, as long as every
 core returns its credits and the L2 answers its requests. The bound does not hold while another core's 16-dword load
 waits for its second credit (section Return credits), since the fills of that load's tag half wait with it.
+
+Replacement
+-----------
+
+Each set keeps a tree pseudo-LRU state of 3 bits. Bit 0 chooses between ways 0 and 1 (value 0) and ways 2 and 3
+(value 1), bit 1 chooses between way 0 (0) and way 1 (1), and bit 2 between way 2 (0) and way 3 (1). So the bits
+point at way ``2 + b2`` when ``b0`` is 1 and at way ``b1`` when it is 0. An access to way ``w`` points the tree
+away from it: ``b0`` becomes ``~w[1]``, and ``b1`` (for ways 0 and 1) or ``b2`` (for ways 2 and 3) becomes
+``~w[0]``. Core reset clears every set's bits to 0, which points at way 0.
+
+These events access a way:
+
+- a lookup that hits, once per lookup, so loads merged into it count once with it,
+- the tag write of a fill, on the way that the fill takes.
+
+Misses, waits, replays, invalidates and failing check bits leave the bits as they are. A failing way becomes
+invalid at the lookup that finds it. An invalidate of either kind clears every way of the sets it walks that no
+outstanding miss holds (an invalidate by address walks the set of its line), and the way of a covered outstanding
+miss when its hold ends. Invalid ways are the first choice of later misses.
+
+A miss that takes a new miss-table entry also takes a way of its set, among the ways that no outstanding miss
+holds, in this order:
+
+#. the lowest-numbered invalid way,
+#. the way that the bits point at,
+#. the lowest-numbered way.
+
+The line in the chosen way is invalid from that miss on. If every way is held, the miss takes no entry and waits
+(section Ordering and outcomes). A way stays held from the miss until its fill has been written and every load
+that waited for the fill has looked up again. So a line that has just been filled cannot be evicted before the loads
+that missed on it are served.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+A miss chooses its way at its lookup, from the bits and valid ways as they stand when the lookup reads the tag row.
+It sees every earlier miss of its set, whatever the gap, and every fill whose tag write came before that edge. A
+hit updates the bits 2 cycles after its own lookup read the row. So a hit whose lookup read the row 3 or more
+cycles before the miss's lookup is always seen. These cases are left free, and either outcome is correct:
+
+- a hit of the same set whose lookup read the row 1 or 2 cycles before the miss's lookup (two lookups of one set
+  in adjacent cycles) may or may not have updated the bits,
+- a hit's update and a fill's tag write that fall on the same edge may be applied in either order.
+
+No lookup of the half reads the tag row at a tag write or in the cycle before it, so only a hit whose lookup
+read the row 2 cycles before the tag write can update the bits on the same edge.
+
+The ports show these internal times within known windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - tag read of a hit
+     - 5 edges before its first beat is loaded into the port register, or 6 for a load of up to 8 dwords in line
+       half 1 merged into another core's 16-dword load as its second-beat member
+   * - tag read of a miss that takes an entry
+     - at least 3 edges after its load was accepted and at least 3 edges before the edge that first shows its
+       line request on ``l2_req_valid``, and no more than 2 edges before the last edge, ahead of that one, at which
+       ``l2_req_valid`` was low both before and after the edge
+   * - tag write of a fill
+     - at least 7 edges after its later beat was sampled, before any lookup that hits the line reads the tag row,
+       and at least 4 edges before the tag read of the load whose miss sent the request
+   * - end of the hold on a way
+     - at least 3 edges after the tag write and after the tag read of every load that waited for the fill, and at
+       most 15 edges later than that, since one entry is freed per cycle
+
+Example
+~~~~~~~
+
+Set 0x20 starts with every way invalid, for example after an invalidate of one of its lines, and one core loads
+lines A to E of the set in this order, each after the one before has returned. Each line request goes out before
+the next load is sent, so no lookups meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - outcome
+     - way
+     - bits b0 b1 b2 after
+     - line request
+   * - A, B, C, D
+     - miss each, into the invalid ways in order
+     - 0, 1, 2, 3
+     - 0 0 0
+     - A, B, C, D
+   * - C, A, D, B
+     - hit each
+     - 2, 0, 3, 1
+     - 1 0 0
+     - none
+   * - E
+     - miss, the bits point at way 2, so C is evicted
+     - 2
+     - 0 0 1
+     - E
+   * - A, B
+     - hit each
+     - 0, 1
+     - 1 0 1
+     - none
+   * - C
+     - miss, D is evicted
+     - 3
+     - 0 0 0
+     - C
+   * - D
+     - miss, A is evicted
+     - 0
+     - 1 1 0
+     - D
+   * - E
+     - hit
+     - 2
+     - 0 1 1
+     - none
+
+The set makes seven line requests: A, B, C, D, E, C and D.
 
 Resets
 ------

@@ -124,6 +124,50 @@ An uncontended hit is accepted at edge 0, picked at 1, granted at 2, reads its t
 at 5, registers the bank output at 6 and the crossbar at 7, and loads the port register at 8. So its first eight dwords
 are at the port 8 cycles after acceptance, which is the limit, and no stage can be added between edges 0 and 8.
 
+Outstanding loads
+~~~~~~~~~~~~~~~~~
+
+The wave counters and ``corei_ret_pending`` are 5 bits wide, but a core can never have more than 7 loads
+outstanding, so the counters stay below 8. We count from the grant at edge ``G`` of a load, as in *Lookup
+pipeline*.
+
+A load keeps its queue entry from its acceptance until a lookup hits. The outcome of that hit frees the entry at
+edge ``G + 3``, and the last beat is loaded into the port register at ``G + 6``, or at ``G + 7`` for a 16-dword
+load and for a one-beat member that rides on a 16-dword load's second beat. Misses, waits and replays keep their
+entries. So at any edge ``E`` the outstanding loads of a core are the loads in its 4 entries and the hits that were
+freed at ``E - 3`` to ``E`` and whose last beat comes after ``E``.
+
+A core is granted at most once a cycle, so its outcomes, and the entries they free, come at most one an edge. An
+entry freed at ``E`` is empty after ``E``, since ``corei_req_ready`` is a register and the next load can be accepted
+at ``E + 1`` at the earliest. So at most three entries hold a new load while the hit that left them is still
+outstanding, the ones freed at ``E - 3``, ``E - 2`` and ``E - 1``, and the core has at most 4 + 3 = 7 loads
+outstanding. The return slots allow all three: a hit freed at ``E - 3`` must end at ``E + 1``, which only a 16-dword
+hit or a second-beat member granted at ``E - 6`` does, and the hits freed at ``E - 2`` and ``E - 1`` end at ``E + 2``
+and ``E + 3`` as second-beat members of other cores' 16-dword loads. The port takes one beat a cycle, and four beats
+need no more than 4 credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - core ``c``
+   * - ``E - 8``
+     - accepts a 16-dword hit of line X, its queue already holding one waiting miss
+   * - ``E - 7``, ``E - 6``
+     - accepts a one-dword hit in line half 1 of line Y, then one of line Z; cores ``a`` and ``b`` accept
+       16-dword loads of Y and Z on the same edges
+   * - ``E - 6`` to ``E - 4``
+     - granted X, then Y and Z as second-beat members of the loads of ``a`` and ``b``
+   * - ``E - 3`` to ``E - 1``
+     - the three hits free their entries
+   * - ``E - 2`` to ``E``
+     - accepts three misses into the freed entries
+   * - ``E``
+     - first beat of X with ``corei_ret_pending`` = 7, then 6, 5 and 4 at ``E + 1`` to ``E + 3``
+
+This is an argument from the RTL and not a formal proof. The testbench checks the bound on every edge of every run
+and reaches it with the sequence above on every core.
+
 Clocks
 ------
 
