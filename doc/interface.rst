@@ -461,7 +461,8 @@ The ports show these internal times within known windows:
        and at least 4 edges before the tag read of the load whose miss sent the request
    * - end of the hold on a way
      - at least 3 edges after the tag write and after the tag read of every load that waited for the fill, and at
-       most 15 edges later than that, since one entry is freed per cycle
+       most 15 edges later than that, since one entry is freed per cycle; a miss that finds no free miss-table entry
+       or no free way waits for an unfilled entry of any line, so it may be among these loads
 
 Example
 ~~~~~~~

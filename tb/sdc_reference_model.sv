@@ -62,7 +62,6 @@ package sdc_reference_pkg;
     longint      fill_lo;
     longint      fill_hi;
     longint      release_lo;
-    longint      release_base;
     longint      release_hi;
     bit          closed;
   } request_record_t;
@@ -72,6 +71,12 @@ package sdc_reference_pkg;
     longint      read_hi;
     longint      accept_edge;
   } hit_record_t;
+
+  typedef struct {
+    longint      key;
+    int          all;
+    int          set;
+  } hold_change_t;
 
   typedef struct {
     line_t       line[4];
@@ -303,8 +308,8 @@ package sdc_reference_pkg;
 
     // The tag write of a fill comes at least 7 edges after its last beat and before the first tag read that
     // hits the line. The load that allocated waits for the wake-up, so its own hit reads at least 4 edges after.
-    // An entry is freed 3 edges after its tag write and after the last waiter's tag read, at the earliest, one
-    // entry a cycle.
+    // An entry is freed 3 edges after its tag write and after the last tag read of a load of its line that may
+    // have waited, and one entry is freed a cycle.
     function void close_request(int number);
       request_record_t record;
       longint          first_read;
@@ -344,26 +349,46 @@ package sdc_reference_pkg;
           last_waiter = hit.read_hi + 3;
       end
       record.release_lo = record.fill_lo + 7;
-      record.release_base = last_waiter;
       record.release_hi = last_waiter + 15;
       record.closed = 1;
       requests[number] = record;
     endfunction
 
-    // Entries are freed one a cycle, so an entry waits only for others that may be freed in the same cycles.
-    function void narrow_releases(int numbers[$]);
+    // A miss that finds no free entry, or no way of its set that no entry holds, waits on an unfilled entry of any
+    // line and holds that entry until it looks up again, which the ports do not show. Where that can happen before
+    // the tag write, that is where 15 entries or all four ways of the set may be in use at once, a hold is only
+    // known to end by the next quiet cache, when every entry is freed within 20 cycles.
+    function void widen_holds(int numbers[$], longint now);
       foreach (numbers[i]) begin
-        int others;
-        others = 0;
+        request_record_t record;
+        hold_change_t    changes[$];
+        int              in_use;
+        int              in_set;
+        bit              crowded;
+        record = requests[numbers[i]];
         foreach (requests[j]) begin
-          if (j == numbers[i] || !requests[j].closed)
+          longint first;
+          longint last;
+          bit     same;
+          if (!requests[j].closed || requests[j].read_lo > record.fill_hi || requests[j].release_hi < record.read_lo)
             continue;
-          if (requests[j].release_lo <= requests[numbers[i]].release_base + 15 &&
-              requests[j].release_base + 15 >= requests[numbers[i]].release_lo)
-            others++;
+          first = requests[j].read_lo > record.read_lo ? requests[j].read_lo : record.read_lo;
+          last = requests[j].release_hi < record.fill_hi ? requests[j].release_hi : record.fill_hi;
+          same = requests[j].set == record.set;
+          changes.push_back('{key: 2 * first, all: 1, set: same});
+          changes.push_back('{key: 2 * last + 1, all: -1, set: same ? -1 : 0});
         end
-        if (others < 15)
-          requests[numbers[i]].release_hi = requests[numbers[i]].release_base + others;
+        changes.sort(item) with (item.key);
+        in_use = 0;
+        in_set = 0;
+        crowded = 0;
+        foreach (changes[k]) begin
+          in_use += changes[k].all;
+          in_set += changes[k].set;
+          crowded |= in_use >= 15 || in_set >= 4;
+        end
+        if (crowded && now + 20 > requests[numbers[i]].release_hi)
+          requests[numbers[i]].release_hi = now + 20;
       end
     endfunction
 
@@ -379,7 +404,7 @@ package sdc_reference_pkg;
             closed_now.push_back(number);
         end
       end
-      narrow_releases(closed_now);
+      widen_holds(closed_now, now);
       foreach (closed_now[i]) begin
         event_t fill;
         fill.kind = EVENT_FILL;
