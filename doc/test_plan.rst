@@ -71,6 +71,10 @@ These checks run in every run, on every cycle.
   ``l2_req_valid`` and ``l2_fill_credit`` is low, no load or line request transfers, and every ``req_ready`` rises
   exactly on the third edge that samples the reset high. From the third ``reg_clk`` edge that samples ``reg_rst_n``
   low, ``reg_ack`` is low.
+- No core has more than 7 loads outstanding, in all its waves together or in one wave (interface, section Return
+  beats). The counts are checked after the beats of each edge and before its acceptances, when they equal the
+  cache's own after the edge before.
+- Every hit and every line request agrees with the replacement policy (see Replacement checks below).
 - A watchdog ends the run with a failure after 400,000 cycles, or after 20,000 cycles without any transfer.
 
 At the end of every run the cache is brought to rest and an invalidate-all must be acknowledged within 60 register
@@ -123,6 +127,8 @@ Runs
        invalidate, stale acknowledge
    * - ``+test=directed_d``
      - named wait on a waking entry, waits beside streams, 16-dword loads on two credits
+   * - ``+test=directed_e``
+     - replacement policy, largest wave count, replay after a fill
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
@@ -292,6 +298,26 @@ Directed tests
        the port register within 8 edges, a stream of twelve has first beats exactly 10 edges apart, and one sent
        behind a one-dword hit whose credit the core keeps for 0, 1, 2, 6 or 40 cycles has its first beat in the
        port register exactly 7 edges after the edge that counts that credit, with the second beat right after
+   * - replacement policy
+     - directed_e
+     - in set 96 (tag half 0) and set 97 (tag half 1), for each of the 24 orders: an invalidate clears the set,
+       four lines fill its ways, they are touched in that order (the third touch by two cores on one edge, which
+       may share a lookup), a fifth line misses, and all five are loaded again; the loads go one at a time on a quiet
+       cache, and before each one the model, which must hold a single state for the set, predicts a hit or a miss
+       with its victim; the load must make exactly the predicted line requests
+   * - largest wave count
+     - directed_e
+     - for each core ``c``, with ``a`` = ``c`` + 1 and ``b`` = ``c`` + 2 (mod 4): ``c`` waits on a held miss, takes
+       a 16-dword hit at ``E - 8`` and one-dword hits in line half 1 at ``E - 7`` and ``E - 6``, which join the
+       16-dword loads of ``a`` and ``b`` as second-beat members, and three held misses at ``E - 2``, ``E - 1`` and
+       ``E``; the held fills are then released one at a time, and ``corei_ret_pending`` of the wave must read 7,
+       6, 5, 4, 3, 2, 1 and 0 on its eight beats
+   * - replay after a fill
+     - directed_e
+     - with ``CTRL`` = 3, in each tag half, a line's two beats are released back to back and cores 1 to 3 load it
+       2 to 9 edges after the last beat, so that a lookup reads the tag row right after the tag write, matches the
+       filled entry and is replayed (the match, filled outcome of *Lookup pipeline*); all loads complete once
+       ``CTRL`` is back at 1
 
 Wait bounds
 ~~~~~~~~~~~
@@ -326,6 +352,83 @@ behind it, and misses of other cores in its tag half waited with their beats hel
 was full, misses in the other half waited too, while hits of other cores went on. A second credit some 470 cycles
 later released every load, and the 16-dword load returned both beats back to back. A run that sent the same load
 while core 0 gave 1 credit throughout ended with the watchdog.
+
+Replacement checks
+~~~~~~~~~~~~~~~~~~
+
+The reference model keeps, for every set, the states that the policy of the interface (section Replacement)
+allows, given what the ports have shown so far. A state holds the line and valid bit of each way, the miss that
+holds a way, and the three pseudo-LRU bits with those that are known. The model takes the times of its events from
+the windows of the interface: a hit from its first beat, a miss from the first appearance of its line request, a
+tag write from the fill beats and the first hit of the line after them, the end of a hold from the hits of the
+loads that may have waited, and an invalidate from its register access. Events whose windows may interleave are
+run in every order and spacing that the windows allow, and both outcomes of each free case are kept. A state in
+which a hitting line is not valid, or in which a requested line is still present, is dropped, and the run fails
+when no state is left. The model settles its events whenever the testbench waits for a quiet cache, and at the
+end of every run.
+
+A set is left open, and its hits and requests go unchecked, after any of these:
+
+- a register write of unknown outcome, that is one abandoned by a register reset,
+- a fill that may carry a bad check bit, because ``CTRL`` bit 1 may have been set during its tag write window,
+- a line request whose fill is never seen to hit,
+- more than 16 states, or a search beyond its limits (12 events with uncertain edges or 400 placed ones in one
+  group, or 2,048 combinations of edges).
+
+An open set is known again after a core reset, or after an invalidate that covers it while none of its lines is
+outstanding. Its ways are then invalid and its bits unknown, and the next fills make them known.
+
+The directed test replacement policy needs a single state before every load, so there the model predicts each
+outcome outright. In the random runs the model checks the policy wherever the windows fix it, and leaves free the
+two free cases of the interface and the sets that it leaves open.
+
+At commit 95518bf the runs check these shares of their hits and line requests against the policy (the rest fall in
+open sets). All runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hits checked
+     - line requests checked
+   * - ``+test=random +seed=1``
+     - 132 of 6,000
+     - 42 of 1,298
+   * - ``+test=random +seed=2 ...``
+     - 3,683 of 6,000
+     - 888 of 1,623
+   * - ``+test=random +seed=3 ...``
+     - 40 of 6,000
+     - 11 of 36
+   * - ``+test=peak``
+     - 4,088 of 4,192
+     - 504 of 512
+   * - ``+test=power_virus``
+     - 3,838 of 4,384
+     - 1,019 of 1,115
+   * - ``+test=resets``
+     - 368 of 368
+     - 25 of 25
+   * - ``+test=directed_a`` to ``directed_d``
+     - 7,703 of 8,162
+     - 856 of 996
+   * - ``+test=directed_e``
+     - 768 of 832
+     - 382 of 438
+
+The random runs leave most of their sets open for two reasons. Their sets see a lookup every few cycles, so the
+windows of misses and fills chain beyond the limits of the search, and 15 or more misses are often outstanding,
+when a miss of another line may wait on an entry and hold it, so those holds stay open until the cache is quiet at
+the end of the run. In directed_e the open sets are those of the error-injection step. The counts of resets leave
+out the requests that its core resets dropped.
+
+A separate simulation, outside the testbench and the repository, printed the design's internal edges beside the
+model's windows for every run of ``design.json`` at commit 95518bf: the tag reads of misses that took an entry, the
+tag writes, the ends of holds, the taken invalidates and the tag reads that hit. Every edge fell inside its window.
+The exceptions are invalidates of accesses that a register reset abandoned (directed_c) and requests that a core
+reset dropped (resets), which the model does not time but leaves open or forgets. The same comparison had first
+found four holds in directed_a that ended one or two edges after a narrower window, because misses of other lines
+waited on their entries. Commit 95518bf widened those holds.
 
 Design review coverage
 ----------------------
@@ -472,8 +575,8 @@ over all modules and all 20 drawn in control logic, with survivor 25 left.
 
 On the RTL with the finer clock gates (commit b8c6493) the mutants are drawn anew. The check catches 29 of the 30
 mutants drawn over all modules, with survivor 25 again, and 18 of the 20 drawn in control logic, and it proves two
-more equivalent: each keeps a clock gate open in more cycles than it must, which cannot change a register. The
-testbench is locked, so the two survivors below stand as weaknesses of the bench, listed in ``signoff/pending``.
+more equivalent: each keeps a clock gate open in more cycles than it must, which cannot change a register. The two
+control survivors were answered once the testbench could be changed.
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +586,39 @@ testbench is locked, so the two survivors below stand as weaknesses of the bench
      - answer
    * - 97
      - Tag half 0 updates its pseudo-LRU bits at every lookup, as if each were a hit on the way of the compare
-       register.
-     - Not caught. The bench checks the data of every load, and a fill may take any way that the rules leave free,
-       so the replacement choice is never checked. A test would count the misses of a known access pattern.
+       register (drawn as ``compare_hit`` stuck at 1 in the condition of the update).
+     - Caught. The bits of half 0 move on misses and on cycles without a lookup, so later misses take other ways
+       than the policy allows. The replacement model finds no state that explains the line requests in
+       ``+test=power_virus``, the first run that the check tries. Rerun by hand at commit 95518bf, the same mutant
+       also fails ``+test=directed_e`` (replacement policy in set 96, where a load predicted to miss hit) and
+       ``+test=random +seed=1``, and passes ``+test=random +seed=2``. A hand-made copy that updates the bits at
+       every lookup, built outside the repository at commit d881d47, failed directed_e in the same way.
    * - 101
      - Bit 4 of a wave counter of core 2 (wave 16) is stuck at 0.
-     - Not caught. No run has 16 or more loads of one wave outstanding, so no counter reaches 16. A test would
-       issue 16 misses of one wave and read ``ret_pending``.
+     - Not caught, and no input can catch it. A core has at most 7 loads outstanding (specification, section
+       Outstanding loads), so no wave counter reaches 16 and its bit 4 is never set. Largest wave count
+       (directed_e) brings one wave of every core to 7 and checks ``ret_pending`` on every beat down to 0, and
+       every run fails if a core or a wave ever has more than 7 loads outstanding. The bound is an argument from
+       the RTL and was not proved formally. The sign-off check does not settle it within its minute and keeps
+       the mutant as a survivor.
+
+With the new bench the sign-off mutation check of commit 95518bf catches 29 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic, and proves two more equivalent (the clock-gate mutants above).
+The survivors are 25, which no test can catch, and 101, which no input reaches.
+
+Coverage
+--------
+
+The sign-off coverage check of commit 95518bf reaches 99.65% of lines (1,132 of 1,136) and 99.10% of branches
+(329 of 332), up from 99.47% and 98.49% before the directed_e run. Replay after a fill (directed_e) covers the
+replay of a lookup that matches a filled entry, in the miss table (line 166) and in the request queue (line 198),
+which no run had reached.
+
+The three branches left are in the core side of the register block, and no input reaches them. The access
+request that the core side synchronizes comes from a ``reg_clk`` register, so it stays high for at least one
+``reg_clk`` period, 11 ``core_clk`` cycles, and never falls during the single cycles of the execute and issue
+states (lines 243 and 255). The issue state never finds the command engine busy (line 258), because the access
+stays in the busy state until the engine reports its command done, and both sides share the core reset.
 
 Four-state reset check
 ----------------------
@@ -508,3 +637,8 @@ Not checked
   on ``ID`` is checked.
 - A random start state of the design, which the sign-off gate simulation covers.
 - More than 31 credits held in the cache, which the interface forbids.
+- The replacement choice in the cases that the interface leaves free, and in sets that the replacement model leaves
+  open (see Replacement checks). Most sets of the random runs are left open.
+- Whether a core can have more than 7 loads outstanding by some sequence that the argument of the specification
+  misses. Every run checks the bound, but it was not proved formally.
+- Three branches of the register block that no input reaches (see Coverage).
