@@ -130,6 +130,9 @@ Runs
    * - ``+test=directed_e``
      - replacement policy, largest wave count, replay after a fill
 
+At commit 95518bf the eleven runs take 7.9 s together in the sign-off bench check (3.1 s before the replacement
+model and directed_e), against the 40 s allowed.
+
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
 
