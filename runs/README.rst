@@ -248,3 +248,12 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 148
      - 0
      - 9,321 (cells)
+   * - ``views``, pins drawn and cut layers obstructed
+     - 971cebc (layout of b8c6493 with metal under the eight unread pins)
+     - whole sign-off, views, abstract and model checks
+     - +33.1 (SS)
+     - 0
+     - +5.1 (FF)
+     - 148
+     - 0
+     - 9,321 (cells)
