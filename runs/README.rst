@@ -257,3 +257,12 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 148
      - 0
      - 9,321 (cells)
+   * - ``release_1.4``
+     - b5e009d (layout of b8c6493 with the eight pins drawn)
+     - ``make signoff`` from a clean checkout
+     - +33.1 (SS)
+     - 0
+     - +5.1 (FF)
+     - 148
+     - 0
+     - 9,321 (cells)
