@@ -11,7 +11,9 @@ commit b8c6493.
 synthesis, the layout flow to GDS, the whole ``signoff run signoff/algedi_sdc.toml`` and every project check. It
 took 46 minutes, with a CI run (``bash .ci/run`` in another clean clone, ``ci: 10 passed, 0 failed``) beside it for the first 17, and ended with exit
 status 0 (``signoff: sign-off run and project checks passed``). The final DEF and netlist are byte for byte those of
-the working checkout, and the record check passed against runs/signoff.csv.
+the working checkout, and the record check passed against runs/signoff.csv. ``signoff run signoff/algedi_sdc.toml --release``
+then ran in the same clone and also gave SIGNOFF PASS (29 checks). It judges sign-off's own checks, and the one
+item of ``signoff/pending`` stays open beside it.
 
 .. code-block:: text
 
