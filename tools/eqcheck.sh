@@ -48,8 +48,9 @@ else
 fi
 
 # Hints from synthesis
-if [ -d build/synth/stages ]; then
-    cp -r build/synth/stages "$work/in/stages"
+stages=${SYNTH_STAGES:-build/synth/stages}
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
 else
     mkdir "$work/in/stages"
 fi

@@ -31,15 +31,16 @@ LIBERTY_EQUIV := $(LIBERTY_SS) $(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.
 export LIBERTY_EQUIV
 
 # Synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 
 # Equivalence against the RTL
 # The synthesized netlist is compared as written. The placed one holds scan, so scan_en is held low and
 # scan_out is taken off both sides.
-EQUIV_SYNTH_CMD = tools/eqcheck.sh $(TOP) $(SYNTH_NETLIST) build/equiv/synth no-scan $(RTL_FILES)
-EQUIV_PLACED_CMD = tools/eqcheck.sh $(TOP) $(PLACED_NETLIST) build/equiv/placed scan $(RTL_FILES)
+EQUIV_SYNTH_CMD = tools/eqcheck.sh $(TOP) $(SYNTH_NETLIST) $(BUILD)/equiv/synth no-scan $(RTL_FILES)
+EQUIV_PLACED_CMD = tools/eqcheck.sh $(TOP) $(PLACED_NETLIST) $(BUILD)/equiv/placed scan $(RTL_FILES)
 
 # Simulation in four states, for the project's own test scripts
 SIM_SEED ?= 1
@@ -55,9 +56,11 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck.yaml
 POWER_SIM_SCRIPT := tools/sim/power_sim.sh
 
 # Testbench in four states
-# Every run of design.json on the RTL and on a routed netlist. The CI run takes the first random run and peak.
-BENCH_4STATE_DIR := build/bench-4state
-BENCH_NETLIST ?= build/final/$(TOP).v
+# Every run of the grade's design file on the RTL and on a routed netlist, at the grade's period. The CI run
+# takes the first random run and peak.
+BENCH_4STATE_DIR := $(BUILD)/bench-4state
+BENCH_NETLIST ?= $(BUILD)/final/$(TOP).v
+export BENCH_DESIGN := $(DESIGN_JSON)
 BENCH_CI_RUNS ?= 1 4
 BENCH_STUCK := tests/cases/bench_stuck_data/stuck_data_bit.sv
 BENCH_SCRIPT := tools/sim/bench.sh

@@ -25,7 +25,8 @@ done
 platform="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
 kit_sram="$platform/verilog/fakeram_256x128.v"
 tag_sram="$root/models/fakeram7_64x256.v"
-for file in "$root/design.json" "$kit_sram" "$tag_sram" ${netlist:+"$netlist"}; do
+design=${BENCH_DESIGN:-design.json}
+for file in "$root/$design" "$kit_sram" "$tag_sram" ${netlist:+"$netlist"}; do
   [ -f "$file" ] || fail "no file $file"
 done
 for file in ${BENCH_EXTRA_FILES:-}; do
@@ -37,14 +38,14 @@ work=$(realpath "$work")
 rm -rf "$work/cache" "$work"/run.*.log
 cd "$root"
 
-# Bench settings from design.json
-read_design() { python3 -c "import json; d = json.load(open('design.json')); print($1)"; }
+# Bench settings from the design file, design.json unless BENCH_DESIGN names the grade's
+read_design() { python3 -c "import json; d = json.load(open('$design')); print($1)"; }
 top=$(read_design 'd["bench"]["top"]')
 timescale=$(read_design 'd["bench"].get("timescale") or "1ns/1ps"')
 period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
 mapfile -t plusargs < <(read_design '"\n".join(d["bench"]["plusargs"])')
 mapfile -t bench_files < <(read_design '"\n".join(d["bench"]["files"])')
-[ "${#plusargs[@]}" -gt 0 ] || fail "design.json lists no bench runs"
+[ "${#plusargs[@]}" -gt 0 ] || fail "$design lists no bench runs"
 
 # Macro models
 # The kit's data SRAM model ORs a write into the old word. The macro writes the word as given, as its Liberty

@@ -23,7 +23,8 @@ done
 platform="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7"
 kit_sram="$platform/verilog/fakeram_256x128.v"
 tag_sram="$root/models/fakeram7_64x256.v"
-for file in "$root/design.json" "$kit_sram" "$tag_sram" "$netlist"; do
+design=${BENCH_DESIGN:-design.json}
+for file in "$root/$design" "$kit_sram" "$tag_sram" "$netlist"; do
   [ -f "$file" ] || fail "no file $file"
 done
 [[ "$from_ns" =~ ^[0-9]+$ && "$to_ns" =~ ^[0-9]+$ ]] && [ "$from_ns" -lt "$to_ns" ] \
@@ -36,8 +37,8 @@ work=$out/sim
 rm -f "$out/activity.saif" "$out/pins.tsv" "$work"/activity.*.saif "$work"/run.*.log
 cd "$root"
 
-# Bench settings from design.json
-read_design() { python3 -c "import json; d = json.load(open('design.json')); print($1)"; }
+# Bench settings from the design file, design.json unless BENCH_DESIGN names the grade's
+read_design() { python3 -c "import json; d = json.load(open('$design')); print($1)"; }
 top=$(read_design 'd["bench"]["top"]')
 timescale=$(read_design 'd["bench"].get("timescale") or "1ns/1ps"')
 period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
