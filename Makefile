@@ -1,8 +1,33 @@
 TOP := algedi_sdc
 FUNC_SDC := constraints/algedi_sdc_func.sdc
 SHIFT_SDC := constraints/algedi_sdc_shift.sdc
-SIGNOFF_CONFIG := signoff/algedi_sdc.toml
 SIGNOFF ?= signoff
+
+# Speed grades
+# One checkout builds both grades from the same RTL and constraints. The 1.1 GHz grade is built in build/,
+# and the 1.2 GHz grade (GRADE=1200) in build/grade_1200 with its own period, closure settings and
+# sign-off configuration. The functional constraints take CORE_CLK_PERIOD in ps, 909 when it is unset.
+GRADE ?= 1100
+ifeq ($(GRADE),1100)
+BUILD := build
+SIGNOFF_CONFIG := signoff/algedi_sdc.toml
+OFFSET_CONFIG := signoff/algedi_sdc_offset.toml
+DESIGN_JSON := design.json
+LAYOUT_SETTINGS := flow/config.mk
+CORE_CLK_PERIOD_NS := 0.909
+else ifeq ($(GRADE),1200)
+BUILD := build/grade_1200
+SIGNOFF_CONFIG := signoff/algedi_sdc_1200.toml
+OFFSET_CONFIG := signoff/algedi_sdc_1200_offset.toml
+DESIGN_JSON := design_1200.json
+LAYOUT_SETTINGS := flow/config_1200.mk
+CORE_CLK_PERIOD_NS := 0.833
+export CORE_CLK_PERIOD := 833
+else
+$(error GRADE is 1100 or 1200, not $(GRADE))
+endif
+export GRADE
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 SHELL := /bin/bash
@@ -29,18 +54,22 @@ include flow/views.mk
 # Layout results
 # The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and
 # the final database are written out as DEF and Verilog next to the other build results.
-FLOW_RESULTS ?= build/layout/results/asap7/$(TOP)/base
+FLOW_RESULTS ?= $(BUILD)/layout/results/asap7/$(TOP)/base
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
-PLACED_DEF := build/place/$(TOP).def
-PLACED_NETLIST := build/place/$(TOP).v
-FINAL_DEF := build/final/$(TOP).def
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+FINAL_DEF := $(BUILD)/final/$(TOP).def
 # The hand-off views and the two-copy top read the final layout and do not make it.
 VIEWS_FLOW_FILES := flow/views.mk flow/views.sdc flow/views_layout.tcl flow/views_sdc.tcl flow/abstract.tcl \
   flow/timing_model.tcl flow/compare_model.tcl flow/top_two_copies.tcl flow/top_two_copies_timing.tcl
-FLOW_FILES ?= $(filter-out $(VIEWS_FLOW_FILES),$(shell find flow -type f 2>/dev/null | sort))
-STAMPS := build/stamps
+# The 1.1 GHz grade's layout does not read the settings of the 1.2 GHz grade.
+GRADE_FLOW_FILES := $(if $(filter 1100,$(GRADE)),$(wildcard flow/*_1200*))
+FLOW_FILES ?= $(filter-out $(VIEWS_FLOW_FILES) $(GRADE_FLOW_FILES),$(shell find flow -type f 2>/dev/null | sort))
+STAMPS := $(BUILD)/stamps
+# The period joins the stamps' commands only where it is set, so the 1.1 GHz grade's stamps stay as they were.
+PERIOD_STAMP := $(if $(CORE_CLK_PERIOD),CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 .PHONY: xcheck synth cells equiv equiv-synth equiv-placed model bench mutants early check-layout ci signoff project-checks clean FORCE
 
@@ -55,7 +84,7 @@ endef
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_CMD) $(LIBERTY_SS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(PERIOD_STAMP) $(SYNTH_CMD) $(LIBERTY_SS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -75,7 +104,7 @@ floorplan place finish check-floorplan:
 endif
 
 $(STAMPS)/place.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PNR_CMD))
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PERIOD_STAMP) $(PNR_CMD))
 
 $(PLACED_DEF): $(STAMPS)/place.sha
 	$(MAKE) place
@@ -86,7 +115,7 @@ $(PLACED_DEF): $(STAMPS)/place.sha
 $(PLACED_NETLIST): $(PLACED_DEF)
 
 $(STAMPS)/final.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PNR_CMD))
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES),$(PERIOD_STAMP) $(PNR_CMD))
 
 $(FINAL_DEF): $(STAMPS)/final.sha
 	$(MAKE) finish
@@ -116,13 +145,13 @@ equiv: equiv-synth equiv-placed
 
 # Sign-off
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # The whole sign-off run and every project check run even where one fails, and the target fails if
 # any of them did. The scan flush, the Vt count and the four-state gate-level bench runs read the final netlist.
@@ -134,7 +163,12 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF)
 	else echo "signoff: a check failed" >&2; fi; \
 	exit $$status
 
-project-checks: FINAL_NETLIST := build/final/$(TOP).v
+# The 1.2 GHz grade, from the same checkout into build/grade_1200
+.PHONY: signoff-1200
+signoff-1200:
+	$(MAKE) GRADE=1200 signoff
+
+project-checks: FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 project-checks:
 	$(MAKE) $(PLACED_DEF)
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FINAL_NETLIST)
@@ -148,16 +182,17 @@ project-checks:
 	$(MAKE) power-table
 	$(MAKE) checks-bad
 	$(MAKE) check-abstract check-abstract-bad
+	$(MAKE) check-pins check-pins-bad
 
 # Checks of the placed design
 # The sign-off checks of macros and supply pins run on the placed layout in place of the final one.
 # flow/flow.mk adds check-floorplan, which holds the placed design to the floorplan and scan targets.
 check-layout: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=place --out build/signoff-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid -D layout=place --out $(BUILD)/signoff-layout
 
 # Four-state reset check: no control output is unknown once reset has acted
 xcheck:
-	XCHECK_DIR=$(abspath build/xcheck) sh tools/sim/xcheck.sh
+	XCHECK_DIR=$(abspath $(BUILD)/xcheck) sh tools/sim/xcheck.sh
 
 # Protocol models, outside CI
 model:
@@ -165,7 +200,7 @@ model:
 
 # Continuous integration
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci
 	$(MAKE) synth
 	$(MAKE) equiv
 	$(MAKE) check-layout

@@ -1,7 +1,15 @@
 # algedi_sdc functional mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# The speed grade sets the period through CORE_CLK_PERIOD in ps: 909 for 1.1 GHz, 833 for 1.2 GHz.
+set core_clk_period 909
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_clk_period $::env(CORE_CLK_PERIOD)
+}
+if {![string is integer -strict $core_clk_period] || $core_clk_period <= 0} {
+    error "CORE_CLK_PERIOD is $core_clk_period, not a period in ps"
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -79,7 +87,7 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # The request, acknowledge and core reset state cross through two-flop synchronizers, and the
 # address, write data and read data that they qualify are held while the handshake is up.
 # One core_clk period bounds every path between the clocks, so held data settles in time.
-set crossing_bound 909
+set crossing_bound $core_clk_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Same bound the other way, from the core side of the handshake into reg_clk.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
@@ -90,8 +98,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Asynchronous resets
 # core_rst_n reaches only the first flop of its two-flop synchronizer, bounded by one core_clk period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 # reg_rst_n reaches only the first flop of its two-flop synchronizer, bounded by one core_clk period too.
-set_max_delay 909 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # An asynchronous input has no hold relation to either clock, the synchronizer resolves its edges.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

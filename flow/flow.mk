@@ -2,8 +2,9 @@
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)..)
-LAYOUT_WORK ?= $(PROJECT_DIR)/build/layout
-LAYOUT_CONFIG ?= $(FLOW_DIR)config.mk
+# The grade picks the build folder and the settings (BUILD and LAYOUT_SETTINGS in the Makefile).
+LAYOUT_WORK ?= $(PROJECT_DIR)/$(BUILD)/layout
+LAYOUT_CONFIG ?= $(PROJECT_DIR)/$(LAYOUT_SETTINGS)
 LAYOUT_SDC ?= $(PROJECT_DIR)/constraints/algedi_sdc_func.sdc
 LAYOUT_CORES ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/algedi_sdc/base
@@ -84,7 +85,8 @@ finish: $(LAYOUT_RESULTS)/6_final.odb
 
 # Floorplan and scan check
 CHECK_EXE ?= openroad
-CHECK_FLOORPLAN = LAYOUT_CONFIG=$(LAYOUT_CONFIG) $(CHECK_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+# The floorplan settings are the same in both grades, and flow/config.mk holds them.
+CHECK_FLOORPLAN = LAYOUT_CONFIG=$(FLOW_DIR)config.mk $(CHECK_EXE) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 BAD_FLOORPLAN = $(PROJECT_DIR)/tests/cases/floorplan_bad/placed.def
 
 .PHONY: check-floorplan check-floorplan-bad

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block, and the checks of abutted copies
 
-VIEWS_DIR := build/views
-VIEWS_FINAL := build/final
+VIEWS_DIR := $(BUILD)/views
+VIEWS_FINAL := $(BUILD)/final
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 # Timing models: the functional mode at every corner, shift at the two that bound it
@@ -178,14 +178,14 @@ check-bump-offset-bad:
 
 # Static IR drop with the bumps moved by the largest offset, and the same run with them in place
 ir-offset: $(VIEWS_FINAL)/$(TOP).def
-	$(SIGNOFF) run signoff/algedi_sdc_offset.toml --only ir -j 2 --out build/offset/ir
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only ir -j 2 --out build/offset/ir_base
+	$(SIGNOFF) run $(OFFSET_CONFIG) --only ir -j 2 --out $(BUILD)/offset/ir
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only ir -j 2 --out $(BUILD)/offset/ir_base
 
 # A top of two copies
 # Copy b stands one step of the stepping rule east of copy a: 300.096 um, the multiple of 0.192 um
 # nearest to 300 um. The top is built from the views alone: the abstract, the models, the constraints
 # and the clock arrivals that their budgets count from.
-TWO_COPIES_DIR := build/top2
+TWO_COPIES_DIR := $(BUILD)/top2
 TWO_COPIES_STEP_X := 300.096
 TWO_COPIES_STEP_Y := 0
 TWO_COPIES_MODELS := func_SS func_FF shift_SS shift_FF

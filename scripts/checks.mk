@@ -1,20 +1,21 @@
 # The project's own checks, beside the sign-off command
 
-CHECKS_WORK ?= build/checks
+CHECKS_WORK ?= $(BUILD)/checks
 CHECK_EXE ?= openroad
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 VT_DESIGN ?= $(PLACED_NETLIST)
 UTILIZATION_DEF ?= $(PLACED_DEF)
 ROUTED_DEF ?= $(FINAL_DEF)
-SIGNOFF_OUT ?= build/signoff/algedi_sdc
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SUPPLY_VOLTS ?= 0.7
-ABSTRACT_GDS ?= build/views/$(TOP).gds
-ABSTRACT_LEF ?= build/views/lef/$(TOP).lef
+ABSTRACT_GDS ?= $(BUILD)/views/$(TOP).gds
+ABSTRACT_LEF ?= $(BUILD)/views/lef/$(TOP).lef
 PYTHON_EXE ?= python3
 
 .PHONY: checks checks-bad scan-flush scan-flush-bad check-vt-mix check-vt-mix-bad \
         check-utilization check-utilization-bad check-m7-reservation check-m7-reservation-bad \
-        check-macro-power check-macro-power-bad ir-maps ir-maps-bad check-abstract check-abstract-bad
+        check-macro-power check-macro-power-bad ir-maps ir-maps-bad check-abstract check-abstract-bad \
+        check-pins check-pins-bad
 
 checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps
 
@@ -107,3 +108,19 @@ check-abstract-bad:
 	$(CHECK_ABSTRACT) $(ABSTRACT_BAD)/moved.gds $(ABSTRACT_LEF) > $(ABSTRACT_BAD)/check.log 2>&1; test $$? -eq 1
 	grep -qF "FAIL: M7 shape $$(cat $(ABSTRACT_BAD)/moved.txt) lies outside every obstruction and pin" $(ABSTRACT_BAD)/check.log
 	grep -q "^FAIL: M7: 1 shape outside every obstruction and pin$$" $(ABSTRACT_BAD)/check.log
+
+# Pins of both grades
+# flow/pins_1200.tsv holds the 1.1 GHz grade's pin shapes as released, and the 1.2 GHz grade's layout places
+# its pins from it. Each grade's abstract must match it shape for shape.
+PIN_TABLE := flow/pins_1200.tsv
+
+check-pins:
+	python3 scripts/pin_table.py check $(ABSTRACT_LEF) $(PIN_TABLE)
+
+# The check must reject an abstract with one pin moved a track along the west edge.
+check-pins-bad:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/pin_table.py check tests/cases/pin_moved/abstract.lef tests/cases/pin_moved/pins.tsv \
+	  > $(CHECKS_WORK)/pins_bad.log 2>&1; test $$? -eq 1
+	grep -qx "FAIL: pin core0_req_addr\[5\] is at M6 0.000 86.208 0.069 86.240, not M6 0.000 86.016 0.069 86.048" $(CHECKS_WORK)/pins_bad.log
+	grep -qx "pin check: FAIL, 1 of 3 pins differ" $(CHECKS_WORK)/pins_bad.log

@@ -4,11 +4,11 @@
 # Another layout is measured with POWER_LAYOUT (a folder with the DEF and the final netlist) and POWER_SIGNOFF
 # (its sign-off run), with a POWER_DIR of its own, for example
 #   make power-table POWER_LAYOUT=build/other POWER_SIGNOFF=build/signoff-other POWER_DIR=build/power-other
-POWER_DIR ?= build/power
-POWER_LAYOUT ?= build/final
+POWER_DIR ?= $(BUILD)/power
+POWER_LAYOUT ?= $(BUILD)/final
 POWER_DEF ?= $(POWER_LAYOUT)/$(TOP).def
 POWER_NETLIST ?= $(POWER_LAYOUT)/$(TOP).v
-POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 POWER_VIRUS_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
 
 # Typical load
@@ -85,7 +85,7 @@ power-typical: $(POWER_TYPICAL)/activity.saif $(POWER_DIR)/spef/$(TOP).spef $(PO
 	@grep "^power_instances:" $(POWER_TYPICAL)/power.log
 	python3 scripts/power_table.py $(POWER_TYPICAL)/instances.tsv $(POWER_DIR)/roles.tsv \
 	  --out $(POWER_TYPICAL)/table.tsv | tee $(POWER_TYPICAL)/table.txt; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/power_gating.py $(POWER_TYPICAL)/flops.tsv $(POWER_TYPICAL)/pins.tsv $(POWER_DIR)/roles.tsv \
+	python3 scripts/power_gating.py --period-ns $(CORE_CLK_PERIOD_NS) $(POWER_TYPICAL)/flops.tsv $(POWER_TYPICAL)/pins.tsv $(POWER_DIR)/roles.tsv \
 	  --out $(POWER_TYPICAL)/gating.tsv | tee $(POWER_TYPICAL)/gating.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The table refuses an instance that the layout lacks, and a line that it cannot read.
