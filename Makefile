@@ -23,6 +23,9 @@ DESIGN_JSON := design_1200.json
 LAYOUT_SETTINGS := flow/config_1200.mk
 CORE_CLK_PERIOD_NS := 0.833
 export CORE_CLK_PERIOD := 833
+# The typical load's window covers the same cycles, 1,100 to 8,800, as 1,000 to 8,000 ns do at 909 ps.
+POWER_FROM_NS := 916
+POWER_TO_NS := 7330
 else
 $(error GRADE is 1100 or 1200, not $(GRADE))
 endif

@@ -58,6 +58,11 @@ the abstract check's, which needs the views' GDS.
      - no GDS shape outside the obstructions and its own net's pins, every pin drawn and labelled
      - the views' GDS with one M7 wire moved onto a reserved track (made at run time)
      - not run, since it reads the views
+   * - ``check-pins``
+     - every pin of the grade's LEF abstract against ``flow/pins_1200.tsv``, the 1.1 GHz grade's pins as released
+     - the same pins, each on the same layer with the same rectangle
+     - an abstract with ``core0_req_addr[5]`` moved 0.192 um north (``tests/cases/pin_moved``)
+     - not run, since it reads the views
 
 The placed design in the last column is the flow's placed DEF of the full netlist (74,162
 components, 13,056 scan flops), and its netlist was written from that DEF.
@@ -66,7 +71,8 @@ Inputs
 ------
 
 The targets read the project's build results by default, and each input can be set on the make
-command line.
+command line. With ``GRADE=1200`` every default below moves from ``build/`` to ``build/grade_1200/``, and
+``SIGNOFF_OUT`` to ``build/signoff/algedi_sdc_1200``.
 
 .. list-table::
    :header-rows: 1

@@ -64,6 +64,27 @@ SRAM power in these figures rests on the macros' typical-only model and is an es
 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the specification, so the tag part
 is conservative.
 
+The 1.2 GHz grade draws more, 62.9 mW at the power virus, and drops more. Its sign-off run (runs/release_1.5.rst)
+reads 1.06% on VDD and 1.05% on VSS at the power-virus power with the bumps centred, and 1.14% and 1.15% with the
+bumps at the largest offset of a row (``make GRADE=1200 ir-offset``), which is 1.43% and 1.44% at 1.25 times. So
+the top's share of the 3% is smaller with this grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - block's drop at the largest offset, 1.25 times the power virus (VDD, VSS)
+     - top's share of the 3% on each rail
+   * - 1.1 GHz
+     - 1.36%, 1.25%
+     - 1.6%
+   * - 1.2 GHz
+     - 1.43%, 1.44%
+     - 1.5%
+
+A slot that may take either grade must use the faster grade's share, 1.5% on each rail, because the two grades
+have the same outline, pins and bumps and a top cannot tell from its floorplan which one it holds.
+
 Routing over the block
 ----------------------
 
@@ -74,7 +95,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the final layout in ``build/views``. Every view is made from one copy of
-``build/final``, so a layout that is rebuilt meanwhile cannot mix into them.
+``build/final``, so a layout that is rebuilt meanwhile cannot mix into them. ``make GRADE=1200 views`` builds the same set for the 1.2 GHz
+grade in ``build/grade_1200/views``, with its constraints and models at 833 ps. Both grades have the same pins
+(``make check-pins`` holds each abstract to ``flow/pins_1200.tsv``), outline, grid and M7 reservation, so a top can
+swap one grade's views for the other's in one slot. The port budgets of both count from the same clock reference
+as described below.
 
 .. list-table::
    :header-rows: 1

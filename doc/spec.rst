@@ -297,6 +297,64 @@ The static drop limit is 3% per rail at 1.25 times the power-virus power, which 
 (3% / 1.25). Power is measured at the typical corner on the ``+test=power_virus`` run of the testbench. Each data macro
 must count 3.5 mW and each tag macro 2.5 mW in that power. The grid is described in *Floorplan*.
 
+Speed grade at 1.2 GHz
+----------------------
+
+The tile also comes in a 1.2 GHz grade, with ``core_clk`` at 833 ps at SS. It is the same design: the frozen RTL,
+the same outline of 274.752 by 171.720 um, the same pins, power grid, bump lattice and M7 reservation. A top can
+therefore put either grade into one slot without changing its floorplan, grid or bus. The limit on the period is the
+specification's, and every other bar, budget and goal is the 1.1 GHz grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period at SS
+     - 909 ps
+     - 833 ps
+   * - uncertainty and derates
+     - 27 ps setup, 8 ps hold, 5% OCV, 10% on the macros
+     - the same
+   * - core ports, 360 ps outside
+     - 549 ps inside
+     - 473 ps inside
+   * - L2 ports, 500 ps outside
+     - 409 ps inside
+     - 333 ps inside
+   * - compare stage after the tag macro's 240 ps
+     - about 580 ps
+     - about 504 ps
+   * - register port, scan shift
+     - 5 ns on ``reg_clk``; both clocks at 10 ns in shift, 5 ns at every port
+     - the same
+   * - SLVT
+     - at most 32% of cells
+     - the same
+   * - peak throughput, hit latency
+     - 32 dwords a cycle, 8 cycles
+     - the same, in cycles
+   * - sign-off configuration
+     - signoff/algedi_sdc.toml
+     - signoff/algedi_sdc_1200.toml
+   * - design file, build folder
+     - design.json, build/
+     - design_1200.json, build/grade_1200/
+
+The inside budgets are the period less the outside delay (833 - 360 = 473 ps and 833 - 500 = 333 ps). The compare
+stage loses the same 76 ps, so it has about 504 ps for the check bits, the four-way compare and the hit.
+
+Both grades read one functional SDC. Its only variable is ``CORE_CLK_PERIOD`` in ps, which is 909 when it is unset
+and 833 in the grade's configuration and flow. The crossing bound of the register block and the bound on the two
+reset inputs are one ``core_clk`` period, so they follow it. The port budgets keep the clock reference of the 1.1 GHz
+grade, the mean clock arrival at the registers (doc/integration.rst).
+
+Synthesis, placement and routing run again for the grade from the same RTL. Only the constraints and the closure
+settings in flow/config_1200.mk differ, and the pins are placed from flow/pins_1200.tsv, the 1.1 GHz grade's pin
+shapes as released. Power rises with the clock, so the grade has its own power and IR figures and its own share of
+the chip's IR budget (doc/integration.rst).
+
 RTL freeze
 ----------
 

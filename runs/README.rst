@@ -266,3 +266,21 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 148
      - 0
      - 9,321 (cells)
+   * - ``grade_1200_trial`` (1.2 GHz, no recovery)
+     - 4d956f0
+     - global route
+     - +23.5 (flow's report), +30.2 (``make slack-groups``)
+     - 0
+     - +5.2
+     - 209
+     - 
+     - 24,034 (design area)
+   * - ``release_1.5`` (1.2 GHz grade)
+     - 4d956f0 flow, working build
+     - whole sign-off of ``signoff/algedi_sdc_1200.toml``
+     - +28.4 (SS)
+     - 0
+     - +4.9 (FF)
+     - 209
+     - 0
+     - 9,492 (cells)

@@ -124,3 +124,15 @@ check-pins-bad:
 	  > $(CHECKS_WORK)/pins_bad.log 2>&1; test $$? -eq 1
 	grep -qx "FAIL: pin core0_req_addr\[5\] is at M6 0.000 86.208 0.069 86.240, not M6 0.000 86.016 0.069 86.048" $(CHECKS_WORK)/pins_bad.log
 	grep -qx "pin check: FAIL, 1 of 3 pins differ" $(CHECKS_WORK)/pins_bad.log
+
+# Worst setup slack by port group, clock-gate enable group and register stage
+# On the global-routed database by default; SLACK_ODB and SLACK_SPEF name another stage and its parasitics.
+SLACK_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+SLACK_OUT ?= $(BUILD)/slack_groups/$(basename $(notdir $(SLACK_ODB))).log
+
+.PHONY: slack-groups
+slack-groups:
+	mkdir -p $(dir $(SLACK_OUT))
+	SLACK_ODB=$(SLACK_ODB) SLACK_SDC=$(FUNC_SDC) $(if $(SLACK_SPEF),SLACK_SPEF=$(SLACK_SPEF)) \
+	  $(PNR_CMD) scripts/slack_groups.tcl > $(SLACK_OUT) 2>&1 || { tail -5 $(SLACK_OUT); exit 1; }
+	grep "^group" $(SLACK_OUT)
