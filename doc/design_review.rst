@@ -7,7 +7,9 @@ plan, and rows S1 to S5 from a second review of the plan and the requirements. R
 floorplan at the specification's outline, by a reader given only the requirements and the floorplan document. Row T1
 is a weakness that a directed test found. Rows G1 to G6 come from a review of the finer clock gating of the wave
 counters, miss-table lines and tag bits (specification, section Clock gates), by a reader given only the requirements
-and the changed plan. The last column names the test or run that covers the row, as it stands in
+and the changed plan. Rows P1 to P3 come from a review of the 1.2 GHz grade's plan (specification, section Speed
+grade at 1.2 GHz), by a reader given only the requirements, the plan and the released design's records, hunting
+faults against the budgets. The last column names the test or run that covers the row, as it stands in
 the testbench and run records now.
 
 .. list-table::
@@ -244,3 +246,25 @@ the testbench and run records now.
      - Every register that an enable is taken from is reset, and the reset term opens the gates of the reset
        registers.
      - four-state reset check (``make xcheck``) and sign-off's gate simulation from random starts
+   * - P1
+     - The top's IR share overflows in a shared slot. The 1.1 GHz grade gives the top 1.6% of the 3% per rail, and at
+       about 63 mW the 1.2 GHz grade was expected to drop about 1.50% at 1.25 times with the bumps at the largest
+       offset, so block and top would add to 3.1%.
+     - serious
+     - The integration notes give each grade's share from its own drop at the largest offset, and a slot that may
+       take either grade uses the faster grade's share. Measured: 1.43% and 1.44% at 1.25 times, so 1.5%.
+     - ``make GRADE=1200 ir-offset`` on the grade's final layout; doc/integration.rst, section Static IR drop
+   * - P2
+     - Headroom taken from the wrong design. Release 1.2's figures came from fewer clock gates and a shorter tree, and
+       on release 1.4's layout ``core1_req_ready`` reads -11.6 ps at 833 ps.
+     - serious
+     - The headroom is read from a trial layout of the frozen RTL at 833 ps with the recovery off, by port group and
+       clock-gate enable group. The trial met timing with +30.2 ps on the core inputs and +88.7 ps on the core outputs.
+     - runs/grade_1200_trial.rst; the grade's sign-off slack (runs/release_1.5.rst)
+   * - P3
+     - The L2 fix undercounted. ``l2_fill_data[183]`` and ``core3_req_valid`` sit at release 1.4's +30 ps floor,
+       which its power recovery leaves on every path, and need 63 ps at 833 ps.
+     - medium
+     - The recovery runs against the grade's own constraints, and registers move to their pins only where the trial
+       shows a placement cause. The trial showed none, and the L2 inputs closed at +33.2 ps with no register moved.
+     - runs/grade_1200_trial.rst and runs/release_1.5.rst, by port group
