@@ -210,6 +210,35 @@ slack,drc,ir,electrical``). Setup is better at every corner of the functional mo
 stands in ``signoff/pending`` as ``hotspot-no-worse-1200``, as for the 1.1 GHz grade. Why hold falls at SS was not traced
 in this release; every hold figure stays above the limit.
 
+Views of the grade
+------------------
+
+``make GRADE=1200 project-checks`` on the working build built the grade's views in ``build/grade_1200/views`` (GDS,
+final netlist, SDC of both modes at SS, TT and FF with their clock arrivals, SPEF, LEF and the five Liberty models)
+and passed every project check on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - pins against the 1.1 GHz grade (``check-pins``)
+     - pass, 1,817 pins and 1,817 shapes as in ``flow/pins_1200.tsv``; the bad case with one moved pin fails as it must
+   * - abstract against the GDS (``check-abstract``), M7 reservation of the abstract
+     - pass
+   * - models against the block (``views-compare``)
+     - pass on 3,606 arcs of each of the five models, none optimistic
+   * - two-copy top at 833 ps, budgets from the block's reference (``top-two-copies``)
+     - func SS setup +28.6 ps, hold +5.0 ps; func FF setup +160.2 ps, hold +4.2 ps; shift SS and FF hold +5.0 and
+       +4.2 ps
+   * - scan flush through all 16 chains, four-state reset check, testbench in four states on the RTL and the
+       final netlist at 833 ps
+     - pass; 11 of 11 runs on each
+   * - bump offset, IR at the offset, power table, bad cases of every check
+     - pass
+
+Each model is written in a session of its own mode and corner, so no view takes another corner's delays.
+
 What failed or went unchecked
 -----------------------------
 
