@@ -6,8 +6,8 @@ and floorplan as the 1.1 GHz grade and placed in the same outline with the same 
 is the previous signed-off release, and its 1.1 GHz grade is unchanged: rebuilt from this checkout, its final DEF and
 netlist are byte for byte those of release 1.4, so every figure of ``runs/release_1.4.rst`` holds for it.
 
-The grade was built in ``build/grade_1200`` of the working checkout at commit 4d956f0 (flow and constraints as
-released), and its figures below come from that build: ``signoff run signoff/algedi_sdc_1200.toml`` (28 checks
+The grade was first built in ``build/grade_1200`` of the working checkout at commit 4d956f0, whose flow and
+constraints release 1.5 keeps, and its figures below come from that build: ``signoff run signoff/algedi_sdc_1200.toml`` (28 checks
 passed, the record check failing only because ``runs/signoff.csv`` had no row for the grade yet), then the same run
 with ``--record``, which gave SIGNOFF PASS, and ``make GRADE=1200 project-checks``.
 
@@ -25,6 +25,21 @@ with ``--record``, which gave SIGNOFF PASS, and ``make GRADE=1200 project-checks
    PASS  mutants      2 of 2 items passed
    PASS  ir           2 of 2 items passed
    SIGNOFF PASS algedi_sdc_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Clean checkout
+--------------
+
+Release 1.5 is commit bfd71be. Both sign-off commands ran from a clean clone of it into an empty build folder, side
+by side with 8 layout threads each, and a CI run (``bash .ci/run`` in another clean clone with an empty HOME) beside
+them passed (``ci: 10 passed, 0 failed``).
+
+- ``make signoff`` (1.1 GHz): the final DEF and netlist are byte for byte release 1.4's, and the whole sign-off run
+  gave ``SIGNOFF PASS algedi_sdc: 29 passed``, the record check included.
+- ``make signoff-1200``: the grade's final DEF is byte for byte that of the working build above. The first attempt's
+  sign-off run was killed by the kernel for want of memory, with both runs, the CI run and the working build's views
+  on the machine at once, and the project checks then failed on its missing power and IR files. The target ran again
+  in the same clone, where only the sign-off run and the checks were left to do, and the run gave
+  ``SIGNOFF PASS algedi_sdc_1200: 29 passed``, the record check included.
 
 Trial and closure
 -----------------
