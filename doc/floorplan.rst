@@ -394,6 +394,105 @@ port drives the top level. On this netlist that is 512 leaf buffers, 64 and 8 re
 root. The worst slew at an SE pin is 0.211 ns at SS against the limit of 0.32 ns, read on the release 1.2
 layout with sign-off's extraction, and sign-off's worst slew at any pin is 0.225 ns (runs/release_1.2.rst).
 
+Spare cells
+-----------
+
+The tile is repeated 24 times on the chip, so a fault found after the base layers are made has to be
+fixable in metal alone. Both grades therefore carry clusters of spare cells, which a metal-only ECO
+(doc/eco.rst) wires into the logic. Each cluster holds 14 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - why
+   * - 2 inverters, 1 buffer
+     - INVx2, BUFx2
+     - polarity and a driver for a long wire to the loads
+   * - 2 NAND2, 2 NOR2
+     - NAND2x2, NOR2x2
+     - with the inverters these build any patch
+   * - 1 AOI22, 1 OAI22
+     - AOI22x1, OAI22x1
+     - or-and and and-or of two pairs in one stage, for enable and select terms (OAI22 is the most
+       used two-pair gate of the released synthesis, 1,073 cells, where AOI22 has 8 and AO22 36);
+       x1 is the kit's largest
+   * - 1 XOR2
+     - XOR2x2
+     - counter and compare bits (401 XOR2, 213 XNOR2 and 713 full adders in the synthesis)
+   * - 1 AO22
+     - AO22x2
+     - a 2-input multiplexer, which the kit lacks
+   * - 1 scan flop
+     - SDFHx1
+     - the design's own flop type, for a patch that needs state
+   * - tie high, tie low
+     - TIEHIx1, TIELOx1
+     - constant inputs for the patch and the cluster's own ties
+
+Gates are at x2 drive where the kit has it, so that a spare can drive a few um of wire to its loads.
+The masters are named by the script. The layout's dont-use list bars ``SDF*`` from the repair stages only,
+so the flop can still be taken by name.
+
+Placement follows the control registers, not a uniform grid. ``flow/spares.tcl`` runs after global
+placement and before the detailed placement. It takes every flop that does not hold address, data,
+destination or wave payload (``SPARE_DATA_REGISTERS`` names those by the last part of the register
+name), 3,990 control registers in all. Global placement leaves some cells over a halo or in the gap
+between a data and a tag macro, and legalization moved one such register 22 um in a first layout, which
+then failed the reach. So the script legalizes once on trial, reads where the control registers land,
+and puts every cell back to its global place for the flow's own stages. It then covers those places
+greedily: each new cluster goes to the candidate place that reaches the most registers not yet reached,
+within 16 um (Manhattan) of its centre. Candidates lie on a 2 um grid on the rows, with room for the
+cluster's two rows of cells, so the macros and their halos are found by the rows that they cut. The
+other 4 um of the 20 um reach allow for the width of a cluster, about 3.2 um in each of its two rows,
+and for legalization. The cover gives 58 clusters (812 spare cells) in the 1.1 GHz grade and 59 (826)
+in the 1.2 GHz grade, whose placement differs a little. In the release 1.6 layouts they fall as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters, 1.1 GHz
+     - clusters, 1.2 GHz
+     - control logic there
+   * - north band
+     - 18
+     - 21
+     - tag pipelines, arbiter, miss table, fill path and L2 side
+   * - bank channels
+     - 14
+     - 13
+     - bank read and write control
+   * - west and east ends
+     - 9 and 13
+     - 10 and 11
+     - request queues, wave counters, credit counters and return control
+   * - south strip
+     - 4
+     - 4
+     - register block and reset synchronizers
+
+The wide data registers of the bank channels, the fill buffer and the return path draw no clusters of
+their own.
+
+Every gate input and the flop's D go to the cluster's own tie-low cell, so each gate output rests at a
+fixed value and the cluster draws leakage only. The tie-high cell is left open for an ECO, which needs a
+1 on the spare input of a NAND2 or AOI22 that it uses as a smaller gate. Gate outputs stay open. The
+gates, the two tie cells and the tie-low net are dont_touch, so no repair stage sizes, buffers, removes or
+reuses them. The flop is left free, because the tree builder does not clock a dont_touch flop.
+
+The spare flops are created with their clock on ``core_clk`` before the chains are stitched, so the
+stitch takes them like any other flop, the tree puts each one on its nearest leaf, and the reorder
+after the tree walks them leaf by leaf. SE is on ``scan_en`` and the chains stay 16. With the 58 or 59
+spare flops, the core chains hold 774 or 775 flops each (771 or 772 in release 1.5), and the ``reg_clk``
+chain keeps its 84. A metal-only ECO rewires only a spare flop's D and adds loads to its QN, so the chains
+and their checks stay as they are.
+
+``scripts/check_spares.tcl`` (``make check-spares``) lists every spare of the final layout with its
+function and fails where a repair stage took a spare, a spare lost its tie or drives a net, or a
+control register lies farther than 20 um from the farthest cell of every full cluster.
+
 Checks
 ------
 

@@ -41,8 +41,18 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_post.tcl
 export SCAN_CHAINS_CORE = 15
+
+# Spare cells (flow/spares.tcl)
+# Every control register lies within SPARE_REACH um of a full cluster, measured to the cluster's
+# farthest cell. The greedy cover places centres SPARE_FOOTPRINT um closer, for the cluster's own width
+# and its legalization. Registers whose last name part matches SPARE_DATA_REGISTERS hold address, data,
+# destination or wave payload, and are not control registers.
+export SPARE_REACH = 20
+export SPARE_FOOTPRINT = 4
+export SPARE_DATA_REGISTERS = data ret_data read_data line_half *line l2_req_addr *_dest *_wave *_offset *_size \
+                              *write_data result_data reg_rdata
 
 # Routing
 # The stage's timing repair runs as flow/repair.tcl defines it.
@@ -77,6 +87,7 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # The SRAM macros are clocked this many buffer stages ahead of the register leaves.
 export SRAM_CLOCK_LEVELS = 1
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # IR hot spots
 # Local straps in the bank channels and the tag band (flow/ir_hotspots.tcl) and the channels' clock

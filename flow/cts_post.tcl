@@ -52,12 +52,14 @@ proc net_distance {net x y} {
 }
 
 # SRAM clock pins
-# Each macro gets a buffer of its own beside its clock pin, a copy of the nearest register leaf's
-# driver. It is driven from the nearest net SRAM_CLOCK_LEVELS levels above the register leaves, so the
+# Each macro gets a buffer of its own (SRAM_CLOCK_BUFFER) beside its clock pin. It is driven from the
+# nearest net SRAM_CLOCK_LEVELS levels above the register leaves, so the
 # macro is clocked that many buffer stages ahead of the flops. A macro input needs 50 ps of hold, and
 # clocked with the leaves the macros took about 1,000 hold buffers on their write data and address.
 # Their input paths have over 190 ps of setup to spare at SS, and the tag macros' read paths gain what
-# the clock gives (runs/power_recovery.rst).
+# the clock gives (runs/power_recovery.rst). The buffer drives one pin, and a copy of the register leaf's
+# driver, up to a BUFx12f, put the worst VDD point of the 1.2 GHz grade on the tag macro's clock buffer
+# (runs/release_1.6.rst).
 set tap_nets [dict create]
 foreach leaf [register_leaves [$block findNet [lindex $::sram_clock_pins 0 1]]] {
   set driver [$leaf getFirstOutput]
@@ -72,20 +74,6 @@ foreach entry $::sram_clock_pins {
   set macro [$pin getInst]
   set pin_x [[$pin getBBox] xCenter]
   set pin_y [[$pin getBBox] yCenter]
-  set nearest ""
-  set nearest_distance 0
-  foreach leaf [register_leaves [$block findNet $net_name]] {
-    set driver [$leaf getFirstOutput]
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest == "" || $distance < $nearest_distance} {
-      set nearest [$driver getInst]
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest == ""} {
-    error "no register leaf of $net_name for [$macro getName]"
-  }
   set tap ""
   set tap_distance 0
   dict for {name net} $tap_nets {
@@ -96,7 +84,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   set name "[$macro getName].clock_buffer"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
   set net [odb::dbNet_create $block "$name.clock"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $tap

@@ -30,7 +30,7 @@ LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The flow is told to ignore the dates of the netlist and SDC, so a change to them, to the settings
 # or to the scripts of the floorplan and placement clears every stage here.
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR),floorplan.tcl pins.tcl tracks.tcl pdn.tcl pdn_post.tcl \
-  layer_rc.tcl scan_swap.tcl scan_stitch.tcl scan_enable.tcl scan_common.tcl)
+  layer_rc.tcl scan_swap.tcl place_post.tcl spares.tcl scan_stitch.tcl scan_enable.tcl scan_common.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR),cts.tcl cts_post.tcl ir_hotspots.tcl clock_spread.tcl scan_order.tcl scan_common.tcl \
   repair.tcl)
 
