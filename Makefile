@@ -209,10 +209,11 @@ ci:
 	$(MAKE) check-layout
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares-placed
 	$(MAKE) checks-bad
 	$(MAKE) xcheck
 	$(MAKE) bench-4state-ci bench-4state-bad
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -63,6 +63,14 @@ the abstract check's, which needs the views' GDS.
      - the same pins, each on the same layer with the same rectangle
      - an abstract with ``core0_req_addr[5]`` moved 0.192 um north (``tests/cases/pin_moved``)
      - not run, since it reads the views
+   * - ``check-spares``
+     - every spare cell of the clusters from ``flow/spares.tcl``, and the reach of the control registers
+     - no spare missing or resized, every spare input on its own cluster's tie-low net, no spare output on a net,
+       the spare flop on ``core_clk``, ``scan_en`` and a chain; every control register within 20 um of a full cluster
+     - the placed DEF with a spare NAND2 resized, a spare inverter driving a spare buffer's input, and the
+       cluster removed that alone serves the most control registers (made at run time)
+     - pass on the 1.1 GHz grade's first placed layout with spares, 58 clusters (812 spares), 3,990 control
+       registers, farthest 18.5 um
 
 The placed design in the last column is the flow's placed DEF of the full netlist (74,162
 components, 13,056 scan flops), and its netlist was written from that DEF.
@@ -91,7 +99,10 @@ command line. With ``GRADE=1200`` every default below moves from ``build/`` to `
      - ``check-utilization``
    * - ``ROUTED_DEF``
      - ``build/final/algedi_sdc.def``
-     - ``check-m7-reservation``
+     - ``check-m7-reservation``, and ``check-spares`` through ``SPARES_DEF``
+   * - ``SPARES_DEF``, ``SPARES_USED``
+     - ``build/final/algedi_sdc.def``, none
+     - ``check-spares``
    * - ``SIGNOFF_OUT``
      - ``build/signoff/algedi_sdc``
      - ``check-macro-power``, ``ir-maps``
@@ -161,6 +172,45 @@ IR maps
 worst node of each cell, and marks the worst instance pin, which is the figure that sign-off
 reports. The drop is taken from 0.7 V on VDD and from 0 V on VSS. It draws with matplotlib, which
 the build machine lacks by default, so it is installed with ``python3 -m pip install matplotlib``.
+
+Spare cells
+-----------
+
+After global placement ``flow/spares.tcl`` adds clusters of 14 spare cells for metal-only changes, each named
+``spare_NN_ROLE``: two INVx2, a BUFx2, two NAND2x2, two NOR2x2, an AOI22x1, an OAI22x1, an XOR2x2, an AO22x2,
+an SDFHx1, a TIEHIx1 and a TIELOx1. Every gate input and the flop's D sit on the cluster's net ``spare_NN_low``,
+which the cluster's own TIELO drives, and the gate outputs and the TIEHI output are left open. The spare flop
+runs on ``core_clk`` and is stitched into a scan chain like any other flop, so an ECO finds it clocked and
+testable.
+
+``scripts/check_spares.tcl`` reads a DEF and lists every planned spare in ``spares.tsv`` under ``CHECKS_WORK``,
+with its cluster, role, function, master, centre in um and state. The state is ``free`` or the reasons why
+not, and every such reason is also a ``FAIL`` line. A spare is taken when it is missing or has another master,
+it lost its tie when an input is off ``spare_NN_low`` or that net has any driver but the cluster's TIELO, and
+an output on any net counts as a fault. The spare flop's CLK must trace back to ``core_clk`` and its SE to
+``scan_en`` through buffers, where the repair's inverter pairs count as buffers but an odd number of inverters
+does not. Its SI must come from a scan flop's QN or a ``scan_in`` port, and its QN must reach a scan flop's SI
+or a ``scan_out`` port, through buffers or inverters. On the placed design CLK is still on the port's
+own net, and after the clock tree it is on a leaf buffer's net.
+
+A control register is any SDF* flop outside the spares whose last name part (escapes, the ``$...`` suffix and
+every ``[N]`` removed, the text after the last dot) matches none of the patterns of ``SPARE_DATA_REGISTERS``
+in ``flow/config.mk``. Each must lie within ``SPARE_REACH`` (20 um) of a full cluster, that is one whose 14
+cells are all present and free. The distance runs from the register's centre to the centre of the cluster's
+farthest cell, in Manhattan measure. The check prints the farthest control register and its distance on every
+run, and it cannot pass on a DEF without spares, without control registers or with a setting missing.
+
+An ECO that uses spares on purpose lists them, one instance a line, in a file given as ``SPARES_USED`` (for
+example ``make check-spares SPARES_USED=eco/used.txt``). Those spares show as ``used by ECO``, their
+connections are not judged, and their clusters still count as full for the reach, since the clusters are
+held to the rule as they were released. Their presence and master are still checked.
+
+``check-spares-placed`` runs the check on the placed DEF. The bad case starts from the placed DEF as well,
+because CI builds only that layout. ``tests/cases/spare_damage/damage.tcl`` resizes ``spare_00_nand2_0`` to
+NAND2x1, connects ``spare_01_inv_0/Y`` to a new net that also takes ``spare_01_buf_0/A`` off its tie, and
+removes every cell of the cluster that is the only one within reach of the most control registers. It writes
+the reach failure that it expects for the farthest of those registers to ``reach.txt``, and the target
+requires that line with the three others exactly.
 
 Abstract against the GDS
 ------------------------

@@ -15,13 +15,13 @@ PYTHON_EXE ?= python3
 .PHONY: checks checks-bad scan-flush scan-flush-bad check-vt-mix check-vt-mix-bad \
         check-utilization check-utilization-bad check-m7-reservation check-m7-reservation-bad \
         check-macro-power check-macro-power-bad ir-maps ir-maps-bad check-abstract check-abstract-bad \
-        check-pins check-pins-bad
+        check-pins check-pins-bad check-spares check-spares-placed check-spares-bad
 
-checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps
+checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-macro-power ir-maps check-spares
 
 checks-bad: scan-flush-bad check-vt-mix-bad check-utilization-bad check-m7-reservation-bad \
             check-macro-power-bad ir-maps-bad check-m7-abstract-bad check-bump-offset-bad \
-            check-two-copies-bad power-table-bad power-saif-bad check-model-margin-bad
+            check-two-copies-bad power-table-bad power-saif-bad check-model-margin-bad check-spares-bad
 
 # Scan shift through every chain
 scan-flush:
@@ -92,6 +92,39 @@ ir-maps-bad:
 	  > $(CHECKS_WORK)/ir_maps_bad.log 2>&1; test $$? -eq 1
 	grep -q "line 4 is incomplete" $(CHECKS_WORK)/ir_maps_bad.log
 	test ! -e $(CHECKS_WORK)/ir_bad.png
+
+# Spare cells
+# The check reads the layout settings of both grades from flow/config.mk. SPARES_USED can name a file of the
+# spares that an ECO took, one instance a line.
+SPARES_DEF ?= $(ROUTED_DEF)
+SPARES_USED ?=
+CHECK_SPARES = LAYOUT_CONFIG=flow/config.mk SPARES_USED=$(SPARES_USED) $(CHECK_EXE) -exit -no_init scripts/check_spares.tcl
+SPARES_BAD := $(CHECKS_WORK)/spares_bad
+
+check-spares:
+	mkdir -p $(CHECKS_WORK)
+	SPARES_DEF=$(SPARES_DEF) SPARES_TABLE=$(CHECKS_WORK)/spares.tsv $(CHECK_SPARES) | tee $(CHECKS_WORK)/spares.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Before the clock tree the spare flops' CLK is on the core_clk port's own net.
+check-spares-placed:
+	mkdir -p $(CHECKS_WORK)
+	SPARES_DEF=$(PLACED_DEF) SPARES_TABLE=$(CHECKS_WORK)/spares_placed.tsv $(CHECK_SPARES) | tee $(CHECKS_WORK)/spares_placed.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The placed layout with a spare NAND2 resized, a spare inverter driving a spare buffer's input, and the cluster
+# removed that alone serves the most control registers. The damage script writes the reach failure it expects.
+check-spares-bad:
+	mkdir -p $(SPARES_BAD)
+	DEF=$(PLACED_DEF) DAMAGED_DEF=$(SPARES_BAD)/damaged.def DAMAGE_NOTE=$(SPARES_BAD)/reach.txt LAYOUT_CONFIG=flow/config.mk \
+	  $(CHECK_EXE) -exit -no_init tests/cases/spare_damage/damage.tcl > $(SPARES_BAD)/damage.log 2>&1 \
+	  || { tail -3 $(SPARES_BAD)/damage.log; exit 1; }
+	SPARES_DEF=$(SPARES_BAD)/damaged.def SPARES_TABLE=$(SPARES_BAD)/spares.tsv $(CHECK_SPARES) \
+	  > $(SPARES_BAD)/check.log 2>&1; test $$? -eq 1
+	grep -qx "FAIL: spare_00_nand2_0 is NAND2x1_ASAP7_75t_L, not NAND2x2_ASAP7_75t_L (taken by a repair)" $(SPARES_BAD)/check.log
+	grep -qx "FAIL: spare_01_inv_0/Y drives net spare_01_damage" $(SPARES_BAD)/check.log
+	grep -qx "FAIL: spare_01_buf_0/A lost its tie: on net spare_01_damage, not spare_01_low" $(SPARES_BAD)/check.log
+	grep -qxFf $(SPARES_BAD)/reach.txt $(SPARES_BAD)/check.log
 
 # Abstract against the GDS
 # Both read the hand-off views, which CI does not build, so they run with the project checks only.

@@ -36,6 +36,7 @@ def read_tsv(path, header):
 def register_group(instance):
     """u_return_path_2.wave_count[12][3]$_SDFFE_PP0P_ gives u_return_path_N.wave_count."""
     name = instance.split("$", 1)[0]
+    name = re.sub(r"^spare_[0-9]+_", "spare_N_", name)
     name = re.sub(r"(\[[0-9]+\])+$", "", name)
     name = re.sub(r"\[[0-9]+\]", "[N]", name)
     return re.sub(r"_[0-9]+(?=\.)", "_N", name)
@@ -68,7 +69,7 @@ def collect(flops_path, activity_path, roles_path):
             raise ReportError(f"{flops_path} line {number}: {name} is not in the layout")
         if role["role"] == "sram":
             continue
-        if role["role"] != "flop":
+        if role["role"] not in ("flop", "spare"):
             raise ReportError(f"{flops_path} line {number}: {name} is {role['role']} in the layout, not a flop")
         for origin in ("clock_origin", "output_origin"):
             if fields[origin] != "user":

@@ -192,6 +192,7 @@ foreach bterm [$block getBTerms] {
 
 # Every instance
 # Names are written without the DEF's escapes, as the power tables give them.
+# Spare cells (spare_*) take their own role ahead of every other, the spare flop and the tie cells included.
 # The repair's buffers keep their own role by name (hold* against rebuffer*, load_slew*, remap* and the like),
 # even where they sit on a port net.
 set out [open $::env(POWER_ROLES) w]
@@ -204,7 +205,9 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
   set clock ""
   set gate ""
-  if {$master_kind eq "block"} {
+  if {[string match spare_* $name]} {
+    set this spare
+  } elseif {$master_kind eq "block"} {
     set this sram
   } elseif {$master_kind eq "physical"} {
     set this fill_tap_decap
@@ -225,7 +228,7 @@ foreach inst [$block getInsts] {
   }
 
   # Clock root and gate of a register or macro
-  if {$this in {flop sram} && [info exists clock_pin([$master getName])]} {
+  if {$this in {flop sram spare} && [info exists clock_pin([$master getName])]} {
     set iterm [$inst findITerm $clock_pin([$master getName])]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [info exists clock_of([[$iterm getNet] getName])]} {
       lassign $clock_of([[$iterm getNet] getName]) clock gate

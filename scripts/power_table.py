@@ -16,6 +16,7 @@ GROUPS = [
     ("repair_other", "other repair cells (load_slew*, remap*)"),
     ("scan_enable", "scan_en tree"),
     ("port_buffer", "port buffers"),
+    ("spare", "spare cells"),
     ("logic", "logic"),
     ("fill_tap_decap", "fill, tap, decap"),
 ]
