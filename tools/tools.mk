@@ -36,6 +36,11 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 
+# Synthesis of a changed RTL for a metal-only ECO (eco/eco.mk), with the release's script and libraries
+ECO_SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl $(TOP) $(ECO_DIR)/synth $(FUNC_SDC) $(ECO_RTL_FILES)
+# The patch logic in the spare cells' functions; the ECO script adds the module, its file and the netlist.
+ECO_MAP_CMD = $(SYNTH_EXE) tools/eco_map.tcl
+
 # Equivalence against the RTL
 # The synthesized netlist is compared as written. The placed one holds scan, so scan_en is held low and
 # scan_out is taken off both sides.
