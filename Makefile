@@ -53,6 +53,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/power.mk
 include flow/views.mk
+include eco/eco.mk
+include eco/eco_layout.mk
 
 # Layout results
 # The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and
