@@ -9,7 +9,10 @@ is a weakness that a directed test found. Rows G1 to G6 come from a review of th
 counters, miss-table lines and tag bits (specification, section Clock gates), by a reader given only the requirements
 and the changed plan. Rows P1 to P3 come from a review of the 1.2 GHz grade's plan (specification, section Speed
 grade at 1.2 GHz), by a reader given only the requirements, the plan and the released design's records, hunting
-faults against the budgets. The last column names the test or run that covers the row, as it stands in
+faults against the budgets. Rows E1 to E5 come from a review of the spare cells and the metal-only ECO stage
+(``doc/floorplan.rst``, section Spare cells, and ``doc/eco.rst``), by a reader given only the requirements, the plan,
+the sign-off tool's notes and the released design's records, hunting faults against the budgets, limits and mode
+changes. The last column names the test or run that covers the row, as it stands in
 the testbench and run records now.
 
 .. list-table::
@@ -268,3 +271,42 @@ the testbench and run records now.
      - The recovery runs against the grade's own constraints, and registers move to their pins only where the trial
        shows a placement cause. The trial showed none, and the L2 inputs closed at +33.2 ps with no register moved.
      - runs/grade_1200_trial.rst and runs/release_1.5.rst, by port group
+   * - E1
+     - Spare scan flops created before detailed placement with SE tied and in no chain break the project's scan checks,
+       which count every ``SDF*`` cell as a scan flop and fail on an SE off ``scan_en`` and a flop in no chain.
+     - serious
+     - The spare flops are created before the chains are stitched, with the clock on ``core_clk``, so the stitch takes
+       them, the tree puts each on its nearest leaf and SE is on ``scan_en``. An ECO rewires only D and QN.
+     - ``make check-floorplan`` and the scan flush through all 16 chains on both grades' final layouts
+       (runs/release_1.6.rst); ``make check-spares`` checks each spare flop's SE, clock and chain links
+   * - E2
+     - The cone mapping cannot place a real change. A fix in a wave counter's decrement resynthesizes into gates that no
+       cluster has, and since gate names differ between syntheses the changed register's fan-in cone is the whole
+       counter, far more than a cluster holds.
+     - serious
+     - The stage cuts at nets proved equal in both netlists and resynthesizes only the differing logic, in the spare
+       functions alone. NAND2, NOR2 and inverters can build any patch.
+     - the ECO qualification on both grades, with what the mapping could not place (runs/eco_qualification.rst)
+   * - E3
+     - A spare within reach costs more slack than the recovery left. At 833 ps the wave counters read +37.4 ps and the
+       core inputs +29.7 ps, and a patch gate with about 4 fF of wire each way on an x1 driver adds about 40 ps.
+     - serious
+     - Spares at x2 drive and a reach of 20 um. The qualification measures what a changed control path loses at each
+       grade's period, and the recovery's floor on the control groups is raised only where that leaves less than 20 ps.
+     - the qualification's slack of the changed paths at 909 and 833 ps (runs/eco_qualification.rst); each grade's
+       sign-off slack (runs/release_1.6.rst)
+   * - E4
+     - The router re-routes more than the touched nets. It moves neighbours and clock trunks, and a moved trunk shifts
+       the reference arrival that every port budget counts from, with +4.2 ps of hold left in the two-copy top.
+     - medium
+     - Every other net is held with the held-net method, M8 and M9 are frozen layers, and each ECO rebuilds the views and
+       reruns their checks.
+     - the qualification's frozen check and view checks (runs/eco_qualification.rst)
+   * - E5
+     - Count, flop type and reach do not fit. 650 cells make only 46 clusters of 14, SDFHx1 is on the layout's dont-use
+       list, a 25 um grid cannot reach a queue register at a macro edge within 25 um, and the arbiter sits between the
+       tag macros.
+     - medium
+     - 58 clusters of 14 in the 1.1 GHz grade and 59 in the 1.2 GHz grade, placed by a greedy cover of the control
+       registers' legalized places, SDFHx1 taken by name, every control register within 20 um.
+     - ``make check-spares`` on both grades' final layouts, which measures the reach (runs/release_1.6.rst)
