@@ -57,33 +57,45 @@ Static IR drop
 
 The specification allows 3% per rail at 1.25 times the power-virus power. The block's share of it is signed off with
 the chip's bumps as the feed points, so the top's own drop down to the bumps must be added to the block's figure.
-In the release 1.3 run (runs/release_1.3.rst) the block drops 1.02% on VDD and 0.92% on VSS at the power-virus
-power of 57.2 mW, which is 1.28% and 1.15% at 1.25 times. With the bumps moved by the largest offset of a row of 24
-copies it is 1.36% and 1.25% at 1.25 times, so the top may take 1.6% of the 3% on each rail. The
-SRAM power in these figures rests on the macros' typical-only model and is an estimate: each data macro counts
-3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the specification, so the tag part
-is conservative.
+The table gives the top's share of the 3% on each rail, as published with release 1.5, and the block's own drop at
+1.25 times the power virus with the bumps at the largest offset of a row of 24 copies (``make ir-offset``), which
+must stay within the rest. The SRAM power in these figures rests on the macros' typical-only model and is an
+estimate: each data macro counts 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the
+specification, so the tag part is conservative.
 
-The 1.2 GHz grade draws more, 62.9 mW at the power virus, and drops more. Its sign-off run (runs/release_1.5.rst)
-reads 1.06% on VDD and 1.05% on VSS at the power-virus power with the bumps centred, and 1.14% and 1.15% with the
-bumps at the largest offset of a row (``make GRADE=1200 ir-offset``), which is 1.43% and 1.44% at 1.25 times. So
-the top's share of the 3% is smaller with this grade.
+In release 1.6 (runs/release_1.6.rst) the 1.1 GHz grade draws 58.0 mW at the power virus and drops 1.10% on VDD
+and 0.88% on VSS with the bumps centred, and 1.17% and 0.98% at the largest offset, which is 1.46% and 1.22% at
+1.25 times. Its VDD figure lies 0.06 points above the block's part of 1.4%, and stands as an open item in
+``signoff/pending``; the top's share is not widened for it. The 1.2 GHz grade draws 62.2 mW and drops 1.00% and
+0.99% centred, 1.08% and 1.10% at the largest offset, or 1.35% and 1.37% at 1.25 times, within its 1.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - block's drop at the largest offset, 1.25 times the power virus (VDD, VSS)
+     - block's drop at the largest offset, 1.25 times the power virus (VDD, VSS), release 1.6
+     - block's part of the 3%
      - top's share of the 3% on each rail
    * - 1.1 GHz
-     - 1.36%, 1.25%
+     - 1.46%, 1.22%
+     - 1.4%
      - 1.6%
    * - 1.2 GHz
-     - 1.43%, 1.44%
+     - 1.35%, 1.37%
+     - 1.5%
      - 1.5%
 
 A slot that may take either grade must use the faster grade's share, 1.5% on each rail, because the two grades
 have the same outline, pins and bumps and a top cannot tell from its floorplan which one it holds.
+
+Spare cells
+-----------
+
+Both grades carry 58 or 59 clusters of 14 spare cells for metal-only changes (``doc/floorplan.rst``, section Spare
+cells, and ``doc/eco.rst``). Their gates are tied and draw leakage only. The spare flops sit in the scan chains and
+on the clock tree, so they draw clock and shift power like any other flop. Their share of the power-virus power is in
+the power table by role (``make power-table``, runs/release_1.6.rst). A top sees them only as cells of the block.
+They change no port, pin, outline, grid, bump or M7 track.
 
 Routing over the block
 ----------------------

@@ -284,3 +284,39 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 209
      - 0
      - 9,492 (cells)
+   * - ``release_1.6`` (1.1 GHz grade, spares)
+     - 172b313, working build
+     - whole sign-off of ``signoff/algedi_sdc.toml``
+     - +28.6 (SS)
+     - 0
+     - +4.3 (FF)
+     - 324
+     - 0
+     - 9,480 (cells)
+   * - ``release_1.6`` (1.2 GHz grade, spares)
+     - 172b313, working build
+     - whole sign-off of ``signoff/algedi_sdc_1200.toml``
+     - +24.9 (SS)
+     - 0
+     - +5.2 (FF)
+     - 216
+     - 0
+     - 9,550 (cells)
+   * - ``release_1.6`` without the hot-spot work, 1.1 GHz
+     - 172b313, ``IR_HOTSPOTS=0``
+     - sign-off of slack, DRC, IR and electrical
+     - +30.2 (SS)
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 
+   * - ``release_1.6`` without the hot-spot work, 1.2 GHz
+     - 172b313, ``IR_HOTSPOTS=0``
+     - sign-off of slack, DRC, IR and electrical
+     - +33.0 (SS)
+     - 0
+     - +5.7 (FF)
+     - 
+     - 0
+     - 

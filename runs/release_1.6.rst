@@ -1,0 +1,194 @@
+Release 1.6: spare cells in both grades
+=======================================
+
+Release 1.6 puts spare cells into the base layers of both grades and adds a scripted metal-only ECO stage that
+maps a changed netlist onto them (``doc/eco.rst``, qualified in ``runs/eco_qualification.rst``). The RTL, the
+testbench, the outline, the pins, the grid, the bumps and the M7 reservation are those of release 1.5 (commit
+bfd71be, the previous signed-off release). Both grades were laid out again and closed, each against its own
+constraints.
+
+The figures below come from the working build at commit 172b313: ``signoff run signoff/algedi_sdc.toml --record``
+and ``signoff run signoff/algedi_sdc_1200.toml --record``, both SIGNOFF PASS with 28 checks (the record check
+writes rather than compares), ``make ir-offset`` for each grade, ``make power-table`` and ``make check-spares``.
+
+.. code-block:: text
+
+   SIGNOFF PASS algedi_sdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=58.025 period_ns=0.909 setup_slack_ns=0.028586 hold_slack_ns=0.004284
+   SIGNOFF PASS algedi_sdc_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=62.239 period_ns=0.833 setup_slack_ns=0.024942 hold_slack_ns=0.005169
+
+Spares
+------
+
+``flow/spares.tcl`` placed 58 clusters (812 cells) in the 1.1 GHz grade and 59 (826) in the 1.2 GHz grade
+(``doc/floorplan.rst``, section Spare cells).
+
+.. code-block:: text
+
+   spare check: PASS, 58 clusters, 812 spares (58 flops), 3,990 control registers, farthest 19.8 um (u_data_bank_3.read_issued$_DFF_P_)
+   spare check: PASS, 59 clusters, 826 spares (59 flops), 3,990 control registers, farthest 19.7 um (u_return_path_2.ret_valid$_SDFF_PP0_)
+
+The first layout placed its clusters from the registers' global-placement places. In the 1.2 GHz grade the
+legalizer then moved ``u_tag_pipe_1.early_valid[1]`` from (83.2, 110.7) um, inside a halo, to (71.3, 120.8) um,
+22.0 um from the nearest full cluster, and the spare check failed there. The script now reads the registers from a
+trial legalization and puts every cell back before the flow's own stages, and both grades pass.
+
+The spares draw 0.081 mW in the 1.1 GHz grade and 0.090 mW in the 1.2 GHz grade at the power virus, nearly all of
+it the spare flops' clock pins (``make power-table``, role "spare cells").
+
+Against the releases
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz, release 1.4
+     - 1.1 GHz, release 1.6
+     - 1.2 GHz, release 1.5
+     - 1.2 GHz, release 1.6
+   * - setup at SS, TT, FF (func), ps
+     - +33.1, +142.3, +201.3
+     - +28.6, +152.4, +210.4
+     - +28.4, +116.4, +160.5
+     - +24.9, +126.7, +168.1
+   * - setup at SS, TT, FF (shift), ns
+     - +4.487, +4.628, +4.706
+     - +4.492, +4.631, +4.704
+     - +4.555, +4.683, +4.742
+     - +4.562, +4.679, +4.739
+   * - hold at SS, TT, FF (both modes), ps
+     - +15.5, +10.6, +5.1
+     - +12.6, +10.0, +4.3
+     - +5.9, +8.3, +4.9
+     - +9.0, +9.2, +5.2
+   * - SLVT share
+     - 0.3%
+     - 0.8%
+     - 6.0%
+     - 5.3%
+   * - utilization (sign-off's figure)
+     - 52.7%
+     - 53.1%
+     - 53.1%
+     - 53.2%
+   * - cells placed, synthesized
+     - 62,615, 54,371
+     - 63,858, 54,371
+     - 63,602, 54,618
+     - 65,045, 54,618
+   * - clock-tree buffers, of them BUFx12f
+     - 825, 294
+     - 903, 439
+     - 954, 565
+     - 1,014, 324
+   * - clock latency, skew
+     - 321 ps, 39.9 ps
+     - 325 ps, 30.9 ps
+     - 389 ps, 36.7 ps
+     - 305 ps, 42.4 ps
+   * - power at the power virus
+     - 57.20 mW
+     - 58.03 mW
+     - 62.85 mW
+     - 62.24 mW
+   * - IR drop, bumps centred (VDD, VSS)
+     - 1.02%, 0.92%
+     - 1.10%, 0.88%
+     - 1.06%, 1.05%
+     - 1.00%, 0.99%
+   * - IR drop at 1.25 times, bumps at the largest offset (VDD, VSS)
+     - 1.36%, 1.25%
+     - 1.46%, 1.22%
+     - 1.43%, 1.44%
+     - 1.35%, 1.37%
+
+The release 1.4 and 1.5 figures are those of their own records (``runs/release_1.4.rst``, ``runs/release_1.5.rst``)
+and of their sign-off reports, rebuilt byte for byte at release 1.5.
+
+Causes of the changes:
+
+- Cells: each grade gains its spares (812 and 826). The rest of the rise, 431 and 617 cells, is the tree and the
+  repair on a new placement.
+- Setup at SS falls by 4.5 and 3.5 ps and hold at SS moves by -2.9 and +3.1 ps. Both lie within the spread of about
+  20 ps of setup and 10 ps of hold at SS that layouts of one netlist show for no cause in the design
+  (``runs/ir_hotspots.rst``), and the power recovery still gives back whatever lies above 30 ps. Setup at TT and FF
+  rises by 5 to 10 ps for the same reason.
+- The clock tree: the tree builder took a different mix of buffers on the new placement. In the 1.1 GHz grade it
+  used 145 more BUFx12f, and clock-tree power rose from 4.42 to 5.09 mW, which is most of the 0.82 mW rise of the
+  grade's power. In the 1.2 GHz grade it used 241 fewer, and clock-tree power fell from 5.59 to 4.98 mW.
+- IR drop: the 1.2 GHz grade's first layout of this release read 1.20% on VDD at the tag macro's own clock buffer,
+  which the flow had made a copy of the nearest register leaf's driver, there a BUFx12f for one macro pin. Each SRAM
+  clock buffer is now a BUFx4 (``SRAM_CLOCK_BUFFER``), and the grade reads 1.00%. In the 1.1 GHz grade the macros'
+  buffers were BUFx8 in release 1.4 and are BUFx4 now, but its worst VDD point, the top of bank channel 0 beside
+  bank 0's clock buffer, reads 1.10% against 1.02%, with the larger tree around it. At the largest bump offset and
+  1.25 times that is 1.46%, 0.06 points over the block's part of 1.4%. It is a miss and stands in
+  ``signoff/pending`` as ``ir-share-1100``; the top's share in ``doc/integration.rst`` is not changed for it.
+
+Hot-spot work on the new flow
+-----------------------------
+
+Each grade was laid out a second time with ``IR_HOTSPOTS=0`` (``make finish`` into a folder of its own, with the
+same spares and SRAM clock buffers; the global route ends 324 and 216 tracks over its derated capacity with the
+work, on edges with free tracks) and run with ``signoff run ... -D layout=nohot --only slack,drc,ir,electrical``.
+DRC, slack and electrical passed in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD, VSS
+     - setup SS / TT / FF (func), ps
+     - shift setup SS / TT / FF, ns
+     - hold SS / TT / FF, ps
+   * - 1.1 GHz without the work
+     - 1.18%, 1.27%
+     - +30.2 / +143.8 / +202.0
+     - +4.490 / +4.630 / +4.702
+     - +11.2 / +9.4 / +4.8
+   * - 1.1 GHz with it
+     - 1.10%, 0.88%
+     - +28.6 / +152.4 / +210.4
+     - +4.492 / +4.631 / +4.704
+     - +12.6 / +10.0 / +4.3
+   * - 1.2 GHz without the work
+     - 1.21%, 1.43%
+     - +33.0 / +121.8 / +163.5
+     - +4.567 / +4.679 / +4.739
+     - +12.8 / +8.7 / +5.7
+   * - 1.2 GHz with it
+     - 1.00%, 0.99%
+     - +24.9 / +126.7 / +168.1
+     - +4.562 / +4.679 / +4.739
+     - +9.0 / +9.2 / +5.2
+
+The maps are ``pictures/release_1.6_1100_ir_before_VDD.png`` and ``_VSS``, their ``_after_`` pair, and the same four
+for ``1200``. The work lowers the worst drop on both rails of both grades. The strict reading, every timing figure no worse, still
+fails, and the two rows of ``signoff/pending`` carry the new figures. The worst paths were compared where a figure
+falls:
+
+- 1.2 GHz, setup at SS, 8.1 ps lower. The worst path with the work runs from ``u_tag_pipe_0.compare_hit`` to
+  ``u_miss_table.waiters[41]`` (+24.9 ps). Without the work the same endpoint reads +35.3 ps from
+  ``compare_member[2]``. The logic of both is about 730 ps, but the launch register is clocked at 346.9 ps with the
+  work against 324.8 ps without it, through another branch of the tree, and the capture gains back only 10 ps of
+  it. The cause is the tree, which differs from the stage where the straps go in, not the straps' wiring.
+- 1.2 GHz, hold at SS, 3.8 ps lower. With the work the worst hold is an L2 fill input, ``l2_fill_data[138]``
+  (+9.0 ps), whose slot register behind its clock gate is clocked at 336.3 ps, 55.6 ps after the register that the
+  port budget counts from. Without the work the fill inputs sit higher and the worst is a core input at +12.8 ps.
+  Again the leaves came out at other arrivals.
+- Hold at FF, 0.5 ps lower in both grades: both layouts end at the ECO stage's 5 ps hold margin, within how closely
+  that stage meets it (4.3 against 4.8 ps, 5.2 against 5.7 ps), on different paths.
+- 1.1 GHz, setup at SS, 1.6 ps lower, and 1.2 GHz shift setup 0.5 to 5.9 ps lower: within the layouts' spread, on
+  paths with no wire near a strap.
+
+What failed or went unchecked
+-----------------------------
+
+- The 1.1 GHz grade's IR drop at the largest bump offset, 1.46% at 1.25 times on VDD against 1.4%
+  (``ir-share-1100`` in ``signoff/pending``). It was not worked on in this release; a strap or a smaller leaf at
+  the top of bank channel 0 was not tried.
+- The first full sign-off run of the 1.1 GHz grade's final layout was killed by the kernel for want of memory while
+  an ECO sign-off ran beside it, and was run again. The first layouts (spares from global-placement places, SRAM
+  clock buffers copied from the leaves) were signed off and then replaced, as described above.
+- The strict hot-spot comparison of both grades, as above.
