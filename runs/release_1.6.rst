@@ -182,6 +182,27 @@ falls:
 - 1.1 GHz, setup at SS, 1.6 ps lower, and 1.2 GHz shift setup 0.5 to 5.9 ps lower: within the layouts' spread, on
   paths with no wire near a strap.
 
+Clean checkout
+--------------
+
+Release 1.6 is commit 172b313. Both sign-off commands ran from a clean clone of it into an empty build folder, the
+1.2 GHz grade started 20 minutes after the 1.1 GHz grade, and a CI run (``bash .ci/run`` in another clean clone with
+an empty HOME) beside them passed (``ci: 11 passed, 0 failed``, 12.4 minutes). The later commits add records and
+documents only.
+
+- ``make signoff`` (1.1 GHz, 66.7 minutes): the final DEF and netlist are byte for byte those of the working build
+  above, the sign-off run gave ``SIGNOFF PASS algedi_sdc: 29 passed``, the record check included, and every project
+  check passed: the scan flush through all 16 chains, the Vt mix (0.8%), utilization (52.4% on the placed layout),
+  the M7 reservation, the macro power, the IR maps, the spare check, the four-state reset check, all 11 testbench
+  runs in four states on the RTL and on the final netlist, the bump offset, the views with 5 models of 3,606 arcs
+  each and none optimistic, the two-copy top (setup +38.1 ps and hold +14.1 ps at SS, hold +4.6 ps at FF), the
+  power table, the bad cases, the abstract against the GDS and the pins against release 1.4.
+- ``make signoff-1200`` (63.7 minutes): the final DEF is byte for byte that of the working build, the sign-off run
+  gave ``SIGNOFF PASS algedi_sdc_1200: 29 passed``, the record check included, and every project check passed, the
+  same list at 833 ps: Vt mix 5.3%, utilization 52.5% on the placed layout, the spare check, all 11 testbench runs in
+  four states on the final netlist at 833 ps, 5 models of 3,606 arcs with none optimistic, the two-copy top at
+  833 ps (setup +33.8 ps and hold +8.3 ps at SS, hold +4.7 ps at FF), and the pins against release 1.4.
+
 What failed or went unchecked
 -----------------------------
 
