@@ -38,7 +38,7 @@ ECO_SIGNOFF_CHECKS ?= frozen,equiv,rtl,structure,routing,drc,lvs,slack,electrica
 # A sign-off run of the whole tile takes up to 20 minutes and about 30 GB.
 ECO_SIGNOFF_MIN_GB ?= 32
 
-.PHONY: eco eco-map eco-layout eco-signoff eco-slack eco-views eco-frozen-bad
+.PHONY: eco eco-map eco-layout eco-signoff eco-slack eco-views eco-frozen-bad eco-checks-bad
 
 eco: eco-netlist
 	$(MAKE) eco-map
@@ -46,6 +46,7 @@ eco: eco-netlist
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
 	$(MAKE) eco-frozen-bad
+	$(MAKE) eco-checks-bad
 
 # Patch cells onto spares
 $(ECO_MAP_DIR)/patch.tsv: $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/ports.tsv eco/read_patch.py
@@ -127,9 +128,9 @@ eco-layout: $(ECO_FINAL)/$(TOP).def
 	@echo "eco-layout: router DRC count $$(grep 'Number of violations' $(ECO_ROUTE_DIR)/route.log | tail -1 | sed 's/.*= *//; s/\.$$//')"
 
 # Sign-off of the ECO
-# The checks of the changed function on the bench (bench, gatesim, power) are left out: they need a bench
-# of the new function. One sign-off run at a time fits this machine, so the stage stops while another runs
-# or memory is short.
+# The checks of the changed function on the bench (bench, gatesim, coverage, mutants) are left out: they need
+# a bench of the new function. The ir check runs the bench's power workload on the final netlist itself.
+# One sign-off run at a time fits this machine, so the stage stops while another runs or memory is short.
 eco-signoff: $(ECO_FINAL)/$(TOP).def
 	@free -g | head -2
 	@available=$$(free -g | awk '/^Mem:/ {print $$7}'); if [ $$available -lt $(ECO_SIGNOFF_MIN_GB) ]; then \
@@ -183,27 +184,52 @@ eco-slack:
 # ECO's folder. FINAL_DEF names no real file there: its rule would start the layout flow on the ECO's folder.
 ECO_VIEWS_MAKE = $(MAKE) BUILD=$(ECO_DIR) FINAL_DEF=$(ECO_DIR)/final/.released-only ROUTED_DEF=$(ECO_FINAL)/$(TOP).def \
   SPARES_DEF=$(ECO_FINAL)/$(TOP).def SPARES_USED=$(ECO_MAP_DIR)/spares_used.txt
+ECO_VIEWS_JOBS ?= 5
 
 eco-views: $(ECO_FINAL)/$(TOP).def
 	@start=$$(date +%s); \
-	$(ECO_VIEWS_MAKE) -j 5 views && \
-	$(ECO_VIEWS_MAKE) -j 5 views-compare top-two-copies check-two-copies && \
+	$(ECO_VIEWS_MAKE) -j $(ECO_VIEWS_JOBS) views && \
+	$(ECO_VIEWS_MAKE) -j $(ECO_VIEWS_JOBS) views-compare top-two-copies check-two-copies && \
 	$(ECO_VIEWS_MAKE) check-abstract check-pins check-m7-reservation check-spares; \
 	status=$$?; echo "eco-views: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Frozen check on a bad case: the ECO's layout with one base cell moved by a site must fail on that cell.
 ECO_FROZEN_BAD := $(ECO_DIR)/frozen_bad
 
-eco-frozen-bad: $(ECO_FINAL)/$(TOP).def
-	mkdir -p $(ECO_FROZEN_BAD)
-	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_BAD_DEF=$(ECO_FROZEN_BAD)/$(TOP).def ECO_BAD_NOTE=$(ECO_FROZEN_BAD)/moved.txt \
-	  $(PNR_CMD) eco/frozen_bad.tcl > $(ECO_FROZEN_BAD)/damage.log 2>&1 || { tail -5 $(ECO_FROZEN_BAD)/damage.log; exit 1; }
-	@grep '^frozen bad case' $(ECO_FROZEN_BAD)/damage.log
+$(ECO_FROZEN_BAD)/$(TOP).def: $(ECO_RESULTS)/6_final.odb eco/frozen_bad.tcl
+	mkdir -p $(@D)
+	ECO_ODB=$< ECO_BAD_DEF=$@ ECO_BAD_NOTE=$(@D)/moved.txt \
+	  $(PNR_CMD) eco/frozen_bad.tcl > $(@D)/damage.log 2>&1 || { tail -5 $(@D)/damage.log; exit 1; }
+	@grep '^frozen bad case' $(@D)/damage.log
+
+eco-frozen-bad: $(ECO_FROZEN_BAD)/$(TOP).def
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only frozen -D eco_final=$(ECO_FROZEN_BAD) --out $(ECO_FROZEN_BAD)/signoff \
 	  > $(ECO_FROZEN_BAD)/signoff.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL  frozen' $(ECO_FROZEN_BAD)/signoff.log
 	grep -q '^SIGNOFF FAIL' $(ECO_FROZEN_BAD)/signoff.log
 	python3 eco/frozen_bad_check.py $(ECO_FROZEN_BAD)/signoff/report.json $(ECO_FROZEN_BAD)/moved.txt
 	@echo "eco-frozen-bad: the frozen check failed on $$(cat $(ECO_FROZEN_BAD)/moved.txt), the one cell moved"
+
+# Bad cases of the stage's own checks
+# A patch of 60 XOR2 gates finds too few spares, the moved cell fails the layout comparison, and a GDS
+# with one M8 shape gone fails the GDS comparison.
+ECO_BAD := $(ECO_DIR)/bad_layout
+
+eco-checks-bad: $(ECO_FROZEN_BAD)/$(TOP).def
+	mkdir -p $(ECO_BAD)/unplaced
+	python3 eco/read_patch.py tests/cases/eco_unplaced/patch.v tests/cases/eco_unplaced/ports.tsv --out $(ECO_BAD)/unplaced/patch.tsv
+	ECO_NAME=bad ECO_ODB=$(ECO_RELEASED_ODB) ECO_PATCH_TABLE=$(ECO_BAD)/unplaced/patch.tsv ECO_MAP_DIR=$(ECO_BAD)/unplaced \
+	  $(PNR_CMD) eco/map.tcl > $(ECO_BAD)/unplaced/map.log 2>&1; test $$? -ne 0
+	free=$$(sed -n 's/^free spares: \([0-9]*\) XOR2x2_ASAP7_75t_L$$/\1/p' $(ECO_BAD)/unplaced/map.log); \
+	  test -n "$$free" && test "$$(grep -c ' XOR2x2_ASAP7_75t_L: no free spare of this master is left$$' $(ECO_BAD)/unplaced/unplaced.txt)" -eq $$((60 - free))
+	test ! -e $(ECO_BAD)/unplaced/mapping.tsv
+	python3 eco/compare.py $(ECO_RELEASED_DEF) $< --changed $(ECO_ROUTE_DIR)/changed_nets.tsv --tech-lef $(ECO_TECH_LEF) \
+	  --report $(ECO_BAD)/compare.txt > /dev/null; test $$? -eq 1
+	grep -qF "FAIL: 1 cells moved, first $$(cat $(ECO_FROZEN_BAD)/moved.txt)" $(ECO_BAD)/compare.txt
+	test "$$(grep -c '^FAIL' $(ECO_BAD)/compare.txt)" -eq 1
+	python3 tests/cases/eco_gds_m8/drop_shape.py $(ECO_FINAL)/$(TOP).gds $(ECO_BAD)/dropped.gds
+	python3 eco/compare_gds.py $(ECO_RELEASED_DEF:.def=.gds) $(ECO_BAD)/dropped.gds > $(ECO_BAD)/compare_gds.txt; test $$? -eq 1
+	grep -qx 'FAIL: layer 80/0 changed' $(ECO_BAD)/compare_gds.txt
+	@echo "eco-checks-bad: the mapping, the layout comparison and the GDS comparison each rejected their bad case"
 
 endif
