@@ -101,8 +101,9 @@ master follow while they shorten the sum, and eight such starts in different ord
 the shortest is kept. Each cut then takes the listed net nearest to the spares that read it. Pins that
 move onto the patch do not count as ends of their old net.
 
-An inverted cut gets a spare inverter of its own (``cut_k_inv`` in ``mapping.tsv``), placed between the
-chosen net and its readers. A constant input of the patch is taken from the cluster's own tie cells.
+An inverted cut is connected as it is: the patch logic already takes the listed nets with their polarity.
+An earlier version put a spare inverter between them, which inverted the 1.2 GHz grade's patch twice
+(``runs/eco_qualification.rst``). A constant input of the patch is taken from the cluster's own tie cells.
 
 ``mapping.tsv`` lists each patch cell with its spare, its master, the spare's place, the distance to each
 cell or pin it connects to and the longest of them. A cell that finds no free spare goes to
@@ -265,7 +266,7 @@ The test change of ``tests/cases/eco_test_change`` is the stage's only qualifica
      - not taken
    * - change routed clean (patch cells, clusters)
      - 23 cells on 5 clusters, 53 nets
-     - 25 cells on 6 clusters, 55 nets, at the fourth router seed
+     - see ``runs/eco_qualification.rst``
    * - run time from changed RTL to GDS
      - 3.6 minutes
      - 4.4 minutes
@@ -289,7 +290,7 @@ Its patch holds one new register and 22 gates between 24 cut points and the D pi
      - 1.2 GHz grade
    * - spares taken, clusters
      - 23 in 5 clusters
-     - 25 in 6 clusters (one inverted cut)
+     - 25 in 6 clusters (one inverted cut), first run
    * - longest connection of a spare
      - 39.0 um
      - 118.2 um, between two groups of cut points

@@ -524,8 +524,9 @@ if {$unplaced != {}} {
 }
 
 # Cut nets
-# Each input takes the candidate nearest to the spares that read it. An inverted input gets a spare
-# inverter of its own, nearest to the chosen net and those spares.
+# Each input takes the candidate nearest to the spares that read it. An inverted input needs no inverter:
+# the patch logic already takes the listed nets as they are (ports.tsv), and an inverter here inverted
+# the 1.2 GHz grade's patch twice (runs/eco_qualification.rst).
 set cut_net [dict create]
 set extra {}
 dict for {net entry} $inputs {
@@ -542,38 +543,6 @@ dict for {net entry} $inputs {
     }
   }
   dict set cut_net $net [lindex $best 1]
-  if {$polarity == "inverted" && $readers != {}} {
-    set master INVx2_ASAP7_75t_L
-    set cell ${port}_inv
-    set places [dict get $cut_places $net [lindex $best 1]]
-    set choice {}
-    foreach spare [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
-      if {$spare in $taken} {
-        continue
-      }
-      set point [dict get $spare_place $spare]
-      set value [lindex [nearest $point $places] 0]
-      foreach reader $readers {
-        incr value [distance $point [dict get $position [lindex $reader 0]]]
-      }
-      if {$choice == {} || $value < [lindex $choice 0]} {
-        set choice [list $value $spare]
-      }
-    }
-    if {$choice == {}} {
-      set file [open $out/unplaced.txt a]
-      puts $file "$cell $master: no free spare inverter is left for the inverted input $port"
-      close $file
-      error "the inverter of $port could not be placed (map/unplaced.txt)"
-    }
-    lappend taken [lindex $choice 1]
-    lappend extra $cell
-    dict set masters $cell $master
-    dict set mapped $cell [lindex $choice 1]
-    dict set position $cell [dict get $spare_place [lindex $choice 1]]
-    dict set pins $cell [dict create A $net Y ${net}_inverted]
-    dict set inverted $net [list $cell [lindex $best 1]]
-  }
 }
 
 # Layout nets of the patch nets
