@@ -260,10 +260,10 @@ The test change of ``tests/cases/eco_test_change`` is the stage's only qualifica
      - 1.2 GHz grade
    * - setup at SS through the cut nets of the change, worst after the ECO
      - +17.5 ps (was +41.9 ps), below the 20 ps margin
-     - not taken, the result fails equivalence
+     - +17.7 ps on the tag-error counter, which was not among the worst paths before, below the 20 ps margin
    * - hold at FF through the change
      - +4.3 ps, the grade's own worst, unchanged
-     - not taken
+     - +5.0 ps, the grade's own worst
    * - change routed clean (patch cells, clusters)
      - 23 cells on 5 clusters, 53 nets
      - see ``runs/eco_qualification.rst``
