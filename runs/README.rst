@@ -320,3 +320,21 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 0
      - 
+   * - ``eco_qualification``, test change on the 1.1 GHz grade
+     - 9419b48 stage, release 1.6 layout
+     - ECO sign-off: frozen, equiv, rtl, structure, routing, DRC, LVS, slack, electrical, IR
+     - +17.5 (SS)
+     - 0
+     - +4.3 (FF)
+     - 
+     - 0
+     - 
+   * - ``eco_qualification``, test change on the 1.2 GHz grade, second run
+     - 6cd9dd8
+     - the same
+     - +17.7 (SS)
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 

@@ -187,8 +187,8 @@ Clean checkout
 
 Release 1.6 is commit 172b313. Both sign-off commands ran from a clean clone of it into an empty build folder, the
 1.2 GHz grade started 20 minutes after the 1.1 GHz grade, and a CI run (``bash .ci/run`` in another clean clone with
-an empty HOME) beside them passed (``ci: 11 passed, 0 failed``, 12.4 minutes). The later commits add records and
-documents only.
+an empty HOME) beside them passed (``ci: 11 passed, 0 failed``, 12.4 minutes). The later commits add records,
+documents and a fix of the ECO stage's mapping, which neither sign-off command runs.
 
 - ``make signoff`` (1.1 GHz, 66.7 minutes): the final DEF and netlist are byte for byte those of the working build
   above, the sign-off run gave ``SIGNOFF PASS algedi_sdc: 29 passed``, the record check included, and every project
