@@ -293,8 +293,10 @@ the testbench and run records now.
      - serious
      - Spares at x2 drive and a reach of 20 um. The qualification measures what a changed control path loses at each
        grade's period, and the recovery's floor on the control groups is raised only where that leaves less than 20 ps.
-     - the qualification's slack of the changed paths at 909 and 833 ps (runs/eco_qualification.rst); each grade's
-       sign-off slack (runs/release_1.6.rst)
+       The qualifications lost up to 59.3 ps at 909 ps and 44.3 ps at 833 ps, so the floor on the wave counters,
+       arbiter, miss table and register block is 80 and 65 ps (doc/eco.rst, Limits).
+     - the qualification's slack of the changed paths at 909 and 833 ps, before and after the floor
+       (runs/eco_qualification.rst); each grade's sign-off slack and power with the floor (runs/release_1.6.rst)
    * - E4
      - The router re-routes more than the touched nets. It moves neighbours and clock trunks, and a moved trunk shifts
        the reference arrival that every port budget counts from, with +4.2 ps of hold left in the two-copy top.

@@ -109,6 +109,13 @@ An earlier version put a spare inverter between them, which inverted the 1.2 GHz
 cell or pin it connects to and the longest of them. A cell that finds no free spare goes to
 ``unplaced.txt``, and the stage stops.
 
+``ECO_AVOID_SPARES`` lists spares by name that the mapping leaves out. It serves a spare whose pins the router
+cannot reach clean among the held wires. When no router seed routes clean, ``eco-layout`` names the spares
+that every net of a violation connects to (``eco/violation_spares.py``), and the stage is run again with them
+left out. For example, on the 1.2 GHz grade's layout with the control floor every seed ended with the same
+three M2 spacing violations between the input and the output of ``spare_19_nand2_0``, and the run with
+``ECO_AVOID_SPARES=spare_19_nand2_0`` routed clean at the first seed (``runs/eco_qualification.rst``).
+
 Layout
 ------
 
@@ -272,8 +279,20 @@ The test change of ``tests/cases/eco_test_change`` is the stage's only qualifica
      - 4.4 minutes
 
 A cut net that gains a spare's input loses slack on every path through its driver, since the repair sized that
-driver for its old loads. That loss, not the changed path itself, limited the test change, so a change whose cut
-nets sit on paths with less than about 45 ps of setup at SS should expect to miss the 20 ps margin.
+driver for its old loads, and the cut net is routed again as a whole around wires that are held, which can
+lengthen it. On the test change that loss, not the changed path itself, set the result: the register block's
+error counter lost 24.4 ps, and on a later layout 59.3 ps, at 909 ps, and 44.3 ps at 833 ps, where one
+connection of the patch reached 118 um.
+
+The layout flow therefore keeps slack in hand on the registers that ECOs touch most: the wave counters, the
+arbiter with its credit grant, the miss table and the register block (``ECO_CONTROL_REGISTERS`` in
+``flow/config.mk``, 3,008 registers). Its ECO stage on the routed database (``flow/eco.tcl``) puts extra setup
+uncertainty on their clock pins while it repairs and recovers power, so that their ends keep
+``ECO_CONTROL_FLOOR`` at SS: the 20 ps margin plus the largest loss that the qualifications measured, 80 ps in
+the 1.1 GHz grade and 65 ps in the 1.2 GHz grade (``runs/control_floor.rst``). The power recovery then stops
+10 ps above that, as it does above the margin elsewhere. Every other register keeps only the margin and the recovery's 10 ps, so a change whose cut nets feed
+the request queues, the tag pipelines, the fill path or the return data should expect to end up to the loss
+above below the 20 ps margin.
 
 Example: the test change
 ------------------------

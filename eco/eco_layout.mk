@@ -53,9 +53,17 @@ $(ECO_MAP_DIR)/patch.tsv: $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/ports.tsv ec
 	@mkdir -p $(@D)
 	python3 eco/read_patch.py $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/ports.tsv --out $@
 
-$(ECO_MAP_DIR)/mapping.tsv: $(ECO_MAP_DIR)/patch.tsv eco/map.tcl
+# Spares left out of the mapping by name, written again only when the list changes
+ECO_AVOID_SPARES ?=
+$(ECO_MAP_DIR)/avoided.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_AVOID_SPARES)" | tr ' ' '\n' | sed '/^$$/d' > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO_MAP_DIR)/mapping.tsv: $(ECO_MAP_DIR)/patch.tsv eco/map.tcl $(ECO_MAP_DIR)/avoided.txt
 	@test -s $(ECO_RELEASED_ODB) || { echo "eco-map: no released layout $(ECO_RELEASED_ODB)" >&2; exit 1; }
 	@start=$$(date +%s); \
+	ECO_AVOID_SPARES="$$(cat $(ECO_MAP_DIR)/avoided.txt)" \
 	ECO_NAME=$(ECO) ECO_ODB=$(ECO_RELEASED_ODB) ECO_PATCH_TABLE=$< ECO_MAP_DIR=$(@D) \
 	  $(PNR_CMD) eco/map.tcl > $(@D)/map.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(@D)/map.log; echo "eco-map: FAIL, see $(@D)/unplaced.txt and $(@D)/map.log" >&2; exit 1; }; \
@@ -75,7 +83,9 @@ $(ECO_ROUTE_DIR)/patched.def: $(ECO_MAP_DIR)/mapping.tsv eco/rewire.tcl
 
 # Changed nets routed with the rest held, in a scratch session of the flow's settings
 # Held wires leave the router little room around a spare's pins, and a route can end with a violation that
-# another draw of the router clears. The seeds are tried in turn, and the first clean route is kept.
+# another draw of the router clears. The seeds are tried in turn, and the first clean route is kept. Where
+# none is clean, the stage names the spares that every net of a violation reaches, which a second run can
+# leave out with ECO_AVOID_SPARES.
 ECO_ROUTE_SEEDS ?= 1 2 3 4 5 6 7 8
 
 $(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/patched.def eco/route.tcl flow/tracks.tcl
@@ -89,7 +99,9 @@ $(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/patched.def eco/route.tcl flow/tra
 	  echo "eco-route: seed $$seed, router DRC count $$count"; \
 	  if [ "$$count" = 0 ]; then echo $$seed > $(@D)/seed.txt; break; fi; \
 	  rm -f $@; \
-	done; test -s $@ || { echo "eco-route: FAIL, no seed of $(ECO_ROUTE_SEEDS) routed clean" >&2; exit 1; }
+	done; test -s $@ || { echo "eco-route: FAIL, no seed of $(ECO_ROUTE_SEEDS) routed clean" >&2; \
+	  echo "eco-route: the violations of the last seed share the spares: \
+	    $$(python3 eco/violation_spares.py $(@D)/drc.rpt $(ECO_MAP_DIR)/rewire.tsv)" >&2; exit 1; }
 	@grep -E '^eco-route' $(@D)/route.log
 
 $(ECO_ROUTE_DIR)/spliced.def: $(ECO_ROUTE_DIR)/routed.def eco/splice.py

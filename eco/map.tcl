@@ -194,6 +194,8 @@ dict for {net entry} $inputs {
 # Free spares
 # A gate is free while every input is on its cluster's tie net and its output is open. A flop is free while
 # its D is on the tie net and its clock comes from core_clk; its QN keeps its scan load.
+# A spare whose pins the router could not reach clean in an earlier run is left out by name.
+set avoided [expr {[info exists ::env(ECO_AVOID_SPARES)] ? $::env(ECO_AVOID_SPARES) : {}}]
 set free [dict create]
 set spare_place [dict create]
 foreach inst [$block getInsts] {
@@ -225,7 +227,9 @@ foreach inst [$block getInsts] {
     }
   }
   dict set spare_place $name [centre [$inst getBBox]]
-  if {$is_free} {
+  if {$is_free && $name in $avoided} {
+    puts "eco-map: $name left out (ECO_AVOID_SPARES)"
+  } elseif {$is_free} {
     dict lappend free $master $name
   }
 }

@@ -104,6 +104,10 @@ export ECO_SLEW_MARGIN = 10
 # above plus 10 ps for the round's own hold and slew repair.
 export ECO_RECOVER_POWER = 1
 export ECO_RECOVER_MARGIN = 30
+# The registers that metal-only ECOs touch keep setup slack for the spares' load and wire: the margin
+# above plus the largest loss of an end in the ECO qualifications at 909 ps, 59.3 ps (runs/control_floor.rst).
+export ECO_CONTROL_REGISTERS = u_return_path_*.g_wave_group*count* u_arbiter.* u_miss_table.* u_reg_block.*
+export ECO_CONTROL_FLOOR = 80
 export EXTRACT_EXE = openroad
 
 # Fill

@@ -11,3 +11,5 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)pins_1200.tcl
 # ECO on the routed database
 # The power recovery reads the grade's own constraints, so it gives back only setup slack above
 # ECO_RECOVER_MARGIN at 833 ps. The trial through global route (runs/grade_1200_trial.rst) has no ECO stage.
+# The ECO qualification at 833 ps lost up to 44.3 ps at an end of the register block.
+export ECO_CONTROL_FLOOR = 65

@@ -29,7 +29,44 @@ proc extract_for_timing {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SPEF)
   }
+  set_control_floor
 }
+
+# Control groups
+# A metal-only ECO hangs spares on the nets in these registers' cones, and the qualification measured
+# what such an end then loses (runs/eco_qualification.rst). Their clock pins carry that much more setup
+# uncertainty through this stage, so that repair lifts them to ECO_CONTROL_FLOOR and the power recovery
+# stops as far above it as above the margin elsewhere. A pin's uncertainty replaces its clock's, so the
+# clock's own is read back from one register's slack first.
+set ::control_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ *DF*" $::env(ECO_CONTROL_REGISTERS)] {
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  if {[get_full_name [get_property $pin clocks]] == "core_clk"} {
+    lappend ::control_clock_pins $pin
+  }
+}
+set ::control_extra [expr {$::env(ECO_CONTROL_FLOOR) - $::env(SETUP_SLACK_MARGIN)}]
+puts "ECO: [llength $::control_clock_pins] control registers held to a setup floor of $::env(ECO_CONTROL_FLOOR) ps"
+
+proc set_control_floor {} {
+  unset_control_floor
+  set probe [lindex $::control_clock_pins 0]
+  set probe_data [get_pins -of_objects [get_cells -of_objects $probe] -filter "name == D"]
+  set slack [get_property $probe_data slack_max]
+  set_clock_uncertainty -setup 0 $probe
+  set uncertainty [expr {[get_property $probe_data slack_max] - $slack}]
+  set_clock_uncertainty -setup [expr {$uncertainty + $::control_extra}] $::control_clock_pins
+  set ::control_floor_set 1
+  puts "ECO: control registers at [expr {$uncertainty + $::control_extra}] ps of setup uncertainty"
+}
+
+proc unset_control_floor {} {
+  if {$::control_floor_set} {
+    unset_clock_uncertainty -setup $::control_clock_pins
+    set ::control_floor_set 0
+  }
+}
+set ::control_floor_set 0
 
 extract_for_timing
 report_worst_slack -max
@@ -151,6 +188,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Figures for the correlation with sign-off
+unset_control_floor
 foreach corner $::env(CORNERS) {
   puts "ECO figures at corner $corner"
   report_check_types -corner $corner -max_delay -min_delay -digits 1
