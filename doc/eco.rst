@@ -258,6 +258,7 @@ Qualification figures
 
 The test change of ``tests/cases/eco_test_change`` is the stage's only qualification so far
 (``runs/eco_qualification.rst``). Region by region figures need more changes than that one, and are not known.
+The figures below are those on the release's layouts, with the control floor.
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +266,24 @@ The test change of ``tests/cases/eco_test_change`` is the stage's only qualifica
    * - Figure
      - 1.1 GHz grade
      - 1.2 GHz grade
-   * - setup at SS through the cut nets of the change, worst after the ECO
-     - +17.5 ps (was +41.9 ps), below the 20 ps margin
-     - +17.7 ps on the tag-error counter, which was not among the worst paths before, below the 20 ps margin
-   * - hold at FF through the change
-     - +4.3 ps, the grade's own worst, unchanged
-     - +5.0 ps, the grade's own worst
-   * - change routed clean (patch cells, clusters)
-     - 23 cells on 5 clusters, 53 nets
-     - see ``runs/eco_qualification.rst``
-   * - run time from changed RTL to GDS
-     - 3.6 minutes
-     - 4.4 minutes
+   * - worst setup at SS after the ECO
+     - +27.9 ps, the released layout's own worst path
+     - +24.3 ps on the released layout's worst path (+25.4 ps before)
+   * - setup at SS through the changed pins, before and after
+     - +91.5 and +57.7 ps
+     - +87.9 and +46.6 ps
+   * - largest loss of a register's end at SS
+     - 33.9 ps
+     - 36.5 ps
+   * - hold at FF
+     - +4.9 ps
+     - +5.1 ps
+   * - change routed clean (patch cells, clusters, nets)
+     - 23 cells on 5 clusters, 53 nets, first seed
+     - 24 cells on 7 clusters, 55 nets, first seed with one spare left out
+   * - mapping to GDS
+     - under a minute
+     - under a minute
 
 A cut net that gains a spare's input loses slack on every path through its driver, since the repair sized that
 driver for its old loads, and the cut net is routed again as a whole around wires that are held, which can
@@ -309,26 +316,25 @@ Its patch holds one new register and 22 gates between 24 cut points and the D pi
      - 1.2 GHz grade
    * - spares taken, clusters
      - 23 in 5 clusters
-     - 25 in 6 clusters (one inverted cut), first run
+     - 24 in 7 clusters
    * - longest connection of a spare
      - 39.0 um
      - 118.2 um, between two groups of cut points
    * - nets routed again (new, released)
      - 53 (22, 31)
-     - 55 (24, 31)
+     - 55 (23, 32)
    * - new wire, M2 to M7
-     - 1,190 um
-     - 977 um
+     - 1,171 um
+     - 1,000 um
    * - router violations
      - 0 at the first seed
-     - 0 at the fourth seed (3 at the first three)
+     - 0 at the first seed, with ``ECO_AVOID_SPARES=spare_19_nand2_0`` (3 at every seed without)
    * - worst setup through the changed pins at SS, before and after
-     - 41.9 and 17.5 ps
-     - see the sign-off record
+     - 91.5 and 57.7 ps
+     - 87.9 and 46.6 ps
    * - changed RTL to GDS
-     - 3 min 34 s
-     - 4 min 26 s
+     - about 3 minutes, two thirds of it the netlist half's proofs
+     - about 3 minutes
 
-On the 1.1 GHz grade the tile's worst setup slack at SS fell from 28.6 to 17.5 ps, on a cut net's buffer
-(``rebuffer4944``) that now also drives a spare 20 um away and was routed again as a whole. Hold at FF
-stayed at 4.3 ps. Two thirds of the run time are the netlist half's proofs.
+On the release 1.6 candidate layouts without the control floor the same change left +17.5 and +17.7 ps, below
+the margin, which is why the floor exists (``runs/control_floor.rst``).

@@ -338,3 +338,93 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 0
      - 
+   * - ``control_floor``, 1.1 GHz, floor 45 ps
+     - working build, ECO stage and final stage
+     - sign-off of slack, electrical and power
+     - +31.7 (SS)
+     - 0
+     - +5.2 (FF)
+     - 324
+     - 
+     - 
+   * - ``eco_qualification`` on the 45 ps floor, 1.1 GHz
+     - the same layout
+     - ECO sign-off: frozen, equiv, rtl, structure, routing, DRC, LVS, slack, electrical, IR
+     - +13.5 (SS)
+     - 0
+     - +5.2 (FF)
+     - 
+     - 0
+     - 
+   * - ``control_floor``, 1.1 GHz, floor 80 ps
+     - working build at f32e834
+     - sign-off of slack, electrical and power
+     - +27.9 (SS)
+     - 0
+     - +5.1 (FF)
+     - 324
+     - 
+     - 
+   * - ``control_floor``, 1.2 GHz, floor 65 ps
+     - working build at f32e834
+     - sign-off of slack, electrical and power
+     - +25.4 (SS)
+     - 0
+     - +5.2 (FF)
+     - 216
+     - 
+     - 
+   * - ``eco_qualification``, test change on the 1.1 GHz floor layout
+     - f32e834
+     - ECO sign-off, views, frozen and stage bad cases
+     - +27.9 (SS)
+     - 0
+     - +4.9 (FF)
+     - 
+     - 0
+     - 
+   * - ``eco_qualification``, test change on the 1.2 GHz floor layout
+     - f32e834, ``ECO_AVOID_SPARES=spare_19_nand2_0``
+     - the same
+     - +24.3 (SS)
+     - 0
+     - +5.1 (FF)
+     - 
+     - 0
+     - 
+   * - ``release_1.6`` (1.1 GHz grade, control floor)
+     - f32e834, clean checkout
+     - ``make signoff``: whole sign-off and every project check
+     - +27.9 (SS)
+     - 0
+     - +5.1 (FF)
+     - 324
+     - 0
+     - 9,481 (cells)
+   * - ``release_1.6`` (1.2 GHz grade, control floor)
+     - f32e834, clean checkout
+     - ``make signoff-1200``: whole sign-off and every project check
+     - +25.4 (SS)
+     - 0
+     - +5.2 (FF)
+     - 216
+     - 0
+     - 9,558 (cells)
+   * - ``release_1.6`` without the hot-spot work, 1.1 GHz, control floor
+     - f32e834, ``IR_HOTSPOTS=0``
+     - sign-off of slack, DRC, IR and electrical
+     - +29.3 (SS)
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 
+   * - ``release_1.6`` without the hot-spot work, 1.2 GHz, control floor
+     - f32e834, ``IR_HOTSPOTS=0``
+     - sign-off of slack, DRC, IR and electrical
+     - +22.6 (SS)
+     - 0
+     - +5.2 (FF)
+     - 
+     - 0
+     - 

@@ -3,22 +3,116 @@ ECO qualification on the test change
 
 The metal-only ECO stage (``doc/eco.rst``) was run on the test change of ``tests/cases/eco_test_change/``, a sticky
 tag-error flag in the register block that software reads as ``CTRL`` bit 2 (its README gives the fault and the fix).
-It needs one new flop and changes the D input of one register, ``u_reg_block.result_data[2]``. The stage started
-from each grade's release 1.6 routed database in the working build, whose DEF is byte for byte the clean
-checkout's (``runs/release_1.6.rst``):
+It needs one new flop and changes the D input of one register, ``u_reg_block.result_data[2]``. It ran twice on
+each grade: first on the layouts of commit 172b313, where it ended below the 20 ps margin, and then on the layouts
+with the setup floor on the control groups that this result called for (``runs/control_floor.rst``), which are
+the release's.
 
 .. code-block:: sh
 
    make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch
-   make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch GRADE=1200
+   make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch GRADE=1200 ECO_AVOID_SPARES=spare_19_nand2_0
 
-The 1.2 GHz grade's first run failed equivalence (below). Its second run, after the fix, went into
-``build/grade_1200/eco/test_change_b`` with ``ECO=test_change_b`` and the same patch, and its sign-off run took the
-same configuration with ``-D eco_final=build/grade_1200/eco/test_change_b/final``. Its new synthesis is byte for byte
-the first run's.
+Runs on the floor layouts
+-------------------------
+
+The stage started from each grade's routed database in the working build at the commit that sets the floor
+(80 ps at 909 ps, 65 ps at 833 ps). The netlist half was that of the first runs, since the RTL, the patch and the
+synthesis did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - patch cells
+     - 2 INVx2, 8 NAND2x2, 10 NOR2x2, 2 OAI22x1, 1 SDFHx1
+     - 3 INVx2, 10 NAND2x2, 8 NOR2x2, 2 OAI22x1, 1 SDFHx1
+   * - clusters used
+     - 5 (09, 12, 36, 37, 46)
+     - 7 (06, 08, 14, 19, 45, 48, 52)
+   * - longest connection of a spare, summed distance
+     - 39.0 um, 743.7 um
+     - 118.2 um, 676.4 um
+   * - what the mapping could not place
+     - nothing
+     - nothing; ``spare_19_nand2_0`` left out by ``ECO_AVOID_SPARES``
+   * - nets rerouted (of them new)
+     - 53 (22)
+     - 55 (23)
+   * - new wire by layer
+     - M2 21, M3 21, M4 163, M5 674, M6 162, M7 129 um
+     - M2 38, M3 42, M4 155, M5 415, M6 252, M7 99 um
+   * - router violations
+     - 0 at the first seed
+     - 0 at the first seed of the second run; 3 at every seed of the first
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - mapping to GDS
+     - under a minute (the netlist half, 2 minutes, was kept)
+     - under a minute
+
+The 1.2 GHz grade's first run on its floor layout failed routing. At all eight router seeds it ended with the same
+three violations on M2, two end-of-line keep-outs and one end-of-line spacing, at (159.23, 123.46) um between
+``eco_test_change_n_30`` and the cut net ``net5471``, the output and an input of ``spare_19_nand2_0``. The held
+wires leave no other way into that cell's pins. The stage can now leave spares out by name (``ECO_AVOID_SPARES``)
+and names the spares that every net of a violation reaches when no seed routes clean
+(``eco/violation_spares.py``, which named exactly this one). With it left out, the mapping took
+``spare_19_nand2_1`` and the route was clean at the first seed.
+
+.. code-block:: text
+
+   1.1 GHz:  PASS structure, equiv, frozen, electrical, slack, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change (not signed off): 10 passed
+             figures: period_ns=0.909 setup_slack_ns=0.027921 hold_slack_ns=0.004945
+   1.2 GHz:  PASS structure, equiv, electrical, slack, frozen, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change_1200 (not signed off): 10 passed
+             figures: period_ns=0.833 setup_slack_ns=0.024307 hold_slack_ns=0.005075
+
+Both results end above the 20 ps margin, on each released layout's own worst path (+27.9 ps at 909 ps, and
++24.3 ps at 833 ps against +25.4 ps released). The changed pins (``make eco-slack``), before and after, worst over
+49 pins:
+
+.. code-block:: text
+
+   1.1 GHz  SS: setup 91.5 -> 57.7 ps, hold 37.7 -> 54.2 ps
+            TT: setup 322.4 -> 301.6 ps, hold 20.8 -> 35.2 ps
+            FF: setup 449.3 -> 432.4 ps, hold 12.5 -> 18.3 ps
+   1.2 GHz  SS: setup 87.9 -> 46.6 ps, hold 36.9 -> 53.6 ps
+            TT: setup 293.5 -> 266.1 ps, hold 20.2 -> 34.8 ps
+            FF: setup 406.7 -> 387.0 ps, hold 12.9 -> 22.9 ps
+
+The largest loss of an end was 33.9 ps (``u_reg_block.tag_error_count[30]``, +93.5 to +59.6 ps) at 909 ps and 36.5 ps
+(the same register, +83.1 to +46.6 ps) at 833 ps. For the 1.1 GHz grade's released layout, the parasitics of
+``eco-slack`` came from the working build's own sign-off run of slack, electrical and power on that DEF, copied into
+``released_signoff`` with the DEF's checksum, since the stage's guard found the clean-checkout sign-off runs going.
+
+``make eco-frozen-bad`` failed the frozen check on one moved base cell in both grades, as it must:
+
+.. code-block:: text
+
+   1.1 GHz  fail base_layers: 2 changes: _055399_ (INVx2_ASAP7_75t_L gone from 11.664 72.09 MX), _055399_ (INVx2_ASAP7_75t_L new at 11.718 72.09 MX)
+   1.2 GHz  fail base_layers: 2 changes: _055590_ (INVx1_ASAP7_75t_SL gone from 111.996 2.7 MY), _055590_ (INVx1_ASAP7_75t_SL new at 112.05 2.7 MY)
+
+``make eco-checks-bad`` rejected the bad cases of the mapping, the layout comparison and the GDS comparison in both
+grades. The views were rebuilt from both results (``make eco-views``, about 20 minutes each) and passed their checks:
+5 models of 3,606 arcs each with none optimistic, the abstract against the GDS, the pins against release 1.4, the
+M7 reservation, the spare check with the used spares listed, and the two-copy top (1.1 GHz: setup +38.9 ps and hold
++13.4 ps at SS, hold +3.7 ps at FF; 1.2 GHz at 833 ps: setup +23.4 ps and hold +9.3 ps at SS, hold +4.3 ps at FF).
+
+First runs, on the layouts of 172b313
+-------------------------------------
+
+These runs started from each grade's routed database at commit 172b313, with no floor and with the mapping that
+put an inverter on an inverted cut. The 1.2 GHz grade's first run failed equivalence (below). Its second run, after
+the fix, went into ``build/grade_1200/eco/test_change_b`` with ``ECO=test_change_b`` and the same patch, and its
+sign-off run took the same configuration with ``-D eco_final=build/grade_1200/eco/test_change_b/final``. Its new
+synthesis is byte for byte the first run's. Its slack table was made later, in the session that set the floor.
 
 Patch and mapping
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +160,7 @@ the cut-point method cannot see. In the 1.2 GHz grade two connections reach 118 
 nearest pin: the nearest free spare of the function lay there once the nearer ones were taken.
 
 Verdicts
---------
+~~~~~~~~
 
 ``make eco-signoff`` ran ``signoff run signoff/eco_test_change.toml --only frozen,equiv,rtl,structure,routing,drc,lvs,slack,electrical,ir``
 (``eco_test_change_1200.toml`` for the 1.2 GHz grade). The bench, gate simulation, coverage and mutants were left
@@ -104,7 +198,7 @@ M7 reservation, the spare check with the used spares listed, and the two-copy to
 +13.5 ps at SS; 1.2 GHz at 833 ps: setup +33.7 ps and hold +8.4 ps at SS).
 
 Slack of the changed paths
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-slack`` times the released layout and the ECO result with sign-off's parasitics, through every moved
 pin, every cut net's driver and every used spare. At SS in the 1.1 GHz grade:
@@ -126,14 +220,16 @@ worst setup at SS from +28.6 to +17.5 ps, below the 20 ps margin. Hold at FF sta
 In the 1.2 GHz grade's second run the worst setup at SS falls from +24.9 to +17.7 ps, on
 ``u_tag_pipe_1.compare_errors[3]`` to ``u_reg_block.tag_error_count[31]``: the tag-error net is a cut of the patch,
 since the new flag reads it, and the spare's load and wire slow the counter's path through it. Hold at FF reads
-+5.0 ps. The slack table of ``make eco-slack`` was not taken for the second run.
++5.0 ps. Its slack table, made later, gives at SS a worst of +60.9 to +17.7 ps through the cut net driven by
+``rebuffer7577``, a loss of 43.2 ps at that pin.
 
 What failed or went unchecked
 -----------------------------
 
-- Both grades: the path through a cut net ends below the 20 ps margin, at +17.5 and +17.7 ps. By the plan the power
-  recovery's floor on the control groups that ECOs touch would now be raised and both grades closed again with the
-  power cost recorded. That was not done in this release, and it stands in ``signoff/pending`` (``eco-margin``).
-- The second 1.2 GHz run's views, frozen bad case and slack table were not rebuilt; those of the first run passed.
-- The ECO database loses the spares' dont_touch flags, which a later repair on that database would need again.
+- The first runs, on 172b313's layouts, ended at +17.5 and +17.7 ps, below the margin, and the first floor of
+  45 ps at 909 ps left +13.5 ps (``runs/control_floor.rst``). The floor now rests on one change, and a change whose
+  cut nets feed registers outside the floored groups keeps only the margin and the recovery's 10 ps.
+- The 1.2 GHz grade needed a spare left out by hand after its first route on the floor layout, and its first run on
+  172b313's layout failed equivalence before the mapping's fix. Only the last run of each grade had its views,
+  slack table, frozen bad case and stage bad cases made, except on 172b313 where the first runs had them.
 - The ECO runs are no CI check, and no bench ran on the changed function.

@@ -7,9 +7,17 @@ testbench, the outline, the pins, the grid, the bumps and the M7 reservation are
 bfd71be, the previous signed-off release). Both grades were laid out again and closed, each against its own
 constraints.
 
-The figures below come from the working build at commit 172b313: ``signoff run signoff/algedi_sdc.toml --record``
-and ``signoff run signoff/algedi_sdc_1200.toml --record``, both SIGNOFF PASS with 28 checks (the record check
-writes rather than compares), ``make ir-offset`` for each grade, ``make power-table`` and ``make check-spares``.
+Release 1.6 is commit f32e834. Its first candidate, commit 172b313, was signed off in both grades from a clean
+checkout, but the ECO qualification on it left the test change below the 20 ps margin. Commit f32e834 adds a
+setup floor on the control groups that ECOs touch (``runs/control_floor.rst``), which changes only the layout
+flow's ECO stage on the routed database and what follows it. The section Release commit below gives its figures
+and its clean-checkout runs. The sections before it record the first candidate, whose placement, tree and routing
+up to that stage the release keeps.
+
+The figures below, up to the section Release commit, come from the working build at commit 172b313: ``signoff run
+signoff/algedi_sdc.toml --record`` and ``signoff run signoff/algedi_sdc_1200.toml --record``, both SIGNOFF PASS with
+28 checks (the record check writes rather than compares), ``make ir-offset`` for each grade, ``make power-table``
+and ``make check-spares``.
 
 .. code-block:: text
 
@@ -130,9 +138,11 @@ Hot-spot work on the new flow
 -----------------------------
 
 Each grade was laid out a second time with ``IR_HOTSPOTS=0`` (``make finish`` into a folder of its own, with the
-same spares and SRAM clock buffers; the global route ends 324 and 216 tracks over its derated capacity with the
-work, on edges with free tracks) and run with ``signoff run ... -D layout=nohot --only slack,drc,ir,electrical``.
-DRC, slack and electrical passed in every run.
+same spares, SRAM clock buffers and control floor; the global route ends 324 and 216 tracks over its derated
+capacity with the work, on edges with free tracks) and run with
+``signoff run ... -D layout=nohot --only slack,drc,ir,electrical``. DRC, slack and electrical passed in every run.
+The comparison was first made on 172b313's flow and made again on the release's, with the floor in both layouts;
+the figures below are the release's. The runs with the work are the clean-checkout sign-off runs of f32e834.
 
 .. list-table::
    :header-rows: 1
@@ -144,48 +154,50 @@ DRC, slack and electrical passed in every run.
      - hold SS / TT / FF, ps
    * - 1.1 GHz without the work
      - 1.18%, 1.27%
-     - +30.2 / +143.8 / +202.0
-     - +4.490 / +4.630 / +4.702
-     - +11.2 / +9.4 / +4.8
+     - +29.3 / +143.3 / +203.1
+     - +4.492 / +4.631 / +4.707
+     - +6.8 / +6.6 / +5.04
    * - 1.1 GHz with it
      - 1.10%, 0.88%
-     - +28.6 / +152.4 / +210.4
-     - +4.492 / +4.631 / +4.704
-     - +12.6 / +10.0 / +4.3
+     - +27.9 / +150.5 / +209.5
+     - +4.509 / +4.636 / +4.703
+     - +9.2 / +9.9 / +5.07
    * - 1.2 GHz without the work
      - 1.21%, 1.43%
-     - +33.0 / +121.8 / +163.5
-     - +4.567 / +4.679 / +4.739
-     - +12.8 / +8.7 / +5.7
+     - +22.6 / +116.5 / +160.3
+     - +4.550 / +4.666 / +4.728
+     - +10.3 / +8.4 / +5.21
    * - 1.2 GHz with it
      - 1.00%, 0.99%
-     - +24.9 / +126.7 / +168.1
-     - +4.562 / +4.679 / +4.739
-     - +9.0 / +9.2 / +5.2
+     - +25.4 / +126.3 / +167.4
+     - +4.552 / +4.677 / +4.735
+     - +11.1 / +9.3 / +5.17
 
 The maps are ``pictures/release_1.6_1100_ir_before_VDD.png`` and ``_VSS``, their ``_after_`` pair, and the same four
-for ``1200``. The work lowers the worst drop on both rails of both grades. The strict reading, every timing figure no worse, still
-fails, and the two rows of ``signoff/pending`` carry the new figures. The worst paths were compared where a figure
-falls:
+for ``1200``, drawn from these runs. The work lowers the worst drop on both rails of both grades. The strict
+reading, every timing figure no worse, still fails on three figures, and the two rows of ``signoff/pending``
+carry them. The worst paths were compared where a figure falls:
 
-- 1.2 GHz, setup at SS, 8.1 ps lower. The worst path with the work runs from ``u_tag_pipe_0.compare_hit`` to
-  ``u_miss_table.waiters[41]`` (+24.9 ps). Without the work the same endpoint reads +35.3 ps from
-  ``compare_member[2]``. The logic of both is about 730 ps, but the launch register is clocked at 346.9 ps with the
-  work against 324.8 ps without it, through another branch of the tree, and the capture gains back only 10 ps of
-  it. The cause is the tree, which differs from the stage where the straps go in, not the straps' wiring.
-- 1.2 GHz, hold at SS, 3.8 ps lower. With the work the worst hold is an L2 fill input, ``l2_fill_data[138]``
-  (+9.0 ps), whose slot register behind its clock gate is clocked at 336.3 ps, 55.6 ps after the register that the
-  port budget counts from. Without the work the fill inputs sit higher and the worst is a core input at +12.8 ps.
-  Again the leaves came out at other arrivals.
-- Hold at FF, 0.5 ps lower in both grades: both layouts end at the ECO stage's 5 ps hold margin, within how closely
-  that stage meets it (4.3 against 4.8 ps, 5.2 against 5.7 ps), on different paths.
-- 1.1 GHz, setup at SS, 1.6 ps lower, and 1.2 GHz shift setup 0.5 to 5.9 ps lower: within the layouts' spread, on
-  paths with no wire near a strap.
+- 1.1 GHz, setup at SS, 1.4 ps lower. With the work the worst path runs from ``u_request_queue_1.granted[1]`` to
+  ``u_request_queue_1.pick_line[78]`` (+27.9 ps). Without the work the same path reads +84.1 ps, with its clocks
+  within 0.7 ps of the same arrivals, and the worst is an L2 fill input at +29.3 ps. The logic is the same cells,
+  but sized down with the work (INVx1 for INVx2, INVx3 for INVx5, BUFx3 for BUFx6f): the power recovery gives back
+  slack above 30 ps path by path, and stopped on this path in one layout and not in the other. The path lies in
+  request queue 1 on the west edge, far from every strap.
+- 1.1 GHz, shift setup at FF, 4.4 ps lower of 4.7 ns: a core input (``core1_req_valid`` to
+  ``u_request_queue_1.woken[2]``) against another core input without the work, on the same edge and for the same
+  reason.
+- 1.2 GHz, hold at FF, 0.04 ps lower: both layouts end at the ECO stage's 5 ps hold margin, on different paths
+  (``u_tag_pipe_1.bank_count[4]`` with the work, a miss-table scan link without it).
 
-Clean checkout
---------------
+On 172b313's flow the same comparison had found setup at SS 1.6 and 8.1 ps lower, hold at FF 0.5 ps lower in both
+grades, and in the 1.2 GHz grade hold at SS 3.8 ps and shift setup up to 5.9 ps lower, all from clock arrivals of
+a different tree. With the floor in both layouts the 1.2 GHz grade keeps only the 0.04 ps above.
 
-Release 1.6 is commit 172b313. Both sign-off commands ran from a clean clone of it into an empty build folder, the
+Clean checkout of the first candidate
+-------------------------------------
+
+Both sign-off commands ran from a clean clone of commit 172b313 into an empty build folder, the
 1.2 GHz grade started 20 minutes after the 1.1 GHz grade, and a CI run (``bash .ci/run`` in another clean clone with
 an empty HOME) beside them passed (``ci: 11 passed, 0 failed``, 12.4 minutes). The later commits add records,
 documents and a fix of the ECO stage's mapping, which neither sign-off command runs.
@@ -203,13 +215,109 @@ documents and a fix of the ECO stage's mapping, which neither sign-off command r
   four states on the final netlist at 833 ps, 5 models of 3,606 arcs with none optimistic, the two-copy top at
   833 ps (setup +33.8 ps and hold +8.3 ps at SS, hold +4.7 ps at FF), and the pins against release 1.4.
 
+Release commit
+--------------
+
+Commit f32e834 sets the floor: 80 ps at 909 ps and 65 ps at 833 ps on the wave counters, the arbiter, the miss
+table and the register block, with the cause and the two rounds in ``runs/control_floor.rst``. Only the ECO stage on
+the routed database and the final stage change, so placement, tree, global route and the spares are those of
+172b313, and the overflow figures stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz, 172b313
+     - 1.1 GHz, release 1.6
+     - 1.2 GHz, 172b313
+     - 1.2 GHz, release 1.6
+   * - setup at SS, TT, FF (func), ps
+     - +28.6, +152.4, +210.4
+     - +27.9, +150.5, +209.5
+     - +24.9, +126.7, +168.1
+     - +25.4, +126.3, +167.4
+   * - setup at SS, TT, FF (shift), ns
+     - +4.492, +4.631, +4.704
+     - +4.509, +4.636, +4.703
+     - +4.562, +4.679, +4.739
+     - +4.552, +4.677, +4.735
+   * - hold at SS, TT, FF (both modes), ps
+     - +12.6, +10.0, +4.3
+     - +9.2, +9.9, +5.1
+     - +9.0, +9.2, +5.2
+     - +11.1, +9.3, +5.2
+   * - worst end of the floored groups at SS, ps
+     - +28.6
+     - +84.9
+     - +24.9
+     - +65.7
+   * - SLVT share
+     - 0.8%
+     - 1.9%
+     - 5.3%
+     - 7.1%
+   * - cells placed, cell area
+     - 63,858, 9,480 um2
+     - 63,843, 9,481 um2
+     - 65,045, 9,550 um2
+     - 65,046, 9,558 um2
+   * - power at the power virus, of it leakage
+     - 58.03, 1.38 mW
+     - 58.04, 1.38 mW
+     - 62.24, 1.40 mW
+     - 62.28, 1.41 mW
+   * - IR drop, bumps centred (VDD, VSS)
+     - 1.10%, 0.88%
+     - 1.10%, 0.88%
+     - 1.00%, 0.99%
+     - 1.00%, 0.99%
+   * - IR drop at 1.25 times, bumps at the largest offset (VDD, VSS)
+     - 1.46%, 1.22%
+     - 1.46%, 1.22%
+     - 1.35%, 1.37%
+     - 1.35%, 1.37%
+
+Setup at SS moves by -0.7 and +0.5 ps, since the worst paths of both grades lie outside the floored groups, in the
+request queue and the return path. The repair's extra work on the groups moves hold at SS by -3.4 and +2.1 ps,
+within the spread of layouts of one netlist, and the ECO stage ends hold at FF at its 5 ps margin in both. The SLVT
+share rises by 1.1 and 1.8 points and power by 0.02 and 0.04 mW, the floor's cost. IR drop is unchanged to the
+hundredth.
+
+Both sign-off commands ran from a clean clone of f32e834 into an empty build folder, side by side. The 1.1 GHz
+grade's first sign-off run was killed by the kernel for want of memory, 200 s in, while ECO runs of the working
+build ran beside it; ``make signoff`` then ran again in the same clone, on the layout that the first had built,
+beside the other grade's project checks and, later, the sign-off runs of the layouts without the hot-spot work.
+
+- ``make signoff`` (1.1 GHz, 11 minutes to the killed run, then 55 minutes): the final DEF is byte for byte that of
+  the working build, the sign-off run gave ``SIGNOFF PASS algedi_sdc: 29 passed``, the record check included, and
+  every project check passed: the scan flush through all 16 chains, the Vt mix (1.9%), utilization (52.4% on the
+  placed layout), the M7 reservation, the macro power, the IR maps, the spare check (19.8 um), the four-state reset
+  check, all 11 testbench runs in four states on the RTL and on the final netlist, the bump offset, the views with 5
+  models of 3,606 arcs each and none optimistic, the two-copy top (setup +39.9 ps and hold +14.2 ps at SS, hold +4.2
+  ps at FF), the power table, the bad cases, the abstract against the GDS and the pins against release 1.4.
+- ``make signoff-1200`` (62 minutes): the final DEF is byte for byte that of the working build, the sign-off run gave
+  ``SIGNOFF PASS algedi_sdc_1200: 29 passed``, the record check included, and every project check passed, the same
+  list at 833 ps: Vt mix 7.1%, utilization 52.5% on the placed layout, the spare check (19.7 um), all 11 testbench
+  runs in four states on the final netlist at 833 ps, 5 models of 3,606 arcs with none optimistic, the two-copy top
+  at 833 ps (setup +24.5 ps and hold +10.3 ps at SS, hold +5.0 ps at FF), and the pins against release 1.4.
+- ``bash .ci/run`` in another clean clone with an empty HOME: ``ci: 11 passed, 0 failed`` in 10.0 minutes.
+
+``runs/signoff.csv`` took the new slack and power of both grades from ``signoff run ... --only slack,power --record``
+on the working build; its cell area and wire length are still 172b313's, within the record check's 2%.
+
 What failed or went unchecked
 -----------------------------
 
 - The 1.1 GHz grade's IR drop at the largest bump offset, 1.46% at 1.25 times on VDD against 1.4%
-  (``ir-share-1100`` in ``signoff/pending``). It was not worked on in this release; a strap or a smaller leaf at
-  the top of bank channel 0 was not tried.
-- The first full sign-off run of the 1.1 GHz grade's final layout was killed by the kernel for want of memory while
-  an ECO sign-off ran beside it, and was run again. The first layouts (spares from global-placement places, SRAM
-  clock buffers copied from the leaves) were signed off and then replaced, as described above.
-- The strict hot-spot comparison of both grades, as above.
+  (``ir-share-1100`` in ``signoff/pending``). Its worst point is bank 0's low SRAM clock buffer at the top of bank
+  channel 0, (51.98, 118.53) um. It was not worked on in this release; a strap or a smaller buffer there was not
+  tried.
+- The strict hot-spot comparison of both grades, as above: 1.4 ps of setup at SS and 4.4 ps of shift setup at FF in
+  the 1.1 GHz grade, 0.04 ps of hold at FF in the 1.2 GHz grade.
+- In both the first candidate and the release, the 1.1 GHz grade's first full sign-off run from the clean checkout
+  was killed by the kernel for want of memory while other runs went beside it, and was run again on the same
+  layout. The first layouts of the candidate (spares from global-placement places, SRAM clock buffers copied from
+  the leaves) were signed off and then replaced, as described above.
+- The floor's groups are the plan's four and the register block. The layouts with the 45 ps floor in the 1.1 GHz
+  grade were checked with slack, electrical and power only, and replaced (``runs/control_floor.rst``).
+- ``runs/signoff.csv`` keeps 172b313's cell area and wire length.
