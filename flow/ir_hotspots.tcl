@@ -57,8 +57,12 @@ lappend regions [list "tag band east of the last tag macro" $x $band_y1 [$core x
 
 # Copies
 # A strap is copied where it crosses a region, with the vias and fill shapes from the rails up to the
-# M6 straps that lie within its width there, moved half a pitch east. The M7 landings stay as they are. The straps to copy are found first, and the shapes on them are then
-# looked up by their west edge in one pass over the net.
+# M6 straps that lie within its width there, moved half a pitch east. The M7 landings stay as they are.
+# A region's first strap is also copied half a pitch west when its west neighbour lies outside the
+# region, over a macro's keep-out, and so has no vias to the rails. Without it the rails at the west
+# end of a bank channel ran 5.2 um from the keep-out to their first via, and bank 0's SRAM clock
+# buffer at that end was the die's worst VDD point (runs/ir_share.rst). The straps to copy are found
+# first, and the shapes on them are then looked up by their west edge in one pass over the net.
 set m5 [[ord::get_db_tech] findLayer M5]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -70,20 +74,23 @@ foreach name {VDD VSS} {
         if {[$box isVia] || [$box getTechLayer] != $m5 || [$box getWireShapeType] != "STRIPE"} {
           continue
         }
-        if {[$box xMin] < $rx1 || [$box xMax] + $shift > $rx2} {
-          continue
-        }
         set y1 [expr {max([$box yMin], $ry1)}]
         set y2 [expr {min([$box yMax], $ry2)}]
-        if {$y2 > $y1} {
-          lappend straps [list [$box xMin] $y1 [$box xMax] $y2]
+        if {$y2 <= $y1 || [$box xMin] < $rx1} {
+          continue
+        }
+        if {[$box xMax] + $shift <= $rx2} {
+          lappend straps [list [$box xMin] $y1 [$box xMax] $y2 $shift]
+        }
+        if {[$box xMin] - 2 * $shift < $rx1 && [$box xMin] - $shift >= $rx1} {
+          lappend straps [list [$box xMin] $y1 [$box xMax] $y2 [expr {-$shift}]]
         }
       }
     }
   }
   set by_x [dict create]
   foreach strap $straps {
-    lassign $strap sx1 y1 sx2 y2
+    lassign $strap sx1 y1 sx2 y2 offset
     for {set x $sx1} {$x <= $sx2} {incr x} {
       dict lappend by_x $x $strap
     }
@@ -91,8 +98,8 @@ foreach name {VDD VSS} {
 
   set added [odb::dbSWire_create $net ROUTED]
   foreach strap $straps {
-    lassign $strap sx1 y1 sx2 y2
-    odb::dbSBox_create $added $m5 [expr {$sx1 + $shift}] $y1 [expr {$sx2 + $shift}] $y2 STRIPE
+    lassign $strap sx1 y1 sx2 y2 offset
+    odb::dbSBox_create $added $m5 [expr {$sx1 + $offset}] $y1 [expr {$sx2 + $offset}] $y2 STRIPE
   }
   set vias 0
   foreach wire [$net getSWires] {
@@ -115,17 +122,17 @@ foreach name {VDD VSS} {
         continue
       }
       foreach strap [dict get $by_x [$shape xMin]] {
-        lassign $strap sx1 y1 sx2 y2
+        lassign $strap sx1 y1 sx2 y2 offset
         if {[$shape xMax] > $sx2 || [$shape yMin] < $y1 || [$shape yMax] > $y2} {
           continue
         }
         if {[$shape isVia]} {
           lassign [$shape getViaXY] vx vy
-          odb::dbSBox_create $added $via [expr {$vx + $shift}] $vy [$shape getWireShapeType]
+          odb::dbSBox_create $added $via [expr {$vx + $offset}] $vy [$shape getWireShapeType]
           incr vias
         } else {
-          odb::dbSBox_create $added [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
-            [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+          odb::dbSBox_create $added [$shape getTechLayer] [expr {[$shape xMin] + $offset}] [$shape yMin] \
+            [expr {[$shape xMax] + $offset}] [$shape yMax] [$shape getWireShapeType]
         }
       }
     }
