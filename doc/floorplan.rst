@@ -294,8 +294,10 @@ on the placed layout.
 Once the clock tree stands, ``flow/ir_hotspots.tcl`` adds local straps where the power-virus load
 draws most. In each bank channel and in the band of cells beside and between the tag macros, every
 M5 pair gets a copy half a pitch (2.7 um) over, with the same via stacks down to the rails and up to
-the M6 straps, so the rails' runs to a strap are halved there. That is 42 straps of each net. They take
-no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
+the M6 straps, so the rails' runs to a strap are halved there. Where a region's first strap has its
+west neighbour over a macro's keep-out, as in bank channel 0, whose rails would otherwise run 5.2 um from
+the keep-out to their first via, that strap is also copied half a pitch west. That is 44 straps of each
+net. They take no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
 later at SS, so they wait for it (runs/ir_hotspots.rst). With them the worst drop at the power-virus
 power falls from 1.09% to 1.03% on VDD and from 1.49% to 1.01% on VSS.
 
