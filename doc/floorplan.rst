@@ -298,8 +298,9 @@ the M6 straps, so the rails' runs to a strap are halved there. Where a region's 
 west neighbour over a macro's keep-out, as in bank channel 0, whose rails would otherwise run 5.2 um from
 the keep-out to their first via, that strap is also copied half a pitch west. That is 44 straps of each
 net. They take no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
-later at SS, so they wait for it (runs/ir_hotspots.rst). With them the worst drop at the power-virus
-power falls from 1.09% to 1.03% on VDD and from 1.49% to 1.01% on VSS.
+later at SS, so they wait for it (runs/ir_hotspots.rst). In release 1.6 they lower the worst drop at the
+power-virus power from 1.18% to 0.83% on VDD and from 1.27% to 0.84% on VSS in the 1.1 GHz grade, and from
+1.21% to 0.80% and 1.43% to 0.98% in the 1.2 GHz grade (runs/release_1.6.rst).
 
 ``flow/clock_spread.tcl`` then spreads the clock buffers of the bank channels. Two buffers in
 neighbouring rows within 2.7 um of each other share a run of the rails between two M5 straps, so a

@@ -63,11 +63,10 @@ must stay within the rest. The SRAM power in these figures rests on the macros' 
 estimate: each data macro counts 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the
 specification, so the tag part is conservative.
 
-In release 1.6 (commit f32e834, runs/release_1.6.rst) the 1.1 GHz grade draws 58.0 mW at the power virus and
-drops 1.10% on VDD and 0.88% on VSS with the bumps centred, and 1.17% and 0.98% at the largest offset, which is
-1.46% and 1.22% at 1.25 times. Its VDD figure lies 0.06 points above the block's part of 1.4%, and stands as an open item in
-``signoff/pending``; the top's share is not widened for it. The 1.2 GHz grade draws 62.3 mW and drops 1.00% and
-0.99% centred, 1.08% and 1.10% at the largest offset, or 1.35% and 1.37% at 1.25 times, within its 1.5%.
+In release 1.6 (commit 026ace1, runs/release_1.6.rst) the 1.1 GHz grade draws 58.2 mW at the power virus and
+drops 0.83% on VDD and 0.84% on VSS with the bumps centred, and 0.90% and 0.94% at the largest offset, which is
+1.12% and 1.17% at 1.25 times, within its 1.4%. The 1.2 GHz grade draws 62.3 mW and drops 0.80% and 0.98% centred,
+0.91% and 1.08% at the largest offset, or 1.14% and 1.35% at 1.25 times, within its 1.5%.
 
 .. list-table::
    :header-rows: 1
@@ -77,11 +76,11 @@ drops 1.10% on VDD and 0.88% on VSS with the bumps centred, and 1.17% and 0.98% 
      - block's part of the 3%
      - top's share of the 3% on each rail
    * - 1.1 GHz
-     - 1.46%, 1.22%
+     - 1.12%, 1.17%
      - 1.4%
      - 1.6%
    * - 1.2 GHz
-     - 1.35%, 1.37%
+     - 1.14%, 1.35%
      - 1.5%
      - 1.5%
 

@@ -428,3 +428,39 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 0
      - 
+   * - ``ir_share``, 1.1 GHz, west strap copy
+     - working build at 01c69d7
+     - whole sign-off with ``--record``, ``make ir-offset``
+     - +42.8 (SS)
+     - 0
+     - +4.3 (FF)
+     - 270
+     - 0
+     - 9,540 (cells)
+   * - ``ir_share``, 1.2 GHz, west strap copy
+     - working build at 01c69d7
+     - the same
+     - +34.9 (SS)
+     - 0
+     - +5.4 (FF)
+     - 209
+     - 0
+     - 9,550 (cells)
+   * - ``release_1.6`` (1.1 GHz grade, release commit)
+     - 026ace1, clean checkout
+     - ``make signoff``: whole sign-off and every project check
+     - +42.8 (SS)
+     - 0
+     - +4.3 (FF)
+     - 270
+     - 0
+     - 9,540 (cells)
+   * - ``release_1.6`` (1.2 GHz grade, release commit)
+     - 026ace1, clean checkout
+     - ``make signoff-1200``: whole sign-off and every project check
+     - +34.9 (SS)
+     - 0
+     - +5.4 (FF)
+     - 209
+     - 0
+     - 9,550 (cells)

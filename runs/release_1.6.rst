@@ -7,12 +7,16 @@ testbench, the outline, the pins, the grid, the bumps and the M7 reservation are
 bfd71be, the previous signed-off release). Both grades were laid out again and closed, each against its own
 constraints.
 
-Release 1.6 is commit f32e834. Its first candidate, commit 172b313, was signed off in both grades from a clean
-checkout, but the ECO qualification on it left the test change below the 20 ps margin. Commit f32e834 adds a
+Release 1.6 is commit 026ace1. Its first candidate, commit 172b313, was signed off in both grades from a clean
+checkout, but the ECO qualification on it left the test change below the 20 ps margin. Commit f32e834 added a
 setup floor on the control groups that ECOs touch (``runs/control_floor.rst``), which changes only the layout
-flow's ECO stage on the routed database and what follows it. The section Release commit below gives its figures
-and its clean-checkout runs. The sections before it record the first candidate, whose placement, tree and routing
-up to that stage the release keeps.
+flow's ECO stage on the routed database and what follows it, and was signed off in both grades from a clean
+checkout, with the 1.1 GHz grade's drop at the largest bump offset 0.06 points over its part. Commit 01c69d7 adds
+one hot-spot strap at the west end of bank channel 0 (``runs/ir_share.rst``), which changes the layout from the
+tree's hot-spot step on and keeps the placement, the spares and the tree, and 026ace1 records its sign-off
+figures. The section Release commit at the end gives the release's figures and its clean-checkout runs. The
+sections before it record the first candidate and the floor, except the hot-spot comparison, which is the
+release's.
 
 The figures below, up to the section Release commit, come from the working build at commit 172b313: ``signoff run
 signoff/algedi_sdc.toml --record`` and ``signoff run signoff/algedi_sdc_1200.toml --record``, both SIGNOFF PASS with
@@ -138,11 +142,12 @@ Hot-spot work on the new flow
 -----------------------------
 
 Each grade was laid out a second time with ``IR_HOTSPOTS=0`` (``make finish`` into a folder of its own, with the
-same spares, SRAM clock buffers and control floor; the global route ends 324 and 216 tracks over its derated
-capacity with the work, on edges with free tracks) and run with
+same spares, SRAM clock buffers and control floor) and run with
 ``signoff run ... -D layout=nohot --only slack,drc,ir,electrical``. DRC, slack and electrical passed in every run.
-The comparison was first made on 172b313's flow and made again on the release's, with the floor in both layouts;
-the figures below are the release's. The runs with the work are the clean-checkout sign-off runs of f32e834.
+The comparison was first made on 172b313's flow, again on f32e834's, with the floor in both layouts, and a third
+time for the release, whose only change to the layout flow is in the hot-spot script (``runs/ir_share.rst``).
+``IR_HOTSPOTS=0`` leaves that script out, so the layouts without the work are f32e834's. The runs with the work
+are the clean-checkout sign-off runs of the release, 026ace1.
 
 .. list-table::
    :header-rows: 1
@@ -158,41 +163,88 @@ the figures below are the release's. The runs with the work are the clean-checko
      - +4.492 / +4.631 / +4.707
      - +6.8 / +6.6 / +5.04
    * - 1.1 GHz with it
-     - 1.10%, 0.88%
-     - +27.9 / +150.5 / +209.5
-     - +4.509 / +4.636 / +4.703
-     - +9.2 / +9.9 / +5.07
+     - 0.83%, 0.84%
+     - +42.8 / +154.4 / +211.2
+     - +4.494 / +4.635 / +4.706
+     - +14.6 / +9.1 / +4.32
    * - 1.2 GHz without the work
      - 1.21%, 1.43%
      - +22.6 / +116.5 / +160.3
      - +4.550 / +4.666 / +4.728
      - +10.3 / +8.4 / +5.21
    * - 1.2 GHz with it
-     - 1.00%, 0.99%
-     - +25.4 / +126.3 / +167.4
-     - +4.552 / +4.677 / +4.735
-     - +11.1 / +9.3 / +5.17
+     - 0.80%, 0.98%
+     - +34.9 / +120.1 / +165.1
+     - +4.566 / +4.678 / +4.736
+     - +9.8 / +7.7 / +5.37
 
 The maps are ``pictures/release_1.6_1100_ir_before_VDD.png`` and ``_VSS``, their ``_after_`` pair, and the same four
-for ``1200``, drawn from these runs. The work lowers the worst drop on both rails of both grades. The strict
-reading, every timing figure no worse, still fails on three figures, and the two rows of ``signoff/pending``
-carry them. The worst paths were compared where a figure falls:
+for ``1200``, drawn from these runs. The work lowers the worst drop on both rails of both grades, and every setup
+figure at SS is better. The strict reading, every timing figure no worse, still fails on four figures, each below
+2 ps, and the two rows of ``signoff/pending`` carry them. Each worst path was timed in both layouts with
+sign-off's own timing setup at that corner and mode:
 
-- 1.1 GHz, setup at SS, 1.4 ps lower. With the work the worst path runs from ``u_request_queue_1.granted[1]`` to
-  ``u_request_queue_1.pick_line[78]`` (+27.9 ps). Without the work the same path reads +84.1 ps, with its clocks
-  within 0.7 ps of the same arrivals, and the worst is an L2 fill input at +29.3 ps. The logic is the same cells,
-  but sized down with the work (INVx1 for INVx2, INVx3 for INVx5, BUFx3 for BUFx6f): the power recovery gives back
-  slack above 30 ps path by path, and stopped on this path in one layout and not in the other. The path lies in
-  request queue 1 on the west edge, far from every strap.
-- 1.1 GHz, shift setup at FF, 4.4 ps lower of 4.7 ns: a core input (``core1_req_valid`` to
-  ``u_request_queue_1.woken[2]``) against another core input without the work, on the same edge and for the same
-  reason.
-- 1.2 GHz, hold at FF, 0.04 ps lower: both layouts end at the ECO stage's 5 ps hold margin, on different paths
-  (``u_tag_pipe_1.bank_count[4]`` with the work, a miss-table scan link without it).
+.. list-table::
+   :header-rows: 1
+
+   * - figure, lower by
+     - path
+     - with the work
+     - without it
+   * - 1.1 GHz, hold at FF, 0.7 ps
+     - ``u_fill_path.g_slot_data[2].data[162]`` to bank 3's high macro, ``wd_in[34]``
+     - +4.3 ps
+     - +30.1 ps
+   * - 
+     - ``l2_fill_data[235]`` to ``u_fill_path.g_slot_data[3].data[235]``
+     - +17.9 ps
+     - +5.0 ps
+   * - 1.1 GHz, shift setup at FF, 1.6 ps
+     - ``core1_req_valid`` to ``u_request_queue_1.state[7]``
+     - +4.7057 ns
+     - +4.7235 ns
+   * - 
+     - ``core0_req_valid`` to ``u_request_queue_0.state[7]``
+     - +4.7108 ns
+     - +4.7073 ns
+   * - 1.2 GHz, hold at SS, 0.5 ps
+     - ``l2_fill_data[153]`` to ``u_fill_path.g_slot_data[0].data[153]``
+     - +9.8 ps
+     - +27.9 ps
+   * - 
+     - ``core3_req_wave[5]`` to ``u_request_queue_3.g_payload[2].entry_wave[5]``
+     - +47.5 ps
+     - +10.3 ps
+   * - 1.2 GHz, hold at TT, 0.6 ps
+     - ``spare_41_flop_0`` to ``u_request_queue_1.g_payload[0].entry_line[37]`` (SI)
+     - +7.7 ps
+     - +8.9 ps
+   * - 
+     - ``u_return_path_3.stage_offset[2]`` to ``u_return_path_2.ret_data[174]`` (SI)
+     - +11.9 ps
+     - +8.4 ps
+
+In every case the worst path of one layout is another path in the other, and the clocks of each pair arrive within
+7 ps of each other, from the same tree wired another way. The causes lie in the repair stages, not at the straps:
+
+- 1.1 GHz, hold at FF. Without the work the hold repair put an HB1 on the fill-path write to ``wd_in[34]``. With
+  it the ECO stage read 5.2 ps there, above its 5 ps margin, and left the INVx3 driving 21.6 fF into the macro
+  pin, and sign-off reads 4.3 ps. The margin holds to within 0.1 ps on flops (``runs/correlation.rst``) but not on
+  this macro pin with its long wire.
+- 1.1 GHz, shift setup at FF. The core 1 input path's logic takes 228.8 ps with the work and 208.4 ps without it,
+  sized down by the power recovery, which gives back slack above 30 ps path by path (``runs/power_recovery.rst``).
+  The path lies in request queue 1 on the west edge, far from every strap.
+- 1.2 GHz, hold at SS. The L2 fill input's buffer is a BUFx3 SLVT with the work and a BUFx2 LVT without it, sized
+  up by the ECO stage's setup round on this input, which is also the grade's worst setup path. Hold above the
+  5 ps margin is left as the repairs give it.
+- 1.2 GHz, hold at TT. Both are scan links. On the spare flop's link the launch clock arrives 3.6 ps earlier and
+  the capture clock 2.4 ps earlier with the work. Hold is repaired at SS and FF and not at TT, and at FF this link
+  ends at +5.4 ps, at the margin.
 
 On 172b313's flow the same comparison had found setup at SS 1.6 and 8.1 ps lower, hold at FF 0.5 ps lower in both
-grades, and in the 1.2 GHz grade hold at SS 3.8 ps and shift setup up to 5.9 ps lower, all from clock arrivals of
-a different tree. With the floor in both layouts the 1.2 GHz grade keeps only the 0.04 ps above.
+grades, and in the 1.2 GHz grade hold at SS 3.8 ps and shift setup up to 5.9 ps lower. On f32e834's it found setup
+at SS 1.4 ps and shift setup at FF 4.4 ps lower in the 1.1 GHz grade, and hold at FF 0.04 ps lower in the 1.2 GHz
+grade.
 
 Clean checkout of the first candidate
 -------------------------------------
@@ -215,8 +267,8 @@ documents and a fix of the ECO stage's mapping, which neither sign-off command r
   four states on the final netlist at 833 ps, 5 models of 3,606 arcs with none optimistic, the two-copy top at
   833 ps (setup +33.8 ps and hold +8.3 ps at SS, hold +4.7 ps at FF), and the pins against release 1.4.
 
-Release commit
---------------
+Setup floor, commit f32e834
+---------------------------
 
 Commit f32e834 sets the floor: 80 ps at 909 ps and 65 ps at 833 ps on the wave counters, the arbiter, the miss
 table and the register block, with the cause and the two rounds in ``runs/control_floor.rst``. Only the ECO stage on
@@ -305,19 +357,115 @@ beside the other grade's project checks and, later, the sign-off runs of the lay
 ``runs/signoff.csv`` took the new slack and power of both grades from ``signoff run ... --only slack,power --record``
 on the working build; its cell area and wire length are still 172b313's, within the record check's 2%.
 
+Release commit
+--------------
+
+Commit 01c69d7 copies the first M5 strap of bank channel 0 and of the band east of tag macro 1 half a pitch west,
+where the grid's own strap stands over a macro's keep-out with no via to the rails (``runs/ir_share.rst``).
+The placement, the spares and the tree (877 and 16 buffers in the 1.1 GHz grade) are f32e834's, and the layout
+runs again from the tree's hot-spot step. Commit 026ace1 takes both grades' figures into ``runs/signoff.csv`` from
+full ``--record`` runs on the working build, SIGNOFF PASS with 28 checks each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz, f32e834
+     - 1.1 GHz, release 1.6
+     - 1.2 GHz, f32e834
+     - 1.2 GHz, release 1.6
+   * - setup at SS, TT, FF (func), ps
+     - +27.9, +150.5, +209.5
+     - +42.8, +154.4, +211.2
+     - +25.4, +126.3, +167.4
+     - +34.9, +120.1, +165.1
+   * - setup at SS, TT, FF (shift), ns
+     - +4.509, +4.636, +4.703
+     - +4.494, +4.635, +4.706
+     - +4.552, +4.677, +4.735
+     - +4.566, +4.678, +4.736
+   * - hold at SS, TT, FF (both modes), ps
+     - +9.2, +9.9, +5.1
+     - +14.6, +9.1, +4.3
+     - +11.1, +9.3, +5.2
+     - +9.8, +7.7, +5.4
+   * - SLVT share
+     - 1.9%
+     - 4.3%
+     - 7.1%
+     - 7.7%
+   * - cells placed, cell area
+     - 63,843, 9,481 um2
+     - 64,474, 9,540 um2
+     - 65,046, 9,558 um2
+     - 64,854, 9,550 um2
+   * - power at the power virus
+     - 58.04 mW
+     - 58.18 mW
+     - 62.28 mW
+     - 62.28 mW
+   * - IR drop, bumps centred (VDD, VSS)
+     - 1.10%, 0.88%
+     - 0.83%, 0.84%
+     - 1.00%, 0.99%
+     - 0.80%, 0.98%
+   * - IR drop at 1.25 times, bumps at the largest offset (VDD, VSS)
+     - 1.46%, 1.22%
+     - 1.12%, 1.17%
+     - 1.35%, 1.37%
+     - 1.14%, 1.35%
+   * - global route, tracks over the derated capacity
+     - 243
+     - 270
+     - 159
+     - 209
+
+The IR drop falls on both rails of both grades, and both grades are within their parts at the largest offset.
+The other changes come from the repair stages on the new straps. In the 1.1 GHz grade the ECO stage's setup round
+on the floored control groups ended with buffering (456 buffers, 690 cells to SLVT) where f32e834 needed 17
+resizes, which adds 631 cells, 2.4 points of SLVT and 0.14 mW. Setup at SS rises in both grades because their
+worst paths are now a tag macro read (1.1 GHz) and an L2 fill input (1.2 GHz) instead of paths that the power
+recovery had sized down, and hold at FF of the 1.1 GHz grade ends at +4.3 ps on a macro pin, as the hot-spot
+comparison above explains. The 1.2 GHz grade's cells, area and power stay within 0.3%.
+
+Both sign-off commands ran from a clean clone of 026ace1 into an empty build folder, the 1.2 GHz grade started 12
+minutes after the 1.1 GHz grade, and a CI run in a third clean clone beside them.
+
+- ``make signoff`` (1.1 GHz, 63 minutes): the final DEF and netlist are byte for byte those of the working build,
+  the sign-off run gave ``SIGNOFF PASS algedi_sdc: 29 passed``, the record check included, and every project check
+  passed: the scan flush through all 16 chains, the Vt mix (4.3% of 64,474 cells), utilization (52.4% on the placed
+  layout), the M7 reservation, the macro power, the IR maps, the spare check (19.8 um), the four-state reset check,
+  all 11 testbench runs in four states on the RTL and on the final netlist, the bump offset, the views with 5
+  models of 3,606 arcs each and none optimistic, the two-copy top (setup +42.6 ps and hold +15.9 ps at SS, hold
+  +5.3 ps at FF), the power table, the bad cases, the abstract against the GDS and the pins against release 1.4.
+- ``make signoff-1200`` (61 minutes): the final DEF is byte for byte that of the working build, the sign-off
+  run gave ``SIGNOFF PASS algedi_sdc_1200: 29 passed``, the record check included, and every project check passed,
+  the same list at 833 ps: Vt mix 7.7% of 64,854 cells, utilization 52.5% on the placed layout, the spare check
+  (19.7 um), all 11 testbench runs in four states on the final netlist at 833 ps, 5 models of 3,606 arcs with none
+  optimistic, the two-copy top at 833 ps (setup +34.7 ps and hold +9.1 ps at SS, hold +5.1 ps at FF), and the pins
+  against release 1.4.
+- ``bash .ci/run`` in another clean clone with an empty HOME: ``ci: 11 passed, 0 failed`` in 11.5 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS algedi_sdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9540.2 wire_length_um=8.3925e+05 power_mw=58.184 period_ns=0.909 setup_slack_ns=0.042787 hold_slack_ns=0.004321
+   SIGNOFF PASS algedi_sdc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9550.3 wire_length_um=8.252e+05 power_mw=62.277 period_ns=0.833 setup_slack_ns=0.034892 hold_slack_ns=0.005367
+
 What failed or went unchecked
 -----------------------------
 
-- The 1.1 GHz grade's IR drop at the largest bump offset, 1.46% at 1.25 times on VDD against 1.4%
-  (``ir-share-1100`` in ``signoff/pending``). Its worst point is bank 0's low SRAM clock buffer at the top of bank
-  channel 0, (51.98, 118.53) um. It was not worked on in this release; a strap or a smaller buffer there was not
-  tried.
-- The strict hot-spot comparison of both grades, as above: 1.4 ps of setup at SS and 4.4 ps of shift setup at FF in
-  the 1.1 GHz grade, 0.04 ps of hold at FF in the 1.2 GHz grade.
-- In both the first candidate and the release, the 1.1 GHz grade's first full sign-off run from the clean checkout
-  was killed by the kernel for want of memory while other runs went beside it, and was run again on the same
-  layout. The first layouts of the candidate (spares from global-placement places, SRAM clock buffers copied from
-  the leaves) were signed off and then replaced, as described above.
+- The strict hot-spot comparison of both grades, as above: 0.7 ps of hold and 1.6 ps of shift setup at FF in the
+  1.1 GHz grade, 0.5 ps of hold at SS and 0.6 ps at TT in the 1.2 GHz grade (``signoff/pending``).
+- The 1.1 GHz grade's hold at FF, +4.3 ps, is below the ECO stage's 5 ps aim, on a fill-path write into a bank
+  macro where the stage's own timing reads 0.9 ps more than sign-off.
+- The first layouts of release 1.6 (172b313, then f32e834) were signed off in both grades and replaced, as
+  described above. In 172b313's and f32e834's clean-checkout runs the 1.1 GHz grade's first full sign-off run was
+  killed by the kernel for want of memory while other runs went beside it, and was run again on the same layout.
+  At 01c69d7 the 1.2 GHz grade's first ``--record`` run on the working build was killed the same way beside two
+  ``make ir-offset`` runs, and ran again.
+- The layouts without the hot-spot work are f32e834's, since the release's only layout change is in the script
+  that ``IR_HOTSPOTS=0`` leaves out. They were not laid out again at 026ace1.
 - The floor's groups are the plan's four and the register block. The layouts with the 45 ps floor in the 1.1 GHz
   grade were checked with slack, electrical and power only, and replaced (``runs/control_floor.rst``).
-- ``runs/signoff.csv`` keeps 172b313's cell area and wire length.
