@@ -267,17 +267,17 @@ The figures below are those on the release's layouts, with the control floor.
      - 1.1 GHz grade
      - 1.2 GHz grade
    * - worst setup at SS after the ECO
-     - +27.9 ps, the released layout's own worst path
-     - +24.3 ps on the released layout's worst path (+25.4 ps before)
+     - +42.8 ps, the released layout's own worst path
+     - +33.2 ps (+34.9 ps before)
    * - setup at SS through the changed pins, before and after
-     - +91.5 and +57.7 ps
-     - +87.9 and +46.6 ps
-   * - largest loss of a register's end at SS
-     - 33.9 ps
-     - 36.5 ps
+     - +102.4 and +82.0 ps
+     - +81.0 and +44.2 ps
+   * - largest loss of a register at SS
+     - 34.8 ps
+     - 42.3 ps
    * - hold at FF
-     - +4.9 ps
-     - +5.1 ps
+     - +4.3 ps
+     - +5.0 ps
    * - change routed clean (patch cells, clusters, nets)
      - 23 cells on 5 clusters, 53 nets, first seed
      - 24 cells on 7 clusters, 55 nets, first seed with one spare left out
@@ -289,7 +289,8 @@ A cut net that gains a spare's input loses slack on every path through its drive
 driver for its old loads, and the cut net is routed again as a whole around wires that are held, which can
 lengthen it. On the test change that loss, not the changed path itself, set the result: the register block's
 error counter lost 24.4 ps, and on a later layout 59.3 ps, at 909 ps, and 44.3 ps at 833 ps, where one
-connection of the patch reached 118 um.
+connection of the patch reached 118 um. On the release's layouts the largest losses of a register were
+34.8 and 42.3 ps (``runs/eco_qualification.rst``).
 
 The layout flow therefore keeps slack in hand on the registers that ECOs touch most: the wave counters, the
 arbiter with its credit grant, the miss table and the register block (``ECO_CONTROL_REGISTERS`` in

@@ -464,3 +464,21 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 209
      - 0
      - 9,550 (cells)
+   * - ``eco_qualification``, test change on the 1.1 GHz release layout
+     - 01c69d7 working build (the release's DEF)
+     - ECO sign-off, views, frozen and stage bad cases
+     - +42.8 (SS)
+     - 0
+     - +4.3 (FF)
+     - 
+     - 0
+     - 
+   * - ``eco_qualification``, test change on the 1.2 GHz release layout
+     - the same, ``ECO_AVOID_SPARES=spare_19_nand2_0``
+     - the same
+     - +33.2 (SS)
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 

@@ -3,18 +3,104 @@ ECO qualification on the test change
 
 The metal-only ECO stage (``doc/eco.rst``) was run on the test change of ``tests/cases/eco_test_change/``, a sticky
 tag-error flag in the register block that software reads as ``CTRL`` bit 2 (its README gives the fault and the fix).
-It needs one new flop and changes the D input of one register, ``u_reg_block.result_data[2]``. It ran twice on
-each grade: first on the layouts of commit 172b313, where it ended below the 20 ps margin, and then on the layouts
-with the setup floor on the control groups that this result called for (``runs/control_floor.rst``), which are
-the release's.
+It needs one new flop and changes the D input of one register, ``u_reg_block.result_data[2]``. It ran three times on
+each grade: first on the layouts of commit 172b313, where it ended below the 20 ps margin, then on the layouts of
+f32e834 with the setup floor on the control groups that this result called for (``runs/control_floor.rst``), and
+last on the release's layouts of 026ace1, whose hot-spot strap (``runs/ir_share.rst``) changed the routing and the
+repairs after the tree.
 
 .. code-block:: sh
 
    make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch
    make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch GRADE=1200 ECO_AVOID_SPARES=spare_19_nand2_0
 
-Runs on the floor layouts
--------------------------
+Runs on the release layouts
+---------------------------
+
+The stage started from each grade's routed database in the working build at 01c69d7, whose final DEF is byte for
+byte that of the clean-checkout release run, and ran the netlist half again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - patch cells
+     - 2 INVx2, 8 NAND2x2, 10 NOR2x2, 2 OAI22x1, 1 SDFHx1
+     - 3 INVx2, 10 NAND2x2, 8 NOR2x2, 2 OAI22x1, 1 SDFHx1
+   * - clusters used
+     - 5 (09, 12, 36, 37, 46)
+     - 7 (06, 08, 14, 19, 45, 48, 52)
+   * - longest connection of a spare, summed distance
+     - 39.0 um, 743.9 um
+     - 124.8 um, 646.8 um
+   * - what the mapping could not place
+     - nothing
+     - nothing; ``spare_19_nand2_0`` left out by ``ECO_AVOID_SPARES``
+   * - nets rerouted (of them new)
+     - 53 (22)
+     - 55 (23)
+   * - new wire by layer
+     - M2 24, M3 33, M4 167, M5 588, M6 166, M7 208 um
+     - M2 36, M3 47, M4 164, M5 398, M6 265, M7 154 um
+   * - router violations
+     - 0 at the first seed
+     - 0 at the first seed
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - mapping to GDS, netlist half
+     - under a minute, 2 minutes
+     - under a minute, 2.5 minutes
+
+.. code-block:: text
+
+   1.1 GHz:  PASS structure, equiv, electrical, slack, frozen, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change (not signed off): 10 passed
+             figures: wire_length_um=8.3972e+05 period_ns=0.909 setup_slack_ns=0.042788 hold_slack_ns=0.004324
+   1.2 GHz:  PASS structure, equiv, electrical, slack, frozen, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change_1200 (not signed off): 10 passed
+             figures: wire_length_um=8.2563e+05 period_ns=0.833 setup_slack_ns=0.03324 hold_slack_ns=0.004964
+
+Both results end above the 20 ps margin: +42.8 ps at 909 ps on the released layout's own worst path, and +33.2 ps
+at 833 ps against +34.9 ps released. Hold at FF ends at +4.3 and +5.0 ps, as released. The changed pins
+(``make eco-slack``), before and after, worst over 49 pins:
+
+.. code-block:: text
+
+   1.1 GHz  SS: setup 102.4 -> 82.0 ps, hold 37.7 -> 54.8 ps
+            TT: setup 334.5 -> 319.8 ps, hold 20.8 -> 35.7 ps
+            FF: setup 466.8 -> 453.3 ps, hold 12.8 -> 22.9 ps
+   1.2 GHz  SS: setup 81.0 -> 44.2 ps, hold 37.5 -> 55.8 ps
+            TT: setup 289.0 -> 263.2 ps, hold 20.8 -> 36.3 ps
+            FF: setup 403.7 -> 383.9 ps, hold 13.3 -> 23.5 ps
+
+Every register's D pin was timed on both layouts of each grade with sign-off's parasitics at SS, as in
+``runs/control_floor.rst`` (the script times every D pin, and gate inputs named D were left out of the figures
+below). Of the registers with less than 120 ps before, the largest loss was 20.4 ps at 909 ps
+(``u_miss_table.marked[12]``, +115.0 to +94.6 ps) and 42.0 ps at 833 ps (``u_miss_table.marked[15]``, +95.9 to
++53.9 ps), where the register block's error counter lost 36.9 ps (``u_reg_block.tag_error_count[31]``, +81.0 to
++44.2 ps). Over all registers the largest loss was 34.8 ps at 909 ps (``u_reg_block.tag_error_count[5]``, +299.9
+to +265.1 ps) and 42.3 ps at 833 ps (``u_tag_pipe_0.g_set_group[7].group_valid[25]``, +225.4 to +183.1 ps). Every
+loss lies within the floors of 80 and 65 ps, which are the margin plus 59.3 and 44.3 ps.
+
+``make eco-frozen-bad`` failed the frozen check on one moved base cell in both grades, as it must:
+
+.. code-block:: text
+
+   1.1 GHz  fail base_layers: 2 changes: _055399_ (INVx4_ASAP7_75t_SL gone from 11.772 71.82 R0), _055399_ (INVx4_ASAP7_75t_SL new at 11.826 71.82 R0)
+   1.2 GHz  fail base_layers: 2 changes: _055590_ (INVx1_ASAP7_75t_SL gone from 112.05 2.7 MY), _055590_ (INVx1_ASAP7_75t_SL new at 112.104 2.7 MY)
+
+``make eco-checks-bad`` rejected the bad cases of the mapping, the layout comparison and the GDS comparison in both
+grades. The views were rebuilt from both results (``make eco-views``, 14 minutes each) and passed their checks:
+5 models of 3,606 arcs each with none optimistic, the abstract against the GDS, the pins against release 1.4, the
+M7 reservation, the spare check with the used spares listed, and the two-copy top (1.1 GHz: setup +42.8 ps and hold
++16.1 ps at SS, hold +4.8 ps at FF; 1.2 GHz at 833 ps: setup +33.1 ps and hold +7.6 ps at SS, hold +4.8 ps at FF).
+The sign-off runs took 11.5 and 11.7 minutes, one after the other, with ``eco-slack`` after each.
+
+Runs on the floor layouts of f32e834
+------------------------------------
 
 The stage started from each grade's routed database in the working build at the commit that sets the floor
 (80 ps at 909 ps, 65 ps at 833 ps). The netlist half was that of the first runs, since the RTL, the patch and the
@@ -230,6 +316,8 @@ What failed or went unchecked
   45 ps at 909 ps left +13.5 ps (``runs/control_floor.rst``). The floor now rests on one change, and a change whose
   cut nets feed registers outside the floored groups keeps only the margin and the recovery's 10 ps.
 - The 1.2 GHz grade needed a spare left out by hand after its first route on the floor layout, and its first run on
-  172b313's layout failed equivalence before the mapping's fix. Only the last run of each grade had its views,
-  slack table, frozen bad case and stage bad cases made, except on 172b313 where the first runs had them.
+  172b313's layout failed equivalence before the mapping's fix. On the release layouts the same spare was left
+  out again without trying it first, so whether the new routing reaches its pins clean is not known.
+- The release runs started from the working build's databases, whose final DEFs match the clean-checkout release
+  runs byte for byte. The ECO stage was not run in a clean checkout.
 - The ECO runs are no CI check, and no bench ran on the changed function.
