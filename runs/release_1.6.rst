@@ -18,7 +18,8 @@ figures. The section Release commit at the end gives the release's figures and i
 sections before it record the first candidate and the floor, except the hot-spot comparison, which is the
 release's.
 
-The figures below, up to the section Release commit, come from the working build at commit 172b313: ``signoff run
+The figures of the sections Spares, Against the releases and Clean checkout of the first candidate come from the
+working build at commit 172b313: ``signoff run
 signoff/algedi_sdc.toml --record`` and ``signoff run signoff/algedi_sdc_1200.toml --record``, both SIGNOFF PASS with
 28 checks (the record check writes rather than compares), ``make ir-offset`` for each grade, ``make power-table``
 and ``make check-spares``.
@@ -52,14 +53,17 @@ it the spare flops' clock pins (``make power-table``, role "spare cells").
 Against the releases
 --------------------
 
+The table compares the first candidate with release 1.4 in the 1.1 GHz grade and release 1.5 in the 1.2 GHz grade.
+The section Setup floor carries it to f32e834 and the section Release commit to the release.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.1 GHz, release 1.4
-     - 1.1 GHz, release 1.6
+     - 1.1 GHz, 172b313
      - 1.2 GHz, release 1.5
-     - 1.2 GHz, release 1.6
+     - 1.2 GHz, 172b313
    * - setup at SS, TT, FF (func), ps
      - +33.1, +142.3, +201.3
      - +28.6, +152.4, +210.4
@@ -135,8 +139,8 @@ Causes of the changes:
   clock buffer is now a BUFx4 (``SRAM_CLOCK_BUFFER``), and the grade reads 1.00%. In the 1.1 GHz grade the macros'
   buffers were BUFx8 in release 1.4 and are BUFx4 now, but its worst VDD point, the top of bank channel 0 beside
   bank 0's clock buffer, reads 1.10% against 1.02%, with the larger tree around it. At the largest bump offset and
-  1.25 times that is 1.46%, 0.06 points over the block's part of 1.4%. It is a miss and stands in
-  ``signoff/pending`` as ``ir-share-1100``; the top's share in ``doc/integration.rst`` is not changed for it.
+  1.25 times that is 1.46%, 0.06 points over the block's part of 1.4%. The cause was a long rail run at the
+  channel's west end, not the tree, and the release's strap there brings it to 1.12% (``runs/ir_share.rst``).
 
 Hot-spot work on the new flow
 -----------------------------
