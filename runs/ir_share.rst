@@ -38,9 +38,10 @@ strap of each net in bank channel 0 (x = 53.7 um) and one in the band east of ta
 each net against 42. A smaller SRAM clock
 buffer there was not tried, since the run's length and not the buffer was the cause.
 
-Both grades were laid out again from their placed databases (the tree is the same, 877 and 16 buffers) and signed
-off in full on the working build (``signoff run ... --record``, both SIGNOFF PASS with 28 checks), with
-``make ir-offset`` for the offset.
+Both grades were laid out again from their placed databases, and each built the same tree as before (877 and 16
+buffers at 1.1 GHz, 982 and 22 at 1.2 GHz). Both were signed off in full on the working build (``signoff run ...
+--record``, both SIGNOFF PASS with 28 checks), with ``make ir-offset`` for the offset, and again from a clean
+checkout of 026ace1 (``runs/release_1.6.rst``).
 
 .. list-table::
    :header-rows: 1
