@@ -398,6 +398,11 @@ full ``--record`` runs on the working build, SIGNOFF PASS with 28 checks each.
      - 4.3%
      - 7.1%
      - 7.7%
+   * - utilization of the placed layout (``make check-utilization``)
+     - 52.4%
+     - 52.4%
+     - 52.5%
+     - 52.5%
    * - cells placed, cell area
      - 63,843, 9,481 um2
      - 64,474, 9,540 um2
