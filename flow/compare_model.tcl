@@ -94,6 +94,10 @@ if {$side eq "block"} {
     set ::clock_tree_built 0
     source $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
+    # The models are written without a driver on the clock ports, but a top drives them, and the block's
+    # port net then loads the driver as the model's pin capacitance does not. Both sides are therefore
+    # measured with the BUFx2 of the block's constraints on the clock ports too.
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports [lmap clock [all_clocks] { get_full_name $clock }]]
     constrain_probes
     read_spef $::env(VIEWS_SPEF)
 
@@ -152,8 +156,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set_propagated_clock [all_clocks]
-set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name $clock }]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [lmap port [all_inputs] { if {$port in $clock_ports} continue; set port }]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 constrain_probes
 
