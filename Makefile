@@ -68,7 +68,8 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 # The hand-off views and the two-copy top read the final layout and do not make it.
 VIEWS_FLOW_FILES := flow/views.mk flow/views.sdc flow/views_layout.tcl flow/views_sdc.tcl flow/abstract.tcl \
-  flow/timing_model.tcl flow/compare_model.tcl flow/top_two_copies.tcl flow/top_two_copies_timing.tcl
+  flow/timing_model.tcl flow/compare_model.tcl flow/top_two_copies.tcl flow/top_two_copies_timing.tcl \
+  flow/top_two_copies_flat.tcl
 # The 1.1 GHz grade's layout does not read the settings of the 1.2 GHz grade.
 GRADE_FLOW_FILES := $(if $(filter 1100,$(GRADE)),$(wildcard flow/*_1200*))
 FLOW_FILES ?= $(filter-out $(VIEWS_FLOW_FILES) $(GRADE_FLOW_FILES),$(shell find flow -type f 2>/dev/null | sort))
@@ -184,6 +185,7 @@ project-checks:
 	$(MAKE) ir-offset
 	$(MAKE) -j 5 views
 	$(MAKE) -j 5 views-compare top-two-copies check-two-copies
+	$(MAKE) -j 4 top-two-copies-flat
 	$(MAKE) power-table
 	$(MAKE) checks-bad
 	$(MAKE) check-abstract check-abstract-bad

@@ -190,7 +190,7 @@ TWO_COPIES_STEP_X := 300.096
 TWO_COPIES_STEP_Y := 0
 TWO_COPIES_MODELS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: top-two-copies check-two-copies check-two-copies-bad
+.PHONY: top-two-copies check-two-copies check-two-copies-bad top-two-copies-flat check-two-copies-flat-bad
 
 $(TWO_COPIES_DIR)/two_copies.v $(TWO_COPIES_DIR)/two_copies.def &: $(VIEWS_DIR)/lef/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
     flow/top_two_copies.tcl
@@ -216,6 +216,34 @@ $(foreach model,$(TWO_COPIES_MODELS),$(eval $(call two_copies_timing_rule,$(word
 
 top-two-copies: $(foreach model,$(TWO_COPIES_MODELS),$(TWO_COPIES_DIR)/timing_$(model).tsv)
 	cat $^
+
+# The same top timed flat from the block's netlist and parasitics, one session a mode and corner. The
+# models must read no better than the netlists at the ports and on the scan links.
+$(TWO_COPIES_DIR)/two_copies.spef: $(VIEWS_DIR)/spef/$(TOP).spef $(TWO_COPIES_DIR)/two_copies.v scripts/top_spef.py
+	python3 scripts/top_spef.py $< $(TWO_COPIES_DIR)/two_copies.v --top algedi_sdc_two_copies --block $(TOP) --out $@
+
+define two_copies_flat_rule
+$(TWO_COPIES_DIR)/flat_$(1)_$(2).tsv: $(TWO_COPIES_DIR)/two_copies.v $(TWO_COPIES_DIR)/two_copies.spef $(VIEWS_DIR)/$(TOP).v \
+    $(call VIEWS_SPEF,$(2)) $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc $(call views_libs,$(2)) flow/top_two_copies_flat.tcl
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(call views_libs,$(2))" VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v \
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(2)) TWO_COPIES_NETLIST=$(TWO_COPIES_DIR)/two_copies.v \
+	  TWO_COPIES_SPEF=$(TWO_COPIES_DIR)/two_copies.spef TWO_COPIES_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc TWO_COPIES_REPORT=$$@ \
+	  $(VIEWS_STA) flow/top_two_copies_flat.tcl > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
+endef
+$(foreach model,$(TWO_COPIES_MODELS),$(eval $(call two_copies_flat_rule,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
+
+top-two-copies-flat: $(foreach model,$(TWO_COPIES_MODELS),$(TWO_COPIES_DIR)/flat_$(model).tsv $(TWO_COPIES_DIR)/timing_$(model).tsv) \
+    scripts/check_two_copies_flat.py
+	python3 scripts/check_two_copies_flat.py $(foreach model,$(TWO_COPIES_MODELS),--flat $(TWO_COPIES_DIR)/flat_$(model).tsv \
+	  --model $(TWO_COPIES_DIR)/timing_$(model).tsv)
+
+# The check must reject models that read a scan link's hold better than the netlists do.
+check-two-copies-flat-bad:
+	mkdir -p $(TWO_COPIES_DIR)
+	python3 scripts/check_two_copies_flat.py --flat tests/cases/two_copies_flat_optimistic/flat_func_FF.tsv \
+	  --model tests/cases/two_copies_flat_optimistic/timing_func_FF.tsv > $(TWO_COPIES_DIR)/two_copies_flat_bad.log 2>&1; test $$? -eq 1
+	grep -q "miss: func FF hold link: flat 49.98 ps, models 55.2 ps" $(TWO_COPIES_DIR)/two_copies_flat_bad.log
+	grep -q "two copies flat: FAIL, 1 misses" $(TWO_COPIES_DIR)/two_copies_flat_bad.log
 
 # Obstructions and reserved M7 tracks of the two copies as placed
 check-two-copies: $(TWO_COPIES_DIR)/two_copies.def $(VIEWS_DIR)/lef/$(TOP).lef

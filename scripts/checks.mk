@@ -21,7 +21,7 @@ checks: scan-flush check-vt-mix check-utilization check-m7-reservation check-mac
 
 checks-bad: scan-flush-bad check-vt-mix-bad check-utilization-bad check-m7-reservation-bad \
             check-macro-power-bad ir-maps-bad check-m7-abstract-bad check-bump-offset-bad \
-            check-two-copies-bad power-table-bad power-saif-bad check-model-margin-bad check-spares-bad
+            check-two-copies-bad check-two-copies-flat-bad power-table-bad power-saif-bad check-model-margin-bad check-spares-bad
 
 # Scan shift through every chain
 scan-flush:
