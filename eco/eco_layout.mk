@@ -202,6 +202,7 @@ eco-views: $(ECO_FINAL)/$(TOP).def
 	@start=$$(date +%s); \
 	$(ECO_VIEWS_MAKE) -j $(ECO_VIEWS_JOBS) views && \
 	$(ECO_VIEWS_MAKE) -j $(ECO_VIEWS_JOBS) views-compare top-two-copies check-two-copies && \
+	$(ECO_VIEWS_MAKE) -j 4 top-two-copies-flat && \
 	$(ECO_VIEWS_MAKE) check-abstract check-pins check-m7-reservation check-spares; \
 	status=$$?; echo "eco-views: $$(( $$(date +%s) - start )) s"; exit $$status
 
