@@ -63,7 +63,7 @@ must stay within the rest. The SRAM power in these figures rests on the macros' 
 estimate: each data macro counts 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the
 specification, so the tag part is conservative.
 
-In release 1.6 (commit 026ace1, runs/release_1.6.rst) the 1.1 GHz grade draws 58.2 mW at the power virus and
+In release 1.6 (commit 7d4161e, with the layouts of 026ace1, runs/release_1.6.rst) the 1.1 GHz grade draws 58.2 mW at the power virus and
 drops 0.83% on VDD and 0.84% on VSS with the bumps centred, and 0.90% and 0.94% at the largest offset, which is
 1.12% and 1.17% at 1.25 times, within its 1.4%. The 1.2 GHz grade draws 62.3 mW and drops 0.80% and 0.98% centred,
 0.91% and 1.08% at the largest offset, or 1.14% and 1.35% at 1.25 times, within its 1.5%.
@@ -172,21 +172,70 @@ and give the asynchronous resets setup arcs that stand for no check of the block
 The models are characterized with an ideal ramp at each input port, while the block, and a top, drive the port from a
 cell through the block's own wires. On a port with a long net the model then asks for less hold than the block, up
 to 8.8 ps on ``l2_fill_id[3]`` at SS in the raw models (runs/views.rst). Every arc of the raw model is compared
-with the block on the routed layout, with the block's BUFx2 drivers and 5 fF loads, and each arc that asks for less
-setup or hold, or gives a later early or an earlier late arrival, gets the difference rounded up to 0.1 ps plus
-0.5 ps as a margin in its tables. The models handed over are short of the block on no arc of any port, at any corner,
-in either mode, and ``make views`` fails if one is. A top that drives the ports much harder or softer than a BUFx2
-should time the block flat.
+with the block on the routed layout, with the block's BUFx2 drivers on every input, the clocks included, and 5 fF
+loads, and each arc that asks for less setup or hold, or gives a later early or an earlier late arrival, gets the
+difference rounded up to 0.1 ps plus 0.5 ps as a margin in its tables. The clock ports count here too because a
+top's clock driver sees the model's lumped pin capacitance where the block has a long RC net from its clock pin to
+the root buffer (6.9 fF on ``core_clk``), and the driver's delay and slew differ by 1.6 and 1.5 ps at FF. The
+models handed over are short of the block on no arc of any port, at any corner, in either mode, and ``make views``
+fails if one is. A top that drives the ports much harder or softer than a BUFx2 should time the block flat, as
+below.
 
 A top of two copies
 -------------------
 
 ``make top-two-copies`` reads the abstract and the models into a top of two copies stepped 300.096 um apart and
 times both modes at SS and FF, one session each, with every port budget of the views' constraints moved to the
-top's ports and counted from the reference arrival as above. On the release 1.3 layout it reads setup +32.6 ps at
-SS (on ``core3_req_valid``, where the block reads +33.1 ps at worst) and hold +17.7 ps at SS and +6.6 ps at FF, and
-leaves no endpoint unconstrained. Each copy needs clock ports of its own there. With one BUFx2-driven port for
-both copies, the clock reached each copy 6 ps later than the budgets assume and hold missed by 0.6 ps at FF.
+top's ports and counted from the reference arrival as above. Each copy needs clock ports of its own there. With one
+BUFx2-driven port for both copies, the clock reached each copy 6 ps later than the budgets assume and hold missed by
+0.6 ps at FF.
+
+``make top-two-copies-flat`` times the same top flat, with both copies' netlists and parasitics and each copy's
+budgets counted from its own reference register, as sign-off counts them. The timer annotates a copy's port net
+as a hierarchical net and leaves the top's net that drives it bare, so ``scripts/top_spef.py`` writes the top's
+nets from the copies' port nets. The top has no wire of its own, and a scan link joins copy a's ``scan_out`` net to
+copy b's ``scan_in`` net at one node, which is optimistic for setup and pessimistic for hold by the top's wire. The
+check fails where the models read better than the netlists at the ports or on the scan links, where the two
+copies differ, or on any negative slack or unconstrained endpoint.
+
+.. list-table:: Two-copy top of release 1.6, from the models and flat, ps
+   :header-rows: 1
+
+   * - check
+     - 1.1 GHz, models
+     - 1.1 GHz, flat
+     - 1.2 GHz, models
+     - 1.2 GHz, flat
+   * - func SS setup at the ports
+     - +42.3
+     - +42.81
+     - +34.7
+     - +34.89
+   * - func SS hold at the ports
+     - +16.6
+     - +17.20
+     - +9.2
+     - +9.79
+   * - func FF hold at the ports
+     - +5.9
+     - +6.59
+     - +5.7
+     - +5.88
+   * - func FF hold over the scan links
+     - +55.3
+     - +56.62
+     - +52.1
+     - +52.76
+   * - func FF hold inside each copy
+     - 
+     - +4.32
+     - 
+     - +5.37
+
+Inside each copy the flat top reads what sign-off reads on the block alone, since each copy's clock port is
+driven as the budgets assume. A top with another clock driver moves the copies' tree insertion and should be timed
+flat with its own driver. runs/views.rst records both readings and the run that made them.
+
 ``make check-two-copies`` holds the placed copies to the stepping rule above and checks that their abstracts
 overlap on no layer and that the free M7 tracks of every copy lie on one grid, so that the bus runs on the same
 tracks across every seam. runs/views.rst records both.

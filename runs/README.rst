@@ -446,7 +446,7 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 209
      - 0
      - 9,550 (cells)
-   * - ``release_1.6`` (1.1 GHz grade, release commit)
+   * - ``release_1.6`` (1.1 GHz grade, layout commit)
      - 026ace1, clean checkout
      - ``make signoff``: whole sign-off and every project check
      - +42.8 (SS)
@@ -455,7 +455,7 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 270
      - 0
      - 9,540 (cells)
-   * - ``release_1.6`` (1.2 GHz grade, release commit)
+   * - ``release_1.6`` (1.2 GHz grade, layout commit)
      - 026ace1, clean checkout
      - ``make signoff-1200``: whole sign-off and every project check
      - +34.9 (SS)
@@ -482,3 +482,30 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 0
      - 
+   * - ``views``, two-copy top flat and models with driven clocks, both grades
+     - 7d4161e scripts on the views of 026ace1's clean checkout
+     - models, models' top, flat top
+     - +42.81 and +34.89 (flat, ports)
+     - 
+     - +4.32 and +5.37 (FF, inside)
+     - 
+     - 
+     - 
+   * - ``release_1.6`` (1.1 GHz grade, release commit)
+     - 7d4161e, clean checkout
+     - ``make signoff``: whole sign-off and every project check, the flat top included
+     - +42.8 (SS)
+     - 0
+     - +4.3 (FF)
+     - 270
+     - 0
+     - 9,540 (cells)
+   * - ``release_1.6`` (1.2 GHz grade, release commit)
+     - 7d4161e, clean checkout
+     - ``make signoff-1200``: the same
+     - +34.9 (SS)
+     - 0
+     - +5.4 (FF)
+     - 209
+     - 0
+     - 9,550 (cells)

@@ -99,6 +99,14 @@ M7 reservation, the spare check with the used spares listed, and the two-copy to
 +16.1 ps at SS, hold +4.8 ps at FF; 1.2 GHz at 833 ps: setup +33.1 ps and hold +7.6 ps at SS, hold +4.8 ps at FF).
 The sign-off runs took 11.5 and 11.7 minutes, one after the other, with ``eco-slack`` after each.
 
+At commit be947de the views of both results were rebuilt again (``make eco-views``, 13 minutes each), with the
+models' margins measured with the clock ports driven and with the two-copy top also timed flat
+(``runs/views.rst``). Every check passed again. The models' top read setup +42.4 ps and hold +16.8 ps at SS and
+hold +5.3 ps at FF in the 1.1 GHz grade, and +33.1, +7.7 and +4.8 ps in the 1.2 GHz grade. The flat top read
+setup +42.79 ps and hold +14.62 ps at SS and hold +4.32 ps at FF in the 1.1 GHz grade, and +33.24, +8.26 and
++4.96 ps in the 1.2 GHz grade, the setup at SS and hold at FF that the ECO sign-off runs read, with the models no
+better than the netlists at the ports and on the scan links.
+
 Runs on the floor layouts of f32e834
 ------------------------------------
 

@@ -7,14 +7,16 @@ testbench, the outline, the pins, the grid, the bumps and the M7 reservation are
 bfd71be, the previous signed-off release). Both grades were laid out again and closed, each against its own
 constraints.
 
-Release 1.6 is commit 026ace1. Its first candidate, commit 172b313, was signed off in both grades from a clean
+Release 1.6 is commit 7d4161e, whose layouts are those of commit 026ace1 byte for byte. Its first candidate, commit 172b313, was signed off in both grades from a clean
 checkout, but the ECO qualification on it left the test change below the 20 ps margin. Commit f32e834 added a
 setup floor on the control groups that ECOs touch (``runs/control_floor.rst``), which changes only the layout
 flow's ECO stage on the routed database and what follows it, and was signed off in both grades from a clean
 checkout, with the 1.1 GHz grade's drop at the largest bump offset 0.06 points over its part. Commit 01c69d7 adds
 one hot-spot strap at the west end of bank channel 0 (``runs/ir_share.rst``), which changes the layout from the
 tree's hot-spot step on and keeps the placement, the spares and the tree, and 026ace1 records its sign-off
-figures. The section Release commit at the end gives the release's figures and its clean-checkout runs. The
+figures. Commit 7d4161e changes only the hand-off views' checks: the timing models' margins are measured with the
+clock ports driven, and the two-copy top is timed flat as well (``runs/views.rst``). The sections Release commit
+and Views at 7d4161e at the end give the release's figures and its clean-checkout runs. The
 sections before it record the first candidate and the floor, except the hot-spot comparison, which is the
 release's.
 
@@ -462,6 +464,38 @@ minutes after the 1.1 GHz grade, and a CI run in a third clean clone beside them
    SIGNOFF PASS algedi_sdc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: ... cell_area_um2=9550.3 wire_length_um=8.252e+05 power_mw=62.277 period_ns=0.833 setup_slack_ns=0.034892 hold_slack_ns=0.005367
 
+Views at 7d4161e
+----------------
+
+Commit 7d4161e measures the models' margins with the constraints' BUFx2 on the clock ports, where 026ace1
+measured them with the clocks undriven and left the two-copy top's setup at FF 0.5 ps better than the netlists
+read in the 1.1 GHz grade. It also times the two-copy top flat from both copies' netlists and parasitics and holds
+the models' top to it (``make top-two-copies-flat``, runs/views.rst). No layout script changed, so both sign-off
+commands were run again from a clean clone of 7d4161e into an empty build folder, the 1.2 GHz grade started 8
+minutes after the 1.1 GHz grade.
+
+- ``make signoff`` (1.1 GHz, 60 minutes): the final DEF is byte for byte that of the clean checkout of 026ace1,
+  the sign-off run gave ``SIGNOFF PASS algedi_sdc: 29 passed`` with the same figures, and every project check
+  passed, the new ones included: 5 models of 3,606 arcs each and none optimistic, the models' top (setup +42.3 ps
+  and hold +16.6 ps at SS, hold +5.9 ps at FF) and the flat top (setup +42.81 ps and hold +17.20 ps at the ports
+  at SS, hold +6.59 ps at the ports and +4.32 ps inside each copy at FF), with the models no better than the
+  netlists on any figure, and the flat check's bad case.
+- ``make signoff-1200`` (60 minutes): the final DEF is byte for byte that of 026ace1's clean checkout, the
+  sign-off run gave ``SIGNOFF PASS algedi_sdc_1200: 29 passed`` with the same figures, and every project check
+  passed: the models' top (setup +34.7 ps and hold +9.2 ps at SS, hold +5.7 ps at FF) and the flat top (+34.89
+  and +9.79 ps at SS, hold +5.88 ps at the ports and +5.37 ps inside each copy at FF).
+- ``bash .ci/run`` in another clean clone, at be947de, which adds the flat top to an ECO's views, with an empty
+  HOME: ``ci: 11 passed, 0 failed`` in 8 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS algedi_sdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9540.2 wire_length_um=8.3925e+05 power_mw=58.184 period_ns=0.909 setup_slack_ns=0.042787 hold_slack_ns=0.004321
+   two copies flat: pass, 4 modes and corners
+   SIGNOFF PASS algedi_sdc_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9550.3 wire_length_um=8.252e+05 power_mw=62.277 period_ns=0.833 setup_slack_ns=0.034892 hold_slack_ns=0.005367
+   two copies flat: pass, 4 modes and corners
+
 What failed or went unchecked
 -----------------------------
 
@@ -476,5 +510,10 @@ What failed or went unchecked
   ``make ir-offset`` runs, and ran again.
 - The layouts without the hot-spot work are f32e834's, since the release's only layout change is in the script
   that ``IR_HOTSPOTS=0`` leaves out. They were not laid out again at 026ace1.
+- The views of 026ace1's clean checkout held models 0.5 ps optimistic on the two-copy top's setup at FF in the
+  1.1 GHz grade, which the flat top found and 7d4161e removed (``runs/views.rst``). The flat top has no wire, tree
+  or grid of its own, so each scan link joins its two port nets at one node, and it runs at SS and FF only, as the
+  models' top does. The ECO qualification's sign-off runs were not repeated at 7d4161e, since no check of theirs
+  reads the views, but its views were rebuilt and checked at be947de (``runs/eco_qualification.rst``).
 - The floor's groups are the plan's four and the register block. The layouts with the 45 ps floor in the 1.1 GHz
   grade were checked with slack, electrical and power only, and replaced (``runs/control_floor.rst``).

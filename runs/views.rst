@@ -864,3 +864,155 @@ top's stricter one. The port budgets are the specification's, counted from the c
 sign-off command's own reference pin counts them, and the stricter reading would charge the block's own on-chip
 variation of that register's clock (49.2 ps at SS) to the outside as well. doc/integration.rst states what a top
 must then assume of its own capture clock.
+
+Views of release 1.6: the clock drive of the comparison, and the two-copy top timed flat
+---------------------------------------------------------------------------------------
+
+The views of release 1.6 were first built at commit 026ace1, from the clean checkout that signed the release off.
+We then timed the two-copy top flat as well, with both copies' netlists and the block's SPEF read into each copy
+(``read_spef -path``), to see whether the models read the top as the netlists do.
+
+Port nets without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first flat run read hold -6.26 ps at FF from ``a_l2_fill_valid``, where the block reads +38.91 ps on the same
+path. The timer had annotated the copy's port net as the hierarchical net ``u_copy_a/l2_fill_valid`` and left the
+top's net ``a_l2_fill_valid`` that drives it with no wire (``Wire capacitance: 0.000``), so the BUFx2 driver saw
+0.6 fF instead of 20.3 fF and the data arrived 45 ps early. The clock ports lost their nets the same way, and only
+the paths inside a copy were right, since both ends of those see the same tree. ``scripts/top_spef.py`` now writes
+the top's nets from the copies' port nets (3,600 nets, with the block's coupling counted to ground as the timer
+counts it), and with it the path reads +38.91 ps, as in the block.
+
+A model 0.5 ps optimistic at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the top's nets annotated, the flat top read every figure of the models' top or better, except one. Setup at
+FF from the ports was +211.17 ps flat (``l2_fill_data[46]``, as the block's own sign-off reads it) and +211.7 ps from
+the models, 0.5 ps optimistic. The model comparison had passed, because it drives neither side's clock ports: the
+models are written without a clock driver so that a top counts its own once. The top does drive them, with the
+BUFx2 of the constraints, and the driver sees the model's lumped 6.86 fF where the block has its RC clock net:
+
+.. code-block:: text
+
+   models' top   6.86   20.66    8.51  917.51 ^ a_core_clk (in)
+   flat          6.86   22.18   10.11  919.11 ^ a_core_clk (in)
+
+The clock reaches the block 1.6 ps later with 1.5 ps more slew, and the model's arcs, characterized at the
+model's own slews, do not follow the tree's response. ``flow/compare_model.tcl`` now drives the clock ports of the
+block and of the model with the constraints' BUFx2 as well, so the margins cover the clock drive that the
+constraints describe. More arcs get a margin, and most margins are small:
+
+.. list-table:: Raw models against the block, release 1.6 1.1 GHz layout, clock ports driven
+   :header-rows: 1
+
+   * - model
+     - short arcs, raw
+     - worst hold, raw
+     - worst setup, raw
+     - worst output, raw
+     - handed over
+   * - func SS
+     - 1,713 of 3,606
+     - 8.48 ps, ``l2_fill_id[3]``
+     - 0.61 ps, ``core1_req_addr[23]``
+     - 0.66 ps early, ``core2_ret_data[240]``
+     - none short
+   * - func TT
+     - 1,761
+     - 7.47 ps, ``l2_fill_id[3]``
+     - 0.66 ps, ``core0_req_addr[11]``
+     - 0.65 ps early, ``core2_ret_data[156]``
+     - none short
+   * - func FF
+     - 1,767
+     - 6.17 ps, ``l2_fill_id[3]``
+     - 0.68 ps, ``core0_req_addr[11]``
+     - 0.66 ps early, ``core1_ret_data[10]``
+     - none short
+   * - shift SS
+     - 1,715
+     - 8.48 ps, ``l2_fill_id[3]``
+     - 3.30 ps, ``core0_req_valid``
+     - 0.66 ps early, ``core2_ret_data[240]``
+     - none short
+   * - shift FF
+     - 1,766
+     - 6.17 ps, ``l2_fill_id[3]``
+     - 1.53 ps, ``core1_req_valid``
+     - 0.66 ps early, ``core1_ret_data[10]``
+     - none short
+
+Flat against the models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-two-copies-flat`` now runs after the models' top, in ``make signoff`` and in an ECO's views. Both
+readings of each grade, before and after the change of the comparison (the flat figures do not depend on it):
+
+.. list-table:: Two-copy top, worst figure at the ports and scan links, ps
+   :header-rows: 1
+
+   * - check
+     - 1.1 GHz flat
+     - models before
+     - models now
+     - 1.2 GHz flat
+     - models before
+     - models now
+   * - func SS setup
+     - +42.81
+     - +42.6
+     - +42.3
+     - +34.89
+     - +34.7
+     - +34.7
+   * - func SS hold
+     - +17.20
+     - +15.9
+     - +16.6
+     - +9.79
+     - +9.1
+     - +9.2
+   * - func FF setup
+     - +211.17
+     - +211.7 (optimistic)
+     - +210.6
+     - +165.06
+     - +165.0
+     - +165.0
+   * - func FF hold
+     - +6.59
+     - +5.3
+     - +5.9
+     - +5.88
+     - +5.1
+     - +5.7
+   * - func FF scan link hold
+     - +56.62
+     - +55.2
+     - +55.3
+     - +52.76
+     - +51.7
+     - +52.1
+   * - shift FF setup
+     - +4705.70
+     - +4705.7
+     - +4705.1
+     - +4736.38
+     - +4736.4
+     - +4735.8
+
+Inside each copy the flat top reads exactly the block's sign-off figures: at 909 ps setup +42.79 ps at SS and hold
++14.62 and +4.32 ps at SS and FF, at 833 ps +44.11 ps inside (+34.89 at the ports) and hold +10.54 and +5.37 ps.
+The hold inside a copy is no worse in the top than alone, because each copy's clock port has the driver that
+the block's constraints give it. A top whose clock driver differs moves the copies' insertion and must time them
+flat with that driver. The flat top has no wire of its own, so each scan link joins its two port nets at one node.
+The check fails on ``tests/cases/two_copies_flat_optimistic``, which holds the scan-link hold of the first flat
+run below the models' figure (``make check-two-copies-flat-bad``).
+
+Each flat session took about 3.5 minutes and 2 GB for 129,000 cells. The models of both grades were also checked
+again for the trap of views written with several corners loaded: each model is written in a session of its own
+corner, and the FF model's clock-to-output on ``core0_req_ready`` is 337.5 ps against 577.5 ps at SS.
+
+These figures come from the release 1.6 layouts with the scripts of commit 7d4161e, first on the views of the clean
+checkout at 026ace1 and then from a clean checkout of 7d4161e, whose ``make signoff`` and ``make signoff-1200``
+rebuilt the views and ran both checks (runs/release_1.6.rst).
