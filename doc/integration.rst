@@ -233,7 +233,8 @@ copies differ, or on any negative slack or unconstrained endpoint.
      - +5.37
 
 Inside each copy the flat top reads what sign-off reads on the block alone, since each copy's clock port is
-driven as the budgets assume. A top with another clock driver moves the copies' tree insertion and should be timed
+driven as the budgets assume. With a BUFx12f on each clock port in place of the BUFx2 the figures inside a copy
+did not move and the port figures rose by 0.2 to 3.4 ps, but a top with another clock driver should still be timed
 flat with its own driver. runs/views.rst records both readings and the run that made them.
 
 ``make check-two-copies`` holds the placed copies to the stepping rule above and checks that their abstracts

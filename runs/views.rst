@@ -1004,8 +1004,38 @@ readings of each grade, before and after the change of the comparison (the flat 
 Inside each copy the flat top reads exactly the block's sign-off figures: at 909 ps setup +42.79 ps at SS and hold
 +14.62 and +4.32 ps at SS and FF, at 833 ps +44.11 ps inside (+34.89 at the ports) and hold +10.54 and +5.37 ps.
 The hold inside a copy is no worse in the top than alone, because each copy's clock port has the driver that
-the block's constraints give it. A top whose clock driver differs moves the copies' insertion and must time them
-flat with that driver. The flat top has no wire of its own, so each scan link joins its two port nets at one node.
+the block's constraints give it. To see how much a top's own clock driver matters, we ran the flat session once
+more in the functional mode at SS and FF with each clock port driven by a BUFx12f in place of the BUFx2 (the views'
+SDC with that one change, ``flow/top_two_copies_flat.tcl`` as committed). Every figure inside a copy stayed to
+0.01 ps, since launch and capture share the port and the root of the tree. The port figures rose by 0.2 to
+3.4 ps, since the reference register's clock and the data then start from a sharper edge:
+
+.. list-table:: Flat top with BUFx12f clock drivers, against BUFx2, ps
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz, BUFx2
+     - 1.1 GHz, BUFx12f
+     - 1.2 GHz, BUFx2
+     - 1.2 GHz, BUFx12f
+   * - SS setup inside, ports
+     - +42.79, +42.81
+     - +42.79, +46.17
+     - +44.11, +34.89
+     - +44.11, +37.64
+   * - SS hold inside, ports
+     - +14.62, +17.20
+     - +14.62, +20.55
+     - +10.54, +9.79
+     - +10.54, +12.54
+   * - FF hold inside, ports
+     - +4.32, +6.59
+     - +4.32, +6.83
+     - +5.37, +5.88
+     - +5.37, +6.98
+
+A top with another clock driver should still time the copies flat with that driver, since its slew also reaches
+the ports' budgets. The flat top has no wire of its own, so each scan link joins its two port nets at one node.
 The check fails on ``tests/cases/two_copies_flat_optimistic``, which holds the scan-link hold of the first flat
 run below the models' figure (``make check-two-copies-flat-bad``).
 
