@@ -105,3 +105,62 @@ more hopeful. At FF, where hold binds, the two agree within 0.1 ps, and slews ag
 The ECO stage now aims at 5 ps of hold (``ECO_HOLD_MARGIN``), the same as the earlier stages, which
 covers 1.7 ps with room, and at 10% under the slew and capacitance limits (``ECO_SLEW_MARGIN``), which
 is twenty times the difference.
+
+The hold gap at a bank macro in release 1.6
+-------------------------------------------
+
+Release 1.6's 1.1 GHz layout ends hold at FF at +4.3 ps in sign-off, on the fill-path write from
+``u_fill_path.g_slot_data[2].data[162]`` into bank 3's high macro (``wd_in[34]``), where the ECO stage had read
+5.2 ps and so left the path alone. ``make timer-correlation`` times every register's D and SI pin and every
+SRAM input at one corner in both timers, on the final DEF with the parasitics and sequential-cell libraries of the
+grade's sign-off run and only that corner's libraries loaded (``flow/hold_ends.tcl``,
+``scripts/compare_timers.py``). It ran on the final DEFs of 7d4161e with the parasitics of that commit's
+clean-checkout sign-off runs, whose inputs name the same DEFs. Worst hold into each macro at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - 1.1 GHz, open timer
+     - router tool's timer
+     - 1.2 GHz, open timer
+     - router tool's timer
+   * - bank 0, low, high
+     - 5.47, 9.34
+     - 5.46, 9.30
+     - 9.58, 15.12
+     - 5.60, 9.04
+   * - bank 1, low, high
+     - 11.00, 11.04
+     - 5.36, 6.52
+     - 11.56, 9.38
+     - 5.42, 9.26
+   * - bank 2, low, high
+     - 21.43, 12.10
+     - 14.11, 7.31
+     - 12.43, 12.27
+     - 12.42, 6.10
+   * - bank 3, low, high
+     - 6.38, **4.32**
+     - 6.08, **5.33**
+     - 23.54, 11.40
+     - 18.01, 5.55
+   * - tag half 0, 1
+     - 11.06, 9.70
+     - 11.08, 9.74
+     - 6.24, 11.08
+     - 6.22, 10.27
+
+Over the 11,708 registers of the 1.1 GHz grade the router tool's timer reads on average 0.02 ps less, at most
+8.5 ps less (a request queue entry's ``entry_half``) and at most 0.17 ps more, and the 12 worst registers agree
+within 0.08 ps. The 1.2 GHz grade gives the same picture (at most 9.4 ps less and 0.13 ps more). So the router
+tool's timer is the more cautious one everywhere but at one net. On bank 3's high macro it reads the macro's clock
+0.77 ps early: its ``BUFx4`` clock buffer, loaded with 25.3 fF through a wire of 0.33 fF, gives a slew of
+40.8 ps where the open timer gives 42.5 ps, while the nine other macro buffers, with the same load, agree within
+0.1 ps. With the capture clock early, hold reads 1.0 ps better. Libraries, parasitics and the loaded corners are
+the same in both readings, so the difference lies in the two timers' delay calculation on that net. The open
+timer's other delay calculators give the same 42.5 ps.
+
+The ECO stage's 5 ps hold margin therefore covers the timers' difference on registers, by 0.17 ps to spare, but not
+on this one macro clock net. The release's layouts are not changed for it. A later layout can give the stage's
+hold repair 1 ps more margin on SRAM inputs, where the readings part.

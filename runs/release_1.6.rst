@@ -502,10 +502,10 @@ What failed or went unchecked
 - The strict hot-spot comparison of both grades, as above: 0.7 ps of hold and 1.6 ps of shift setup at FF in the
   1.1 GHz grade, 0.5 ps of hold at SS and 0.6 ps at TT in the 1.2 GHz grade (``signoff/pending``).
 - The 1.1 GHz grade's hold at FF, +4.3 ps, is below the ECO stage's 5 ps aim, on a fill-path write into a bank
-  macro where the stage's own timing reads 0.9 ps more than sign-off. OpenSTA with both corners loaded and each
-  corner's SPEF read by ``read_spef -corner`` reads this path at +4.321 ps on the views' netlist and parasitics of
-  7d4161e's clean checkout, as sign-off does, with the macro's 50 ps hold and 7.5 ps of reconvergence credit. The
-  gap therefore does not come from timing two corners in one session, and was not traced further.
+  macro where the stage read 5.2 ps. ``make timer-correlation`` traced the difference to the two timers' delay
+  calculation on that macro's clock buffer net, with the same libraries, parasitics and corner in both
+  (``runs/correlation.rst``). Elsewhere the stage's timer reads at most 0.17 ps more than sign-off's, and up to
+  8.5 ps less.
 - The first layouts of release 1.6 (172b313, then f32e834) were signed off in both grades and replaced, as
   described above. In 172b313's and f32e834's clean-checkout runs the 1.1 GHz grade's first full sign-off run was
   killed by the kernel for want of memory while other runs went beside it, and was run again on the same layout.
