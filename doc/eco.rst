@@ -112,9 +112,10 @@ cell or pin it connects to and the longest of them. A cell that finds no free sp
 ``ECO_AVOID_SPARES`` lists spares by name that the mapping leaves out. It serves a spare whose pins the router
 cannot reach clean among the held wires. When no router seed routes clean, ``eco-layout`` names the spares
 that every net of a violation connects to (``eco/violation_spares.py``), and the stage is run again with them
-left out. For example, on the 1.2 GHz grade's layout with the control floor every seed ended with the same
-three M2 spacing violations between the input and the output of ``spare_19_nand2_0``, and the run with
-``ECO_AVOID_SPARES=spare_19_nand2_0`` routed clean at the first seed (``runs/eco_qualification.rst``).
+left out. For example, on the 1.2 GHz grade's first layout with the control floor (f32e834) every seed ended
+with the same three M2 spacing violations between the input and the output of ``spare_19_nand2_0``, and the run
+with ``ECO_AVOID_SPARES=spare_19_nand2_0`` routed clean at the first seed. On the release layout the router reaches
+that spare clean, so nothing is left out there (``runs/eco_qualification.rst``).
 
 Layout
 ------
@@ -307,7 +308,8 @@ Example: the test change
 
 ``tests/cases/eco_test_change`` adds a sticky tag-error flag to the register block, read as CTRL bit 2.
 Its patch holds one new register and 22 gates between 24 cut points and the D pin of
-``u_reg_block.result_data[2]``.
+``u_reg_block.result_data[2]``. On the release 1.6 layouts, in a clean checkout of the release commit
+(``runs/eco_qualification.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -317,25 +319,30 @@ Its patch holds one new register and 22 gates between 24 cut points and the D pi
      - 1.2 GHz grade
    * - spares taken, clusters
      - 23 in 5 clusters
-     - 24 in 7 clusters
+     - 24 in 6 clusters
    * - longest connection of a spare
      - 39.0 um
-     - 118.2 um, between two groups of cut points
+     - 124.8 um, between two groups of cut points
    * - nets routed again (new, released)
      - 53 (22, 31)
-     - 55 (23, 32)
+     - 54 (23, 31)
    * - new wire, M2 to M7
-     - 1,171 um
-     - 1,000 um
+     - 1,185 um
+     - 1,029 um
    * - router violations
      - 0 at the first seed
-     - 0 at the first seed, with ``ECO_AVOID_SPARES=spare_19_nand2_0`` (3 at every seed without)
+     - 0 at the first seed
    * - worst setup through the changed pins at SS, before and after
-     - 91.5 and 57.7 ps
-     - 87.9 and 46.6 ps
+     - 102.4 and 82.0 ps
+     - 81.0 and 44.2 ps
+   * - worst setup of the whole tile at SS, released and after
+     - +42.8 and +42.8 ps
+     - +34.9 and +33.3 ps
    * - changed RTL to GDS
-     - about 3 minutes, two thirds of it the netlist half's proofs
-     - about 3 minutes
+     - 2.6 minutes, most of it the netlist half's proofs
+     - 3.1 minutes
 
+On the floor layouts of f32e834 the 1.2 GHz grade's router ended with 3 violations at every seed around
+``spare_19_nand2_0``, which ``ECO_AVOID_SPARES`` then left out.
 On the release 1.6 candidate layouts without the control floor the same change left +17.5 and +17.7 ps, below
 the margin, which is why the floor exists (``runs/control_floor.rst``).

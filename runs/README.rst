@@ -509,3 +509,30 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 209
      - 0
      - 9,550 (cells)
+   * - ``eco_qualification``, test change on the 1.1 GHz release layout
+     - 7d4161e, clean checkout
+     - ECO sign-off, views, flat top, frozen and stage bad cases
+     - +42.8 (SS)
+     - 0
+     - +4.3 (FF)
+     - 
+     - 0
+     - 
+   * - ``eco_qualification``, test change on the 1.2 GHz release layout
+     - 7d4161e, clean checkout, no spare left out
+     - the same
+     - +33.3 (SS)
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 
+   * - ``correlation``, hold at FF in both timers, both grades
+     - 3e8b86d scripts on the final DEFs and parasitics of 7d4161e's clean checkout
+     - ``make timer-correlation``
+     - 
+     - 
+     - +4.32 and +5.33 (1.1 GHz, sign-off's and the router tool's timer)
+     - 
+     - 
+     - 

@@ -6,13 +6,134 @@ tag-error flag in the register block that software reads as ``CTRL`` bit 2 (its 
 It needs one new flop and changes the D input of one register, ``u_reg_block.result_data[2]``. It ran three times on
 each grade: first on the layouts of commit 172b313, where it ended below the 20 ps margin, then on the layouts of
 f32e834 with the setup floor on the control groups that this result called for (``runs/control_floor.rst``), and
-last on the release's layouts of 026ace1, whose hot-spot strap (``runs/ir_share.rst``) changed the routing and the
-repairs after the tree.
+then on the release's layouts of 026ace1, whose hot-spot strap (``runs/ir_share.rst``) changed the routing and the
+repairs after the tree. Last, the stage ran in a clean checkout of the release commit 7d4161e, on the layouts of
+that checkout's sign-off runs.
 
 .. code-block:: sh
 
    make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch
-   make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch GRADE=1200 ECO_AVOID_SPARES=spare_19_nand2_0
+   make eco ECO=test_change ECO_PATCH=tests/cases/eco_test_change/change.patch GRADE=1200
+
+Runs in a clean checkout of release 1.6
+---------------------------------------
+
+The stage ran in the clean clone of 7d4161e whose ``make signoff`` and ``make signoff-1200`` gave the release's
+figures, into its empty ``build/eco/test_change`` and ``build/grade_1200/eco/test_change``, one grade after the
+other. The steps of ``make eco`` ran one by one, from ``eco-netlist`` to ``eco-checks-bad``, each with make told
+(``-o``) to take the released netlist and DEF as they are, so that no date check could start the layout flow again
+in the release's folder. The 1.2 GHz grade
+ran with no spare left out: on the release layout the mapping takes ``spare_19_nand2_0``, which the floor
+layout's router could not reach clean, and the route was clean at the first seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - patch cells
+     - 2 INVx2, 8 NAND2x2, 10 NOR2x2, 2 OAI22x1, 1 SDFHx1
+     - 3 INVx2, 10 NAND2x2, 8 NOR2x2, 2 OAI22x1, 1 SDFHx1
+   * - clusters used
+     - 5 (09, 12, 36, 37, 46)
+     - 6 (08, 14, 19, 45, 48, 52)
+   * - longest connection of a spare, summed distance
+     - 39.0 um, 743.9 um
+     - 124.8 um, 588.7 um
+   * - what the mapping could not place
+     - nothing
+     - nothing
+   * - nets rerouted (of them new)
+     - 53 (22)
+     - 54 (23)
+   * - new wire by layer
+     - M2 24, M3 33, M4 167, M5 588, M6 166, M7 208 um
+     - M2 34, M3 48, M4 164, M5 372, M6 268, M7 144 um
+   * - router violations
+     - 0 at the first seed
+     - 0 at the first seed
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - changed RTL to GDS
+     - 2.6 minutes: netlist half 96 s, mapping 3 s, layout 56 s
+     - 3.1 minutes: netlist half 117 s, mapping 3 s, layout 65 s
+   * - sign-off run, then ``eco-slack``
+     - 11.2 minutes, then about 5.5 minutes
+     - 13.4 minutes, then 6.2 minutes
+
+.. code-block:: text
+
+   1.1 GHz:  PASS structure, equiv, electrical, slack, frozen, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change (not signed off): 10 passed
+             figures: wire_length_um=8.3972e+05 period_ns=0.909 setup_slack_ns=0.042788 hold_slack_ns=0.004324
+   1.2 GHz:  PASS structure, equiv, electrical, slack, frozen, lvs, routing, rtl, drc, ir
+             SIGNOFF PARTIAL eco_test_change_1200 (not signed off): 10 passed
+             figures: wire_length_um=8.256e+05 period_ns=0.833 setup_slack_ns=0.033311 hold_slack_ns=0.004964
+
+The 1.1 GHz result's DEF is byte for byte the working build's of the runs below, and its slack table is the same
+line for line. The 1.2 GHz result differs from the runs below in one spare and ends at +33.3 ps of setup at SS
+against +33.2 ps with the spare left out. A run of the working build without the spare left out
+(``ECO=test_change_spare19``) gave the same DEF but for the ECO's name in the new nets. The changed pins, worst
+over 49 pins, read as in the runs below:
+
+.. code-block:: text
+
+   1.1 GHz  SS: setup 102.4 -> 82.0 ps, hold 37.7 -> 54.8 ps
+            TT: setup 334.5 -> 319.8 ps, hold 20.8 -> 35.7 ps
+            FF: setup 466.8 -> 453.3 ps, hold 12.8 -> 22.9 ps
+   1.2 GHz  SS: setup 81.0 -> 44.2 ps, hold 37.5 -> 55.8 ps
+            TT: setup 289.0 -> 263.2 ps, hold 20.8 -> 36.3 ps
+            FF: setup 403.7 -> 383.9 ps, hold 13.3 -> 23.5 ps
+
+``make eco-frozen-bad`` failed the frozen check on one moved base cell in both grades:
+
+.. code-block:: text
+
+   1.1 GHz  fail base_layers: 2 changes: _055399_ (INVx4_ASAP7_75t_SL gone from 11.772 71.82 R0), _055399_ (INVx4_ASAP7_75t_SL new at 11.826 71.82 R0)
+   1.2 GHz  fail base_layers: 2 changes: _055590_ (INVx1_ASAP7_75t_SL gone from 112.05 2.7 MY), _055590_ (INVx1_ASAP7_75t_SL new at 112.104 2.7 MY)
+
+``make eco-checks-bad`` rejected the bad cases of the mapping, the layout comparison and the GDS comparison in both
+grades. ``make eco-views`` (12.2 and 13.7 minutes) passed its checks: 5 models of 3,606 arcs each with none
+optimistic, the models' two-copy top and its seam, the abstract against the GDS, the pins against release 1.4,
+the M7 reservation, and the spare check with the used spares listed. At 7d4161e that target does not yet time
+the two-copy top flat, so ``make top-two-copies-flat`` ran after it with the variables that later commits' ``eco-views``
+gives it, and passed in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - 1.1 GHz, flat
+     - models
+     - 1.2 GHz, flat
+     - models
+   * - setup at SS, ports
+     - +42.93
+     - +42.4
+     - +33.31
+     - +33.1
+   * - hold at SS, ports
+     - +17.37
+     - +16.8
+     - +8.23
+     - +7.7
+   * - hold at FF, ports
+     - +6.06
+     - +5.3
+     - +4.96
+     - +4.8
+   * - hold at FF, scan links
+     - +56.61
+     - +55.3
+     - +52.76
+     - +52.2
+   * - setup at SS and hold at FF inside a copy
+     - +42.79, +4.32
+     - 
+     - +44.11, +5.37
+     - 
 
 Runs on the release layouts
 ---------------------------
@@ -324,8 +445,9 @@ What failed or went unchecked
   45 ps at 909 ps left +13.5 ps (``runs/control_floor.rst``). The floor now rests on one change, and a change whose
   cut nets feed registers outside the floored groups keeps only the margin and the recovery's 10 ps.
 - The 1.2 GHz grade needed a spare left out by hand after its first route on the floor layout, and its first run on
-  172b313's layout failed equivalence before the mapping's fix. On the release layouts the same spare was left
-  out again without trying it first, so whether the new routing reaches its pins clean is not known.
-- The release runs started from the working build's databases, whose final DEFs match the clean-checkout release
-  runs byte for byte. The ECO stage was not run in a clean checkout.
+  172b313's layout failed equivalence before the mapping's fix. On the release layout the router reaches that
+  spare clean, so the clean-checkout run leaves nothing out. Whether a spare's pins can be reached among the held
+  wires is known only after the route.
+- In the clean checkout the steps of ``make eco`` ran one at a time, and the flat two-copy top of the ECO results
+  ran by hand after ``eco-views``, since the release commit's ``eco-views`` does not include it.
 - The ECO runs are no CI check, and no bench ran on the changed function.

@@ -496,6 +496,12 @@ minutes after the 1.1 GHz grade.
    figures: ... cell_area_um2=9550.3 wire_length_um=8.252e+05 power_mw=62.277 period_ns=0.833 setup_slack_ns=0.034892 hold_slack_ns=0.005367
    two copies flat: pass, 4 modes and corners
 
+In the same clean clone the ECO stage then ran the test change on both grades' release layouts, one grade after
+the other (``runs/eco_qualification.rst``). Both ECO sign-off runs passed their 10 checks, at +42.8 ps of setup at
+SS and +4.3 ps of hold at FF in the 1.1 GHz grade and +33.3 and +5.0 ps in the 1.2 GHz grade, and the views, the
+flat two-copy top, the frozen check's bad case and the stage's own bad cases passed in both. The 1.2 GHz grade's
+ECO no longer leaves a spare out.
+
 What failed or went unchecked
 -----------------------------
 
@@ -516,7 +522,7 @@ What failed or went unchecked
 - The views of 026ace1's clean checkout held models 0.5 ps optimistic on the two-copy top's setup at FF in the
   1.1 GHz grade, which the flat top found and 7d4161e removed (``runs/views.rst``). The flat top has no wire, tree
   or grid of its own, so each scan link joins its two port nets at one node, and it runs at SS and FF only, as the
-  models' top does. The ECO qualification's sign-off runs were not repeated at 7d4161e, since no check of theirs
-  reads the views, but its views were rebuilt and checked at be947de (``runs/eco_qualification.rst``).
+  models' top does. The ECO qualification ran again in the clean checkout of 7d4161e, on both grades, and passed
+  its sign-off runs, views and bad cases (``runs/eco_qualification.rst``).
 - The floor's groups are the plan's four and the register block. The layouts with the 45 ps floor in the 1.1 GHz
   grade were checked with slack, electrical and power only, and replaced (``runs/control_floor.rst``).
