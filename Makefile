@@ -55,7 +55,7 @@ include scripts/power.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/eco_layout.mk
-include flow/correlation.mk
+include scripts/correlation.mk
 
 # Layout results
 # The flow leaves its databases under FLOW_RESULTS. The sign-off tools read DEF, so the placed and

@@ -113,7 +113,7 @@ Release 1.6's 1.1 GHz layout ends hold at FF at +4.3 ps in sign-off, on the fill
 ``u_fill_path.g_slot_data[2].data[162]`` into bank 3's high macro (``wd_in[34]``), where the ECO stage had read
 5.2 ps and so left the path alone. ``make timer-correlation`` times every register's D and SI pin and every
 SRAM input at one corner in both timers, on the final DEF with the parasitics and sequential-cell libraries of the
-grade's sign-off run and only that corner's libraries loaded (``flow/hold_ends.tcl``,
+grade's sign-off run and only that corner's libraries loaded (``scripts/hold_ends.tcl``,
 ``scripts/compare_timers.py``). It ran on the final DEFs of 7d4161e with the parasitics of that commit's
 clean-checkout sign-off runs, whose inputs name the same DEFs. Worst hold into each macro at FF (ps):
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold slack of the router tool's timer beside sign-off's open timer, from two runs of flow/hold_ends.tcl."""
+"""Hold slack of the router tool's timer beside sign-off's open timer, from two runs of scripts/hold_ends.tcl."""
 
 import argparse
 import csv

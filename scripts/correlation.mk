@@ -17,8 +17,8 @@ timer-correlation:
 	  sys.exit(0 if digest == [sys.argv[2]] else "timer-correlation: the sign-off run was made on another DEF")' \
 	  $(CORR_SIGNOFF)/report.json $$(sha256sum $(BUILD)/final/$(TOP).def | cut -d' ' -f1)
 	mkdir -p $(CORR_DIR)
-	$(CORR_ENV) CORR_OUT=$(CORR_DIR)/router.tsv $(PNR_CMD) flow/hold_ends.tcl > $(CORR_DIR)/router.log 2>&1 \
+	$(CORR_ENV) CORR_OUT=$(CORR_DIR)/router.tsv $(PNR_CMD) scripts/hold_ends.tcl > $(CORR_DIR)/router.log 2>&1 \
 	  || { tail -5 $(CORR_DIR)/router.log; exit 1; }
-	$(CORR_ENV) CORR_OUT=$(CORR_DIR)/open.tsv $(CORR_OPEN_TIMER) flow/hold_ends.tcl > $(CORR_DIR)/open.log 2>&1 \
+	$(CORR_ENV) CORR_OUT=$(CORR_DIR)/open.tsv $(CORR_OPEN_TIMER) scripts/hold_ends.tcl > $(CORR_DIR)/open.log 2>&1 \
 	  || { tail -5 $(CORR_DIR)/open.log; exit 1; }
 	python3 scripts/compare_timers.py $(CORR_DIR)/router.tsv $(CORR_DIR)/open.tsv --out $(CORR_DIR)/compare.txt
