@@ -9,6 +9,10 @@ export SYNTH_EXE EQUIV_EXE
 TOOL_THREADS ?= 8
 export TOOL_THREADS
 
+# The layout flow's install, which also holds the platform's libraries
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # Slow-corner Liberty, in the order synthesis reads it
 # LVT comes first, so it sets the units and gives the flops. SLVT adds faster logic, and macros come last.
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
