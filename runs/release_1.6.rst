@@ -502,6 +502,13 @@ SS and +4.3 ps of hold at FF in the 1.1 GHz grade and +33.3 and +5.0 ps in the 1
 flat two-copy top, the frozen check's bad case and the stage's own bad cases passed in both. The 1.2 GHz grade's
 ECO no longer leaves a spare out.
 
+At 264a9ca ``bash .ci/run`` ran in a clean clone from a shell whose environment held only ``PATH`` and an empty
+``HOME``, and stopped at its first step: the system's Python refuses ``pip install`` into its own environment.
+With matplotlib taken from apt (1ad995d) it stopped at synthesis, which found no libraries without the flow's
+install path in the environment. With that path's default in the make include (55c9659) the same run passed
+(``ci: 11 passed, 0 failed``, 8 minutes), and so did a run from the usual environment with an empty ``HOME``
+(9.5 minutes). No layout or sign-off input changed.
+
 What failed or went unchecked
 -----------------------------
 
