@@ -22,7 +22,9 @@ The stage ran in the clean clone of 7d4161e whose ``make signoff`` and ``make si
 figures, into its empty ``build/eco/test_change`` and ``build/grade_1200/eco/test_change``, one grade after the
 other. The steps of ``make eco`` ran one by one, from ``eco-netlist`` to ``eco-checks-bad``, each with make told
 (``-o``) to take the released netlist and DEF as they are, so that no date check could start the layout flow again
-in the release's folder. The 1.2 GHz grade
+in the release's folder. Afterwards the 1.1 GHz grade's result was moved aside and ``make eco`` ran whole, as the
+command above gives it, into an empty ``build/eco/test_change``: it passed every step in 40 minutes, left the
+released synthesis, database and DEF untouched, and gave the same DEF and slack table. The 1.2 GHz grade
 ran with no spare left out: on the release layout the mapping takes ``spare_19_nand2_0``, which the floor
 layout's router could not reach clean, and the route was clean at the first seed.
 
@@ -448,6 +450,6 @@ What failed or went unchecked
   172b313's layout failed equivalence before the mapping's fix. On the release layout the router reaches that
   spare clean, so the clean-checkout run leaves nothing out. Whether a spare's pins can be reached among the held
   wires is known only after the route.
-- In the clean checkout the steps of ``make eco`` ran one at a time, and the flat two-copy top of the ECO results
-  ran by hand after ``eco-views``, since the release commit's ``eco-views`` does not include it.
+- In the clean checkout the flat two-copy top of the ECO results ran by hand after ``eco-views``, since the release
+  commit's ``eco-views`` does not include it. ``make eco`` ran whole there for the 1.1 GHz grade only.
 - The ECO runs are no CI check, and no bench ran on the changed function.
