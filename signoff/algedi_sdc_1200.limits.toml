@@ -14,7 +14,10 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# The power virus is the window between the two figures that its run prints, not the preload and checks around it.
 workload = "test=power_virus"
+from_ns = "power_virus_start_ns"
+to_ns = "power_virus_end_ns"
 
 # Clocks: functional mode, core_clk at 1.2 GHz
 [[timing.clock]]
