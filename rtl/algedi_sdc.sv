@@ -158,6 +158,7 @@ module algedi_sdc #(
   logic [3:0][1:0][5:0]  pick_wave;
   logic [3:0][1:0]       pick_counted;
   logic [3:0][1:0][3:0]  pick_wait_entry;
+  logic [3:0][1:0]       pick_owner;
   logic [3:0][1:0]       grant;
 
   // outcomes
@@ -165,6 +166,8 @@ module algedi_sdc #(
   logic [1:0][1:0]       outcome_kind;
   logic [1:0][3:0]       outcome_entry;
   logic [15:0]           wake;
+  logic [3:0]            token;
+  logic [3:0]            starved;
 
   // grant registers
   logic [1:0]            lookup_valid;
@@ -185,6 +188,7 @@ module algedi_sdc #(
   logic [1:0][3:0][5:0]  member_wave;
   logic [1:0][3:0]       member_counted;
   logic [1:0][3:0][3:0]  member_wait_entry;
+  logic [1:0][3:0]       member_owner;
 
   // tag pipelines toward the miss table
   logic [1:0][41:0]      read_line;
@@ -197,6 +201,7 @@ module algedi_sdc #(
   logic [1:0][3:0][3:0]  compare_index;
   logic [1:0][3:0]       compare_counted;
   logic [1:0][3:0][3:0]  compare_wait_entry;
+  logic [1:0][3:0]       compare_owner;
   logic [1:0][3:0][1:0]  credit_return;
   logic [1:0][2:0]       hit_count;
   logic [1:0][2:0]       error_count;
@@ -277,12 +282,15 @@ module algedi_sdc #(
     .pick_wave(pick_wave[0]),
     .pick_counted(pick_counted[0]),
     .pick_wait_entry(pick_wait_entry[0]),
+    .pick_owner(pick_owner[0]),
     .grant(grant[0]),
     .outcome_valid(outcome_valid[0]),
     .outcome_index({compare_index[1][0], compare_index[0][0]}),
     .outcome_kind(outcome_kind),
     .outcome_entry(outcome_entry),
-    .wake(wake)
+    .wake(wake),
+    .token(token[0]),
+    .starved(starved[0])
   );
 
   sdc_request_queue #(
@@ -311,12 +319,15 @@ module algedi_sdc #(
     .pick_wave(pick_wave[1]),
     .pick_counted(pick_counted[1]),
     .pick_wait_entry(pick_wait_entry[1]),
+    .pick_owner(pick_owner[1]),
     .grant(grant[1]),
     .outcome_valid(outcome_valid[1]),
     .outcome_index({compare_index[1][1], compare_index[0][1]}),
     .outcome_kind(outcome_kind),
     .outcome_entry(outcome_entry),
-    .wake(wake)
+    .wake(wake),
+    .token(token[1]),
+    .starved(starved[1])
   );
 
   sdc_request_queue #(
@@ -345,12 +356,15 @@ module algedi_sdc #(
     .pick_wave(pick_wave[2]),
     .pick_counted(pick_counted[2]),
     .pick_wait_entry(pick_wait_entry[2]),
+    .pick_owner(pick_owner[2]),
     .grant(grant[2]),
     .outcome_valid(outcome_valid[2]),
     .outcome_index({compare_index[1][2], compare_index[0][2]}),
     .outcome_kind(outcome_kind),
     .outcome_entry(outcome_entry),
-    .wake(wake)
+    .wake(wake),
+    .token(token[2]),
+    .starved(starved[2])
   );
 
   sdc_request_queue #(
@@ -379,12 +393,15 @@ module algedi_sdc #(
     .pick_wave(pick_wave[3]),
     .pick_counted(pick_counted[3]),
     .pick_wait_entry(pick_wait_entry[3]),
+    .pick_owner(pick_owner[3]),
     .grant(grant[3]),
     .outcome_valid(outcome_valid[3]),
     .outcome_index({compare_index[1][3], compare_index[0][3]}),
     .outcome_kind(outcome_kind),
     .outcome_entry(outcome_entry),
-    .wake(wake)
+    .wake(wake),
+    .token(token[3]),
+    .starved(starved[3])
   );
 
   sdc_arbiter u_arbiter (
@@ -405,6 +422,7 @@ module algedi_sdc #(
     .pick_wave(pick_wave),
     .pick_counted(pick_counted),
     .pick_wait_entry(pick_wait_entry),
+    .pick_owner(pick_owner),
     .grant(grant),
     .credit_return(credit_return),
     .fill_bank_request(fill_bank_request),
@@ -432,7 +450,8 @@ module algedi_sdc #(
     .member_dest(member_dest),
     .member_wave(member_wave),
     .member_counted(member_counted),
-    .member_wait_entry(member_wait_entry)
+    .member_wait_entry(member_wait_entry),
+    .member_owner(member_owner)
   );
 
   sdc_tag_pipeline u_tag_pipe_0 (
@@ -459,6 +478,7 @@ module algedi_sdc #(
     .member_wave(member_wave[0]),
     .member_counted(member_counted[0]),
     .member_wait_entry(member_wait_entry[0]),
+    .member_owner(member_owner[0]),
     .read_line(read_line[0]),
     .read_valid_ways(read_valid_ways[0]),
     .read_lru(read_lru[0]),
@@ -469,6 +489,7 @@ module algedi_sdc #(
     .compare_index(compare_index[0]),
     .compare_counted(compare_counted[0]),
     .compare_wait_entry(compare_wait_entry[0]),
+    .compare_owner(compare_owner[0]),
     .credit_return(credit_return[0]),
     .hit_count(hit_count[0]),
     .error_count(error_count[0]),
@@ -520,6 +541,7 @@ module algedi_sdc #(
     .member_wave(member_wave[1]),
     .member_counted(member_counted[1]),
     .member_wait_entry(member_wait_entry[1]),
+    .member_owner(member_owner[1]),
     .read_line(read_line[1]),
     .read_valid_ways(read_valid_ways[1]),
     .read_lru(read_lru[1]),
@@ -530,6 +552,7 @@ module algedi_sdc #(
     .compare_index(compare_index[1]),
     .compare_counted(compare_counted[1]),
     .compare_wait_entry(compare_wait_entry[1]),
+    .compare_owner(compare_owner[1]),
     .credit_return(credit_return[1]),
     .hit_count(hit_count[1]),
     .error_count(error_count[1]),
@@ -571,6 +594,7 @@ module algedi_sdc #(
     .compare_member(compare_member),
     .compare_counted(compare_counted),
     .compare_wait_entry(compare_wait_entry),
+    .compare_owner(compare_owner),
     .hit_count(hit_count),
     .error_count(error_count),
     .outcome_valid(outcome_valid),
@@ -587,6 +611,8 @@ module algedi_sdc #(
     .install_valid(install_valid),
     .install_entry(install_entry),
     .wake(wake),
+    .token(token),
+    .starved(starved),
     .l2_req_valid(l2_req_valid),
     .l2_req_addr(l2_req_addr),
     .l2_req_id(l2_req_id),

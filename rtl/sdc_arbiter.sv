@@ -25,6 +25,7 @@ module sdc_arbiter (
   input  logic [3:0][1:0][5:0]  pick_wave,
   input  logic [3:0][1:0]       pick_counted,
   input  logic [3:0][1:0][3:0]  pick_wait_entry,
+  input  logic [3:0][1:0]       pick_owner,
   output logic [3:0][1:0]       grant,
 
   input  logic [1:0][3:0][1:0]  credit_return,
@@ -55,7 +56,8 @@ module sdc_arbiter (
   output logic [1:0][3:0][7:0]  member_dest,
   output logic [1:0][3:0][5:0]  member_wave,
   output logic [1:0][3:0]       member_counted,
-  output logic [1:0][3:0][3:0]  member_wait_entry
+  output logic [1:0][3:0][3:0]  member_wait_entry,
+  output logic [1:0][3:0]       member_owner
 );
 
   // state
@@ -459,6 +461,7 @@ module sdc_arbiter (
         member_wave[h][c] <= pick_wave[c][h];
         member_counted[h][c] <= pick_counted[c][h];
         member_wait_entry[h][c] <= pick_wait_entry[c][h];
+        member_owner[h][c] <= pick_owner[c][h];
       end
     end
   end

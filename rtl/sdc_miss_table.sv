@@ -1,10 +1,12 @@
 // Miss table: sixteen outstanding line requests to the L2.
 //
-// While a lookup is at the tag read stage we match its line against the entries and choose a free entry, a victim
-// way and an entry to wait on, all from registers, and hold the result beside the compare register. In the cycle
-// after the compare the outcome of a miss is decided from those registers: join a matching entry, allocate one, or
-// wait on a named entry. An entry wakes its waiters after its tag write, stays matchable two more cycles, and is
-// freed once every waiter has passed the compare again. Invalidate commands walk the valid bits and mark entries.
+// While a lookup is at the tag read stage we match its line against the entries and choose a free entry and a victim
+// way, all from registers, and hold the result beside the compare register. In the cycle after the compare the
+// outcome of a miss is decided from those registers: join a matching entry, allocate one, or park when there is no
+// free entry or way. An entry wakes its waiters after its tag write, stays matchable two more cycles, and is freed
+// once every waiter has passed the compare again. While any load is parked, only the oldest parked load of the core
+// that holds the allocation token may allocate, and the token moves round robin over the cores with parked loads
+// each time its owner is served. Invalidate commands walk the valid bits and mark entries.
 module sdc_miss_table (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -21,6 +23,7 @@ module sdc_miss_table (
   input  logic [1:0][3:0]       compare_member,
   input  logic [1:0][3:0]       compare_counted,
   input  logic [1:0][3:0][3:0]  compare_wait_entry,
+  input  logic [1:0][3:0]       compare_owner,
   input  logic [1:0][2:0]       hit_count,
   input  logic [1:0][2:0]       error_count,
 
@@ -38,6 +41,8 @@ module sdc_miss_table (
   input  logic [1:0]            install_valid,
   input  logic [1:0][3:0]       install_entry,
   output logic [15:0]           wake,
+  output logic [3:0]            token,
+  input  logic [3:0]            starved,
 
   output logic                  l2_req_valid,
   output logic [41:0]           l2_req_addr,
@@ -61,6 +66,7 @@ module sdc_miss_table (
   localparam logic [1:0] OUTCOME_HIT = 2'd0;
   localparam logic [1:0] OUTCOME_WAIT = 2'd1;
   localparam logic [1:0] OUTCOME_REPLAY = 2'd2;
+  localparam logic [1:0] OUTCOME_PARK = 2'd3;
 
   localparam logic [1:0] COMMAND_IDLE = 2'd0;
   localparam logic [1:0] COMMAND_WALK = 2'd1;
@@ -144,18 +150,21 @@ module sdc_miss_table (
   logic [1:0][1:0] victim_choice;
   logic [1:0]      free_ok;
   logic [1:0][3:0] free_entry;
-  logic [1:0]      named_ok;
-  logic [1:0][3:0] named_entry;
 
   // outcome of the compared lookups
   logic [1:0] allocate;
+  logic [1:0] owner_lookup;
+  logic       token_active;
+
+  assign token_active = |starved;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic miss;
 
       miss = compare_lookup[h] & ~compare_hit[h];
-      allocate[h] = miss & ~found_match[h] & free_ok[h] & victim_ok[h];
+      owner_lookup[h] = compare_lookup[h] & |(compare_member[h] & compare_owner[h] & token);
+      allocate[h] = miss & ~found_match[h] & free_ok[h] & victim_ok[h] & (~token_active | owner_lookup[h]);
       victim_clear[h] = allocate[h];
       victim_way[h] = victim_choice[h];
 
@@ -168,11 +177,8 @@ module sdc_miss_table (
       end else if (allocate[h]) begin
         outcome_kind[h] = OUTCOME_WAIT;
         outcome_entry[h] = free_entry[h];
-      end else if (named_ok[h]) begin
-        outcome_kind[h] = OUTCOME_WAIT;
-        outcome_entry[h] = named_entry[h];
       end else begin
-        outcome_kind[h] = OUTCOME_REPLAY;
+        outcome_kind[h] = OUTCOME_PARK;
         outcome_entry[h] = '0;
       end
 
@@ -203,7 +209,6 @@ module sdc_miss_table (
     for (int h = 0; h < 2; h++) begin
       logic [15:0] match_vector;
       logic [15:0] set_vector;
-      logic [15:0] unfilled;
       logic [3:0]  reserved;
       logic [3:0]  available;
       logic [3:0]  empty;
@@ -214,7 +219,6 @@ module sdc_miss_table (
       for (int e = 0; e < 16; e++) begin
         match_vector[e] = valid[e] & ~filled_two[e] & (entry_line[e] == read_line[h]);
         set_vector[e] = valid[e] & (entry_line[e][6:0] == read_line[h][6:0]);
-        unfilled[e] = valid[e] & ~filled[e];
       end
 
       // Bypass: the previous lookup of this half allocates at this edge, which the entries do not show yet.
@@ -247,9 +251,6 @@ module sdc_miss_table (
       end else begin
         victim_choice[h] <= lowest_way(available);
       end
-
-      named_ok[h] <= |unfilled;
-      named_entry[h] <= |(unfilled & set_vector) ? lowest(unfilled & set_vector) : lowest(unfilled);
     end
   end
 
@@ -323,6 +324,41 @@ module sdc_miss_table (
 
   // wake-up, the cycle after the tag write
   assign wake = valid & filled & ~filled_one;
+
+  // Allocation token
+  // The token moves on when its owner has been served or its core has no parked load left, to the next core
+  // round robin that has one, and stays where it is while no core has a parked load.
+  logic       token_move;
+  logic [3:0] token_next;
+
+  always_comb begin
+    logic found;
+
+    token_move = ~|(starved & token);
+    for (int h = 0; h < 2; h++) begin
+      token_move = token_move | (owner_lookup[h] & outcome_kind[h] != OUTCOME_PARK);
+    end
+
+    token_next = token;
+    found = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      logic [3:0] rotated;
+
+      rotated = 4'({token, token} >> (4 - k));
+      if (!found && |(rotated & starved)) begin
+        token_next = rotated;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token <= 4'b0001;
+    end else if (token_move) begin
+      token <= token_next;
+    end
+  end
 
   // L2 request, held until taken
   // The register loads only while it is empty, so l2_req_ready reaches nothing but the valid bit and the
@@ -519,6 +555,7 @@ module sdc_miss_table (
         assert (!install_valid[h] || (valid[install_entry[h]] && !filled[install_entry[h]]));
       end
       assert (waiters_underflow == '0);
+      assert ($onehot(token));
     end
   end
 

@@ -2,8 +2,10 @@
 //
 // Every accepted load gets an entry that it keeps until it has hit. Each cycle the queue offers its oldest ready
 // entry for each tag half to the arbiter, woken entries ahead of the others. The arbiter's grant is registered here
-// and marks the entry one edge later. A granted entry waits for its lookup's outcome, which either frees it, parks it
-// on a miss-table entry until that entry's fill wakes it, or makes it ready again at once.
+// and marks the entry one edge later. A granted entry waits for its lookup's outcome, which either frees it, makes it
+// wait on its line's miss-table entry until that entry's fill wakes it, makes it ready again at once, or parks it
+// when the miss table had no entry or way for it. Parked entries sleep until this core holds the miss table's
+// allocation token, and then only the oldest of them looks up again, behind the woken entries.
 module sdc_request_queue #(
   parameter int REQ_QUEUE_DEPTH = 8
 ) (
@@ -32,6 +34,7 @@ module sdc_request_queue #(
   output logic [1:0][5:0]  pick_wave,
   output logic [1:0]       pick_counted,
   output logic [1:0][3:0]  pick_wait_entry,
+  output logic [1:0]       pick_owner,
 
   input  logic [1:0]       grant,
 
@@ -39,7 +42,9 @@ module sdc_request_queue #(
   input  logic [1:0][3:0]  outcome_index,
   input  logic [1:0][1:0]  outcome_kind,
   input  logic [1:0][3:0]  outcome_entry,
-  input  logic [15:0]      wake
+  input  logic [15:0]      wake,
+  input  logic             token,
+  output logic             starved
 );
 
   localparam int DEPTH = REQ_QUEUE_DEPTH;
@@ -51,12 +56,15 @@ module sdc_request_queue #(
 
   localparam logic [1:0] OUTCOME_HIT = 2'd0;
   localparam logic [1:0] OUTCOME_WAIT = 2'd1;
+  localparam logic [1:0] OUTCOME_PARK = 2'd3;
 
   // entry control
   logic [DEPTH-1:0][1:0] state;
   logic [DEPTH-1:0]      woken;
   logic [DEPTH-1:0]      counted;
   logic [DEPTH-1:0][3:0] wait_entry;
+  logic [DEPTH-1:0]      parked;
+  logic [DEPTH-1:0]      owner;
   logic [DEPTH-1:0][DEPTH-1:0] older;
 
   // entry payload
@@ -72,6 +80,7 @@ module sdc_request_queue #(
   logic [DEPTH-1:0]      woken_next;
   logic [DEPTH-1:0]      counted_next;
   logic [DEPTH-1:0][3:0] wait_entry_next;
+  logic [DEPTH-1:0]      parked_next;
 
   logic [DEPTH-1:0] free;
   logic [DEPTH-1:0] next_entry;
@@ -177,12 +186,14 @@ module sdc_request_queue #(
     woken_next = woken;
     counted_next = counted;
     wait_entry_next = wait_entry;
+    parked_next = parked;
 
     for (int i = 0; i < DEPTH; i++) begin
       if (allocate[i]) begin
         state_next[i] = READY;
         woken_next[i] = 1'b0;
         counted_next[i] = 1'b0;
+        parked_next[i] = 1'b0;
       end
 
       for (int h = 0; h < 2; h++) begin
@@ -193,6 +204,7 @@ module sdc_request_queue #(
         if (outcome_valid[h] && outcome_index[h] == 4'(i)) begin
           woken_next[i] = 1'b1;
           counted_next[i] = 1'b0;
+          parked_next[i] = 1'b0;
           if (outcome_kind[h] == OUTCOME_HIT) begin
             state_next[i] = FREE;
           end else if (outcome_kind[h] == OUTCOME_WAIT) begin
@@ -201,16 +213,38 @@ module sdc_request_queue #(
             woken_next[i] = wake[outcome_entry[h]];
             counted_next[i] = 1'b1;
             wait_entry_next[i] = outcome_entry[h];
+          end else if (outcome_kind[h] == OUTCOME_PARK) begin
+            state_next[i] = WAIT;
+            woken_next[i] = 1'b0;
+            parked_next[i] = 1'b1;
           end else begin
             state_next[i] = READY;
           end
         end
       end
 
-      if (state[i] == WAIT && wake[wait_entry[i]]) begin
+      if (state[i] == WAIT && !parked[i] && wake[wait_entry[i]]) begin
         state_next[i] = READY;
         woken_next[i] = 1'b1;
       end
+
+      // The owner is not woken, so it never goes ahead of the waiters whose lookups free what it needs.
+      if (state[i] == WAIT && owner[i]) begin
+        state_next[i] = READY;
+      end
+    end
+  end
+
+  // Token owner: the oldest parked entry, while this core holds the token
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic parked_older;
+
+      parked_older = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        parked_older = parked_older | (parked[j] & older[j][i]);
+      end
+      owner[i] = token & parked[i] & ~parked_older;
     end
   end
 
@@ -230,9 +264,13 @@ module sdc_request_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= '0;
+      parked <= '0;
+      starved <= 1'b0;
       req_ready <= 1'b0;
     end else begin
       state <= state_next;
+      parked <= parked_next;
+      starved <= |parked;
       req_ready <= |free_next;
     end
   end
@@ -316,6 +354,7 @@ module sdc_request_queue #(
       logic [5:0]  select_wave;
       logic        select_counted;
       logic [3:0]  select_wait_entry;
+      logic        select_owner;
 
       index = '0;
       select_line = '0;
@@ -326,6 +365,7 @@ module sdc_request_queue #(
       select_wave = '0;
       select_counted = 1'b0;
       select_wait_entry = '0;
+      select_owner = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
         if (select[h][i]) begin
           index = index | 4'(i);
@@ -337,6 +377,7 @@ module sdc_request_queue #(
           select_wave = select_wave | wave[i];
           select_counted = select_counted | counted[i];
           select_wait_entry = select_wait_entry | wait_entry[i];
+          select_owner = select_owner | owner[i];
         end
       end
 
@@ -350,6 +391,7 @@ module sdc_request_queue #(
       pick_wave[h] <= select_wave;
       pick_counted[h] <= select_counted;
       pick_wait_entry[h] <= select_wait_entry;
+      pick_owner[h] <= select_owner;
     end
   end
 
@@ -362,6 +404,7 @@ module sdc_request_queue #(
         assert (!outcome_valid[h] || state[outcome_index[h]] == FLIGHT);
       end
       assert (!accepted || |free);
+      assert ($onehot0(owner));
     end
   end
 

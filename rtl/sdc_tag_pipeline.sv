@@ -30,6 +30,7 @@ module sdc_tag_pipeline (
   input  logic [3:0][5:0]       member_wave,
   input  logic [3:0]            member_counted,
   input  logic [3:0][3:0]       member_wait_entry,
+  input  logic [3:0]            member_owner,
 
   output logic [41:0]           read_line,
   output logic [3:0]            read_valid_ways,
@@ -42,6 +43,7 @@ module sdc_tag_pipeline (
   output logic [3:0][3:0]       compare_index,
   output logic [3:0]            compare_counted,
   output logic [3:0][3:0]       compare_wait_entry,
+  output logic [3:0]            compare_owner,
   output logic [3:0][1:0]       credit_return,
   output logic [2:0]            hit_count,
   output logic [2:0]            error_count,
@@ -115,6 +117,7 @@ module sdc_tag_pipeline (
   logic [3:0][5:0] read_wave;
   logic [3:0]      read_counted;
   logic [3:0][3:0] read_wait_entry;
+  logic [3:0]      read_owner;
 
   // compare stage
   logic [1:0]      compare_way;
@@ -195,6 +198,7 @@ module sdc_tag_pipeline (
     read_wave <= member_wave;
     read_counted <= member_counted;
     read_wait_entry <= member_wait_entry;
+    read_owner <= member_owner;
   end
 
   // Bypass: a lookup's victim and failing ways are cleared at the edge after its compare. The valid bits are
@@ -268,6 +272,7 @@ module sdc_tag_pipeline (
     compare_wave <= read_wave;
     compare_counted <= read_counted;
     compare_wait_entry <= read_wait_entry;
+    compare_owner <= read_owner;
   end
 
   // outcome counts and credits given back on a miss
