@@ -2483,14 +2483,12 @@ module algedi_sdc_tb;
     end
   endtask
 
-  // A half 0 miss of core 1 that finds no free miss-table entry waits on the lowest unfilled entry, here entry 1,
-  // while entry 1's own tag write lands. Fourteen held misses of tag half 1 take entries 15 to 2, line L of half 1
-  // takes entry 1 and the probe's line X of half 0 takes entry 0. Both fills are written with a bad check bit, so
-  // the probe misses again once X has filled and, with no entry free, waits on entry 1. X's beats go at edge T and
-  // T + 1, L's at T + d and T + d + 1. For small d, L is already filled at the probe's compare, so the probe waits
-  // on held entry 2 and X is requested again only after the release. On the first d on which X is requested
-  // again before the release, the probe's wait outcome lands in the very cycle in which entry 1 wakes.
-  task automatic named_wait_round(int slot, int d, line_t resident, output bit early);
+  // A half 0 miss of core 1 that finds no free miss-table entry parks while entry 1's own tag write lands. Fourteen
+  // held misses of tag half 1 take entries 15 to 2, line L of half 1 takes entry 1 and the probe's line X of half 0
+  // takes entry 0. Both fills are written with a bad check bit, so the probe misses again once X has filled. X's
+  // beats go at edge T and T + 1, L's at T + d and T + d + 1. Whatever d, the probe must take the first entry that
+  // frees (its own entry 0 or L's entry 1), so X is requested again before the held fills are released.
+  task automatic parked_miss_round(int slot, int d, line_t resident, output bit early);
     line_t  odd_line;
     line_t  probe_line;
     longint start;
@@ -2532,7 +2530,7 @@ module algedi_sdc_tb;
     wait_requests(start + 16);
     tick(10);
     if (id_of_line[odd_line] != 1 || id_of_line[probe_line] != 0)
-      fail($sformatf("named wait (entry %0d, d %0d): line L took id %0d and line X id %0d, wanted 1 and 0", slot, d,
+      fail($sformatf("parked miss (entry %0d, d %0d): line L took id %0d and line X id %0d, wanted 1 and 0", slot, d,
                      id_of_line[odd_line], id_of_line[probe_line]));
 
     // beats at T, T + 1, T + d and T + d + 1
@@ -2546,50 +2544,37 @@ module algedi_sdc_tb;
     while (forced_order.size() > 0)
       tick();
     if (beat_edge[{probe_line, 1'b1}] != start + 1 || beat_edge[{odd_line, 1'b1}] != start + d + 1)
-      fail($sformatf("named wait (entry %0d, d %0d): last beats at edges %0d and %0d, wanted %0d and %0d", slot, d,
+      fail($sformatf("parked miss (entry %0d, d %0d): last beats at edges %0d and %0d, wanted %0d and %0d", slot, d,
                      beat_edge[{probe_line, 1'b1}], beat_edge[{odd_line, 1'b1}], start + 1, start + d + 1));
     tick(80);
     early = requests_for(probe_line) >= 2;
     if (early)
-      $display("named wait, queue entry %0d, d %0d: line X requested again before the release", slot, d);
+      $display("parked miss, queue entry %0d, d %0d: line X requested again before the release", slot, d);
     else
-      $display("named wait, queue entry %0d, d %0d: line X requested again after the release", slot, d);
+      $display("parked miss, queue entry %0d, d %0d: line X requested again after the release", slot, d);
 
     // Fills written after CTRL is back at 1 are good, and each bad fill is seen by exactly one lookup.
     reg_write32(8'h04, 32'h1);
     l2_hold_all = 0;
-    settle_or_stop($sformatf("named wait (entry %0d, d %0d)", slot, d), 3000);
+    settle_or_stop($sformatf("parked miss (entry %0d, d %0d)", slot, d), 3000);
     model.tag_errors_expected += 2;
     if (requests_for(probe_line) != 2)
-      fail($sformatf("named wait (entry %0d, d %0d): line X requested %0d times, wanted 2", slot, d,
+      fail($sformatf("parked miss (entry %0d, d %0d): line X requested %0d times, wanted 2", slot, d,
                      requests_for(probe_line)));
   endtask
 
-  // The sweep of d finds the waking cycle with the probe in queue entry 0, and the other entries of core 1's queue
-  // run the d before it and that d.
-  task automatic test_named_wait_waking_entry();
+  // d runs from 2 to 7 with the probe in queue entry 0, and 4 and 5 with the probe in each other entry of core 1's
+  // queue.
+  task automatic test_parked_miss_waking_entry();
     line_t resident;
-    int    waking;
     bit    early;
     resident = make_line(64'h8F00, 42);
     load_and_wait(0, line_address(resident), 4);
-    waking = -1;
-    for (int d = 2; d <= 7; d++) begin
-      named_wait_round(0, d, resident, early);
-      if (early && waking < 0)
-        waking = d;
-      if (!early && waking >= 0)
-        fail($sformatf("named wait: X waited for the release at d %0d, after an earlier request at d %0d", d, waking));
-    end
-    if (waking <= 2) begin
-      fail($sformatf("named wait: the sweep of d did not cross the waking cycle (first early d %0d)", waking));
-      return;
-    end
-    for (int slot = 1; slot < 4; slot++)
-      for (int d = waking - 1; d <= waking; d++) begin
-        named_wait_round(slot, d, resident, early);
-        if (early != (d == waking))
-          fail($sformatf("named wait: queue entry %0d at d %0d did not match entry 0", slot, d));
+    for (int slot = 0; slot < 4; slot++)
+      for (int d = slot == 0 ? 2 : 4; d <= (slot == 0 ? 7 : 5); d++) begin
+        parked_miss_round(slot, d, resident, early);
+        if (!early)
+          fail($sformatf("parked miss: queue entry %0d at d %0d: X waited for the held fills", slot, d));
       end
     reg_expect(8'h1C);
   endtask
@@ -2821,8 +2806,8 @@ module algedi_sdc_tb;
   endtask
 
   task automatic test_directed_d();
-    run_step("named_wait_waking_entry");
-    test_named_wait_waking_entry();
+    run_step("parked_miss_waking_entry");
+    test_parked_miss_waking_entry();
     run_step("waits_beside_streams");
     test_waits_beside_streams();
     run_step("wide_loads_two_credits");
