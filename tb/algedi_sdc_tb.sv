@@ -209,6 +209,13 @@ module algedi_sdc_tb;
   bit [4:0]  pending_log[4][$];
   longint    window_dwords;
   bit        window_open;
+  longint    window_accepts;
+  longint    window_requests;
+  longint    window_fill_beats;
+  longint    window_beats;
+  longint    window_toggles;
+  longint    window_flat_beats;
+  longint    window_fill_busy;
 
   // L2 agent
   int          l2_ready_pct;
@@ -427,6 +434,8 @@ module algedi_sdc_tb;
           dwords_seen[c] += ret_count[c];
           if (window_open)
             window_dwords += ret_count[c];
+          if (window_open && held_known[c])
+            count_toggles(c);
           if (done.serial != 0) begin
             release_dest(c, done.size, done.dest);
             finish_edge[done.serial] = edge_count - 1;
@@ -458,6 +467,19 @@ module algedi_sdc_tb;
     model.check_second_beats(edge_count);
   endtask
 
+  // A beat is flat when some dword equals the same dword of the port's beat before it.
+  function automatic void count_toggles(int c);
+    bit [255:0] change;
+    change = ret_data[c] ^ held_data[c];
+    window_beats++;
+    window_toggles += $countones(change);
+    for (int k = 0; k < 8; k++)
+      if (change[32*k +: 32] == 0) begin
+        window_flat_beats++;
+        break;
+      end
+  endfunction
+
   task automatic monitor_credits();
     for (int c = 0; c < 4; c++)
       if (ret_credit[c] && core_rst_n) begin
@@ -480,6 +502,8 @@ module algedi_sdc_tb;
             first_accept_after_reset[c] = edge_count;
           accept_serials[c].push_back(load.serial);
           accept_edge_of[load.serial] = edge_count;
+          if (window_open)
+            window_accepts++;
           offering[c] = 0;
           last_progress = edge_count;
         end else begin
@@ -514,6 +538,8 @@ module algedi_sdc_tb;
                                         requests_of_line[l2_req_addr] + 1 : 1;
         id_of_line[l2_req_addr] = l2_req_id;
         l2_requests_seen++;
+        if (window_open)
+          window_requests++;
         schedule_fill(l2_req_id, l2_req_addr, model.current_version(l2_req_addr));
         last_progress = edge_count;
       end
@@ -524,6 +550,10 @@ module algedi_sdc_tb;
     end else if (l2_req_valid !== 1'b0) begin
       fail("l2_req_valid unknown");
     end
+    if (l2_fill_valid && window_open)
+      window_fill_beats++;
+    if (l2_credits < 4 && window_open)
+      window_fill_busy++;
     if (l2_fill_credit === 1'b1 && core_rst_n && core_low_edges == 0) begin
       l2_credits++;
       fill_credit_edges.push_back(edge_count);
@@ -1037,8 +1067,8 @@ module algedi_sdc_tb;
       end
       "power_virus": begin
         set_cores(100, 12, 0);
-        l2_latency_min = 6;
-        l2_latency_max = 24;
+        l2_latency_min = 0;
+        l2_latency_max = 0;
         model.alternate_data = 1;
       end
       default: begin
@@ -1245,39 +1275,111 @@ module algedi_sdc_tb;
     $display("FIGURE hit_latency_cycles %0d", latency);
   endtask
 
-  // power virus: back-to-back 16-dword hits over every bank, with misses keeping the fill link busy
+  // power virus: back-to-back 16-dword hits on every bank, beside a steady stream of misses
+
+  // Cores 0 and 1 stream through the even sets 0 to 94 and cores 2 and 3 through the odd sets 1 to 95, over the
+  // four ways that the preload fills, so each tag half has two streams and every bank reads in every cycle.
+  // Misses take fresh lines of sets 96 to 127 in the core's own tag half, so their fills never evict a hot line.
+  function automatic line_t virus_hot_line(int core, int index);
+    int slot;
+    slot = 24 * (core % 2) + index;
+    return make_line(64'h200 + (slot / 48 + core) % 4, 2 * (slot % 48) + core / 2);
+  endfunction
+
+  function automatic line_t virus_miss_line(int core, int fresh);
+    return make_line(64'h1000 + fresh, 96 + 2 * (fresh % 16) + core / 2);
+  endfunction
 
   task automatic test_power_virus();
-    longint start_edge;
+    int      miss_every;
+    int      window;
+    int      loads[4];
+    int      hits[4];
+    int      fresh;
+    bit      streaming;
+    longint  requests_before;
     realtime start_time;
-    int fresh;
+    realtime end_time;
+    real     dwords_per_cycle;
 
-    for (int set = 0; set < 128; set++)
-      for (int way = 0; way < 3; way++)
+    miss_every = plusarg_or("miss_every", 8);
+    window = plusarg_or("window", 4000);
+
+    for (int set = 0; set < 96; set++)
+      for (int way = 0; way < 4; way++)
         push_load((set + way) % 4, line_address(make_line(64'h200 + way, set)), 4, 6'(way));
     wait_quiet();
+    requests_before = l2_requests_seen;
 
+    // Misses of the four cores are staggered by a quarter of the spacing.
     fresh = 0;
     for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 1000; k++) begin
-        line_t line;
-        if (k % 8 == 7) begin
-          line = make_line(64'h1000 + fresh, (fresh * 5 + c) % 128);
-          fresh++;
-        end else begin
-          line = make_line(64'h200 + (k / 128) % 3, (32 * c + k) % 128);
-        end
-        push_load(c, line_address(line), 4, 6'(k % 64), 0, 1);
-      end
+      loads[c] = 0;
+      hits[c] = 0;
     end
-    start_time = $realtime;
-    start_edge = edge_count;
-    wait_loads(20000);
-    $display("power_virus: %0d loads, %0d line requests, %0d cycles, %0d dwords", model.loads_completed,
-             model.line_requests, edge_count - start_edge,
-             dwords_seen[0] + dwords_seen[1] + dwords_seen[2] + dwords_seen[3]);
-    $display("FIGURE power_virus_start_ns %0.1f", start_time);
-    $display("FIGURE power_virus_end_ns %0.1f", $realtime);
+    streaming = 1;
+    fork
+      while (streaming) begin
+        for (int c = 0; c < 4; c++) begin
+          while (load_queue[c].size() < 4) begin
+            if (loads[c] % miss_every == c * miss_every / 4) begin
+              push_load(c, line_address(virus_miss_line(c, fresh)), 4, 6'(loads[c] % 64), 0, 1);
+              fresh++;
+            end else begin
+              push_load(c, line_address(virus_hot_line(c, hits[c])), 4, 6'(loads[c] % 64), 0, 1);
+              hits[c]++;
+            end
+            loads[c]++;
+          end
+        end
+        tick();
+      end
+
+      begin
+        tick(200);
+        window_dwords = 0;
+        window_accepts = 0;
+        window_requests = 0;
+        window_fill_beats = 0;
+        window_beats = 0;
+        window_toggles = 0;
+        window_flat_beats = 0;
+        window_fill_busy = 0;
+        window_open = 1;
+        start_time = $realtime;
+        $display("FIGURE power_virus_start_ns %0.3f", start_time);
+        tick(window);
+        window_open = 0;
+        end_time = $realtime;
+        $display("FIGURE power_virus_end_ns %0.3f", end_time);
+        streaming = 0;
+      end
+    join
+    wait_loads();
+
+    // Every fresh line is requested once and no hot line again.
+    if (l2_requests_seen - requests_before != fresh)
+      fail($sformatf("%0d line requests in the virus phase for %0d misses", l2_requests_seen - requests_before,
+                     fresh));
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < hits[c]; k++)
+        if (requests_for(virus_hot_line(c, k)) != 1) begin
+          fail($sformatf("hot line %h requested %0d times", virus_hot_line(c, k), requests_for(virus_hot_line(c, k))));
+          break;
+        end
+
+    dwords_per_cycle = real'(window_dwords) / real'(window);
+    $display("power_virus: window of %0d cycles, %0d loads accepted, %0d line requests, %0d fill beats, hit ratio %0.4f",
+             window, window_accepts, window_requests, window_fill_beats,
+             1.0 - real'(window_requests) / real'(window_accepts));
+    $display("power_virus: %0d beats, %0.1f%% of data bits toggled against the port's beat before, %0d beats with an unchanged dword",
+             window_beats, 100.0 * real'(window_toggles) / (256.0 * real'(window_beats)), window_flat_beats);
+    $display("power_virus: fill buffer holds a beat in %0.1f%% of the window's cycles",
+             100.0 * real'(window_fill_busy) / real'(window));
+    $display("FIGURE power_virus_dwords_per_cycle %0.2f", dwords_per_cycle);
+    $display("FIGURE power_virus_line_requests %0d", window_requests);
+    $display("FIGURE power_virus_fill_beats %0d", window_fill_beats);
+    $display("FIGURE power_virus_fill_beats_per_cycle %0.3f", real'(window_fill_beats) / real'(window));
   endtask
 
   // resets

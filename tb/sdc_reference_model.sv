@@ -1307,12 +1307,12 @@ package sdc_reference_pkg;
       return x[31:0];
     endfunction
 
-    // In alternating mode half 1 is the complement of half 0, so the two beats of a
-    // 16-dword load toggle every data bit.
+    // In alternating mode half 1 is the complement of half 0 and every line shares one pattern above its low
+    // four bits, so a beat toggles nearly every data bit against the other half of any line.
     function bit [31:0] line_dword(line_t line, int unsigned ver, int index);
       bit [31:0] base;
       if (alternate_data) begin
-        base = {16'hAAAA, 16'(mix({line[41:0], 4'(index & 7), ver[17:0]}))};
+        base = {28'hAAA_AAAA, 4'(mix({line[41:0], 4'(index & 7), ver[17:0]}))};
         return (index >= 8) ? ~base : base;
       end
       return mix({line[41:0], 4'(index), ver[17:0]});
