@@ -222,12 +222,12 @@ invalidate of one line clears its set through the walk register, as a walk of on
 commands. The enables of the reset registers include the reset, so the reset loads them at the same edge as before,
 and every register that an enable is taken from is reset. The miss-table lines have no reset.
 
-Group sizes follow from the power virus, at which each core takes a sixteen-dword hit every second cycle, so it
-accepts and retires about one load every two cycles. At most two of a core's eight wave groups then open in a cycle.
-A gate costs about as much as one flop. Groups of four waves would save under 0.1 mW more in all, for twice the gates
-and twice the enables that the accept port must reach. Each tag half compares at most one lookup a cycle, so one of
-its eight groups is open beside the occasional fill, release or walk row, and groups of four sets would save about
-0.05 mW more for 16 more gates.
+Group sizes follow from the hit stream of the power virus, in which each core takes a sixteen-dword hit at most every
+second cycle, so it accepts and retires at most one load every two cycles. At most two of a core's eight wave groups
+then open in a cycle. A gate costs about as much as one flop. Groups of four waves would save under 0.1 mW more in
+all, for twice the gates and twice the enables that the accept port must reach. Each tag half compares at most one
+lookup a cycle, so one of its eight groups is open beside the occasional fill, release or walk row, and groups of four
+sets would save about 0.05 mW more for 16 more gates.
 
 The wave counters take their enable from the core port, since a counter counts up at the edge that accepts its load.
 Their gates decode only the accepted valid and wave bits 5 to 3. The request-queue gates once missed setup by about
@@ -294,7 +294,10 @@ Power and IR drop
 -----------------
 
 The static drop limit is 3% per rail at 1.25 times the power-virus power, which is 2.4% at the power-virus power itself
-(3% / 1.25). Power is measured at the typical corner on the ``+test=power_virus`` run of the testbench. Each data macro
+(3% / 1.25). Power is measured at the typical corner on the ``+test=power_virus`` run of the testbench, over the
+window between its figures ``power_virus_start_ns`` and ``power_virus_end_ns``. In that window all four cores stream
+16-dword hits over all four banks, consecutive beats at a port toggle nearly every data bit, and one load in eight
+misses, so fills stream beside the hits (*Test plan* gives the figures). Each data macro
 must count 3.5 mW and each tag macro 2.5 mW in that power. The grid is described in *Floorplan*.
 
 Speed grade at 1.2 GHz

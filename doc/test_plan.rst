@@ -41,8 +41,9 @@ cycle late, and inputs that changed on the edge itself would reach them one cycl
 Line data is a hash of the line address, the dword index and a version number. A line's version changes only where
 the interface allows it, that is while no request for the line is outstanding and always followed by an invalidate
 that covers the line. One directed test also changes it while a miss is outstanding, after the L2 has read it. In the
-power run half 1 of every line is the complement of half 0, so the two beats of a 16-dword load toggle every data bit,
-and the upper 16 bits of every dword hold the pattern ``AAAA`` or its complement.
+power run half 1 of every line is the complement of half 0, and the upper 28 bits of every dword of half 0 hold one
+pattern for all lines, so consecutive beats at a port toggle every data bit but the four low bits of each dword, which
+hold the hash.
 
 Checks
 ------
@@ -110,9 +111,12 @@ Runs
        allowed time, and prints ``FIGURE peak_dwords_per_cycle`` over 1,000 cycles of steady state and
        ``FIGURE hit_latency_cycles``; a miss in the stream fails the run
    * - ``+test=power_virus``
-     - preloads three ways of every set, then all four cores issue back-to-back 16-dword loads over all banks, one
-       in eight a miss to a new line, with complementary beats, for about 4 us; it prints the window as
-       ``FIGURE power_virus_start_ns`` and ``FIGURE power_virus_end_ns``
+     - preloads the four ways of sets 0 to 95, then cores 0 and 1 stream 16-dword hits through the even sets and
+       cores 2 and 3 through the odd sets, so every bank reads in every cycle; one load in eight of each core is a
+       16-dword miss to a fresh line of sets 96 to 127, which the L2 answers at once; over a window of 4,000 cycles
+       from 200 cycles into the stream it prints ``FIGURE power_virus_start_ns`` and
+       ``FIGURE power_virus_end_ns`` at the edges, and ``power_virus_dwords_per_cycle``,
+       ``power_virus_line_requests`` and ``power_virus_fill_beats``; a hot line requested again fails the run
    * - ``+test=resets``
      - the reset sequence below
    * - ``+test=directed_a``
@@ -135,6 +139,34 @@ model and directed_e), against the 40 s allowed.
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
+
+The power-virus figures count the dwords written to all four ports, the line requests and the fill beats in its
+window. Every line that a miss brings in costs its tag half about five grant slots, and each slot is a 16-dword hit
+lost. They are the miss's own lookup, the bank 0 write, which leaves no bank 0 for a 16-dword pick in its cycle, the
+bank 1 write, which holds 16-dword picks back for a cycle while bank 1 is reserved, and the two cycles of the tag
+read-modify-write. The replay of the missed load is a 16-dword hit like the others. One-dword misses cost more
+(17.70 dwords a cycle at the same rate), because the replay then takes a whole slot for one dword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, on the RTL
+     - value
+   * - dwords a cycle in the window
+     - 19.96 (32.00 with no misses)
+   * - line requests and fill beats in the window
+     - 624 and 1,248 (0.312 beats a cycle)
+   * - loads accepted in the window, hit ratio
+     - 4,991, 0.875
+   * - cycles in which the fill buffer holds a beat
+     - 86%
+   * - data bits that toggle from one beat to the next at a port
+     - 96.9%
+   * - whole run
+     - 6,416 cycles, window 3,640 ns
+
+The lost dwords come to about 77 per line. One miss in sixteen loads gives 24.71 dwords a cycle, but the fill buffer
+is then empty in a third of the cycles, and one in eight keeps about one line in the fill path at all times.
 
 Reset sequence
 ~~~~~~~~~~~~~~
