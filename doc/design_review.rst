@@ -61,7 +61,7 @@ the testbench and run records now.
        load to that set completed.
      - serious
      - Ordering rule 5: a filled way is protected until its waiters have compared once, woken requests go first, and a
-       miss with no free way or entry waits on a named entry.
+       miss with no free way or entry parks until the allocation token serves it (R15).
      - five lines in one set from all cores, and more outstanding lines than miss-table entries (``+test=directed_a``); pipeline model
    * - R7
      - Tag macros hold random data after reset. Treating any failing way as a miss refilled one line into every way and

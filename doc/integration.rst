@@ -36,9 +36,10 @@ Clocks and resets
 sample and drive relative to the mean clock arrival at the block's port registers. That arrival is about 195 ps after
 the ``core_clk`` port at FF and about 321 ps at SS in the release 1.3 layout (the reference pins of the SDC views), and
 the timing models carry it in their arcs. ``reg_clk`` is asynchronous and may
-be shared by all copies. ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs with a minimum length of 40 ns each.
-The cores and the L2 slice of a copy must be reset together with its ``core_rst_n``, because both credit counts restart
-at reset.
+be shared by all copies. ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each must last at least the longer
+of 4 ``reg_clk`` periods and 2 ``reg_clk`` plus 4 ``core_clk`` periods, which is 40 ns for a ``core_clk`` period up to
+5 ns. The cores and the L2 slice of a copy must be reset together with its ``core_rst_n``, because both credit counts
+restart at reset.
 
 Credits
 -------

@@ -109,11 +109,11 @@ not. A wave's loads are done when the core sees 0 and has no load of that wave a
 
 Loads of one core may complete in any order. A hit accepted after a miss usually returns first.
 
-A core has at most 7 loads outstanding at any edge, whatever their waves, so ``corei_ret_pending`` never exceeds 7
-and the count of a wave never reaches 16. The bound comes from the request queue and the return timing
-(specification, section Outstanding loads). A core reaches 7 only with one load waiting in its queue, three hits
-that have left the queue with beats still to come, and three new loads accepted into the entries that those hits
-freed.
+A core has at most ``REQ_QUEUE_DEPTH`` + 3 loads outstanding at any edge (7 at the delivered depth of 4), whatever
+their waves, so ``corei_ret_pending`` never exceeds that bound and the count of a wave stays below 16. The bound comes
+from the request queue and the return timing (specification, section Outstanding loads). A core reaches it only with
+``REQ_QUEUE_DEPTH`` - 3 loads waiting in its queue, three hits that have left the queue with beats still to come, and
+three new loads accepted into the entries that those hits freed.
 
 Return credits
 ~~~~~~~~~~~~~~
@@ -123,6 +123,9 @@ its credits by holding ``corei_ret_credit`` high for one cycle per credit, first
 then one for each beat it has taken. The core may hold at most 31 credits in the cache. It drives
 ``corei_ret_credit`` from a register, and may return the credit of a beat at the earliest in the cycle that starts at the
 edge where it samples that beat.
+
+After a core reset the cache counts ``corei_ret_credit`` from the edge at which ``corei_req_ready`` rises. A credit
+sampled earlier is lost.
 
 The cache reserves a credit for every beat when it grants a load and gives the reservation back if the load misses.
 With fewer than 10 credits a core cannot take a beat every cycle. The count of 10 is derived in the specification
@@ -240,13 +243,14 @@ Register port
    * - ``reg_error``
      - out
      - 1
-     - the access had no effect, valid while ``reg_ack`` is high
+     - the address is not in the map, or the core domain is in reset; valid while ``reg_ack`` is high
 
 The handshake has four phases. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and keeps them stable until it sees ``reg_ack``. The cache raises ``reg_ack`` once the access is complete. The host then
 drops ``reg_req``, and the cache drops ``reg_ack``. The host starts the next access only after it has seen ``reg_ack``
-low. ``reg_rdata`` is 0 for a write. An access to an address that the map does not list completes with ``reg_error`` set
-and no effect.
+low. ``reg_rdata`` is 0 for a write and for an access that completes with ``reg_error``. An access to an address that
+the map does not list completes with ``reg_error`` set and no effect. A write to a read-only register, or of a
+``COMMAND`` value that does nothing, completes without ``reg_error`` and has no effect.
 
 Test and clock ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -292,7 +296,8 @@ Test and clock ports
      - scan chain outputs
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. With ``test_mode`` at 1 the reset synchronizers are bypassed
-so that the reset ports reach the flops directly.
+so that the reset ports reach the flops directly. ``reg_clk`` may stop, or stay idle from power-up with ``reg_rst_n``
+low, while no register access is in progress. The core domain does not need it.
 
 Registers
 ---------
@@ -359,10 +364,10 @@ acknowledge can come some time after the write. Counters wrap at 2^32.
 Ordering and outcomes
 ---------------------
 
-Every load returns its data exactly once. The data is the L2's data for the line, as fetched by the cache at some time
-after the last invalidate covering that line was acknowledged. The L2's data for a line may change only while no
-request for that line is outstanding, and must be followed by an invalidate that covers the line before loads can rely
-on the new data.
+Every load returns its data exactly once. The data is the L2's data for the line, as fetched after the last invalidate
+covering that line was written. The L2's data for a line may change only while no request for that line is
+outstanding. Loads can rely on the new data once an invalidate that covers the line, written after the change, has been
+acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +380,12 @@ on the new data.
      - both return, in either order
    * - a hit accepted after a miss of the same core
      - may return before the miss
-   * - a load of a line whose miss is outstanding
-     - waits for the same fill, never causes a second line request, and returns that fill's data
+   * - a load whose lookup reads the tag row while a miss of its line is outstanding
+     - waits for the same fill, never causes a second line request, and returns that fill's data; a load accepted
+       before that lookup but looked up after the hold on the way has ended may miss again
+   * - more misses at once than free miss-table entries, or than free ways of a set
+     - every load still returns within the bounded wait; the misses that find no free entry or way are served one
+       core at a time, round robin over the cores, and each core's oldest such miss first
    * - a fill beat arrives while other lines hit
      - the hits return their own lines' data; the fill takes bank and tag slots without stopping lookups for longer than
        the bounded wait of the specification
@@ -384,7 +393,8 @@ on the new data.
      - loads already waiting get the fill's data; the acknowledge comes after they are served and the line is invalid
        again
    * - a load accepted after an invalidate's acknowledge
-     - misses and returns data fetched after the invalidate
+     - returns data fetched after the ``COMMAND`` write, and hits a line that was fetched between the write and the
+       acknowledge
    * - a load accepted between the ``COMMAND`` write and its acknowledge
      - may return the old or the new data, and a 16-dword load may return one half of each
    * - a register read of a counter during traffic
@@ -394,7 +404,9 @@ on the new data.
 
 The cache grants every waiting load within a bounded number of cycles, whatever the other cores do, as long as every
 core returns its credits and the L2 answers its requests. The bound does not hold while another core's 16-dword load
-waits for its second credit (section Return credits), since the fills of that load's tag half wait with it.
+waits for its second credit (section Return credits), since the fills of that load's tag half wait with it. While
+``CTRL`` bit 1 is set, a load that misses is not served. Its line is requested again after every fill until bit 1 is
+clear, and the bounded wait does not hold.
 
 Replacement
 -----------
@@ -422,10 +434,10 @@ holds, in this order:
 #. the way that the bits point at,
 #. the lowest-numbered way.
 
-The line in the chosen way is invalid from that miss on. If every way is held, the miss takes no entry and waits
-(section Ordering and outcomes). A way stays held from the miss until its fill has been written and every load
-that waited for the fill has looked up again. So a line that has just been filled cannot be evicted before the loads
-that missed on it are served.
+The line in the chosen way is invalid from that miss on. If every way is held, the miss takes no entry and looks up
+again later (section Ordering and outcomes). A way stays held from the miss until its fill has been written and every
+load that waited for the fill has looked up again. So a line that has just been filled cannot be evicted before the
+loads that missed on it are served.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -462,7 +474,7 @@ The ports show these internal times within known windows:
    * - end of the hold on a way
      - at least 3 edges after the tag write and after the tag read of every load that waited for the fill, and at
        most 15 edges later than that, since one entry is freed per cycle; a miss that finds no free miss-table entry
-       or no free way waits for an unfilled entry of any line, so it may be among these loads
+       or no free way waits for no particular fill and is not among these loads
 
 Example
 ~~~~~~~
@@ -529,11 +541,12 @@ Each reset is synchronized into its own clock domain by two flops and then acts 
      - minimum length
      - effect
    * - ``core_rst_n``
-     - 4 ``reg_clk`` periods (40 ns)
+     - the longer of 4 ``reg_clk`` periods and 2 ``reg_clk`` plus 4 ``core_clk`` periods (40 ns for a ``core_clk``
+       period up to 5 ns)
      - clears the request queues, miss table, fill buffer, valid bits, wave counters, credit counts, counters and
        ``CTRL``; the tag and data macros keep their contents, which are ignored since every valid bit is clear
    * - ``reg_rst_n``
-     - 4 ``reg_clk`` periods (40 ns)
+     - the same as ``core_rst_n``
      - clears the register-port handshake; the registers and all traffic in the core domain carry on
 
 From the third rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low, ``corei_req_ready``,

@@ -28,7 +28,7 @@ cycles from it, so nothing after the grant can stall.
      - the load in a free queue entry, ready for a pick
    * - 1
      - pick
-     - the queue's oldest ready entry for each tag half, in the queue's pick register
+     - the queue's oldest ready entry for each tag half, woken entries first, in the queue's pick register
    * - 2
      - grant
      - the arbiter's grant register of the half: line, primary pick and merged members, fill slot; each queue
@@ -40,7 +40,7 @@ cycles from it, so nothing after the grant can stall.
    * - 4
      - compare
      - hit, hit way and failing ways from the macro output; beside them the miss table registers its match,
-       victim, free entry and named entry for the line
+       victim and free entry for the line
    * - 5
      - outcome and bank read
      - the first half's bank samples row ``{set[6:1], way}``; queue entries, miss table, credits, valid and
@@ -68,9 +68,9 @@ the bank read, which the hit register drives directly. The bypasses that this de
 Request queue
 -------------
 
-Each core has a queue of ``REQ_QUEUE_DEPTH`` entries (8 by default, 4 to 12 allowed). ``corei_req_ready`` is a
-register that is high when the queue will have a free entry after the edge. An accepted load takes the lowest free
-entry. Its payload sits behind a clock gate per entry. The gate of the lowest free entry is opened from the entry
+Each core has a queue of ``REQ_QUEUE_DEPTH`` entries (4 in the delivered design, 4 to 12 allowed). ``corei_req_ready``
+is a register that is high when the queue will have a free entry after the edge. An accepted load takes the lowest
+free entry. Its payload sits behind a clock gate per entry. The gate of the lowest free entry is opened from the entry
 states alone, because a clock gate sits at the root of its branch and takes the clock well before the flops, and
 ``corei_req_valid`` would arrive too late for it. That entry's payload therefore loads the request fields at every
 edge while it stays free, and only an acceptance sets its state to ready. Once taken, the entry's gate stays closed
@@ -106,6 +106,9 @@ until it is free again.
    * - ``counted``, ``wait_entry``
      - 1, 4
      - the entry is counted as a waiter of miss-table entry ``wait_entry``
+   * - ``parked``
+     - 1
+     - the entry's last lookup found no free miss-table entry or way
    * - age
      - one bit per pair
      - which of two entries was accepted first
@@ -124,14 +127,22 @@ until it is free again.
      - one edge after the arbiter grants or merges it
    * - flight
      - granted, outcome not yet known
-     - the outcome arrives at edge 5: a hit frees the entry, a wait parks it, a replay makes it ready and woken
+     - the outcome arrives at edge 5: a hit frees the entry, a wait or a park puts it in wait, a replay makes it
+       ready and woken
    * - wait
-     - parked on miss-table entry ``wait_entry``
-     - that entry's wake-up makes it ready and woken
+     - waiting on miss-table entry ``wait_entry``, or parked
+     - that entry's wake-up makes it ready and woken; a parked entry is made ready, not woken, when it becomes the
+       token owner
 
 Each cycle the queue offers, for each tag half, its oldest ready entry of that half, and among them the woken ones
 first. The pick is a register, so the arbiter sees the queue state of the edge before. A wake-up and a wait outcome
 for the same entry in one cycle make the entry ready at once, so no wake-up is lost.
+
+While the miss table's allocation token is with the queue's core, the oldest parked entry is the token owner. It is
+made ready without the woken mark and looks up again after each outcome until it is served, and the owner bit travels
+with its pick to the miss table. Because it is never woken, every woken entry of its queue goes ahead of it, and those
+are the loads whose lookups free entries and ways. The other parked entries sleep. ``starved``, a register, tells the
+miss table that the queue holds a parked entry.
 
 The grant comes from the middle of the die, so the queue registers it before it acts on it and marks the entry as
 in flight one edge after the grant. In the cycle between, the registered grant keeps the entry out of the pick. The
@@ -361,8 +372,7 @@ the compare register:
 - a match: the lowest valid entry of the same line that is still matchable, and whether it has filled,
 - a victim way: the lowest invalid way that no entry holds, else the pseudo-LRU way if no entry holds it, else the
   lowest way that no entry holds,
-- a free entry: the lowest free entry for half 0 and the highest for half 1 (half 1 gets none when only one is free),
-- a named entry: the lowest unfilled entry of the same set, else the lowest unfilled entry.
+- a free entry: the lowest free entry for half 0 and the highest for half 1 (half 1 gets none when only one is free).
 
 In the next cycle a lookup that missed gets one of these outcomes, which its queue entries, the waiter counts and the
 valid bits take at edge 5.
@@ -378,15 +388,28 @@ valid bits take at edge 5.
      - the members wait on the matching entry
    * - match, filled
      - the members are ready again at once (replay)
-   * - no match, free entry and victim way
+   * - no match, free entry and victim way, and no load parked or the lookup is the token owner's
      - a new entry is allocated, the victim's valid bit is cleared, the members wait on it
-   * - no match, no free entry or no victim way
-     - the members wait on the named entry
-   * - as before, but no unfilled entry exists
-     - replay
+   * - any other miss
+     - the members park
 
-Every member that waits adds one to the entry's waiter count. Every member that was counted on an entry takes one off
-when its lookup passes the compare, whatever the outcome. A miss returns the credits of its members' beats at edge 5.
+Every member that waits adds one to the entry's waiter count. A parked member counts on no entry. Every member that
+was counted on an entry takes one off when its lookup passes the compare, whatever the outcome. A miss returns the
+credits of its members' beats at edge 5.
+
+Allocation token
+~~~~~~~~~~~~~~~~
+
+While any queue reports a parked entry, the miss table holds the allocation token for one core (``token``, one-hot,
+core 0 after reset), and only a lookup that carries that core's owner bit may allocate. The token moves round robin
+to the next core with a parked entry when its owner's lookup has an outcome other than a park, or when its core has
+no parked entry left. While no entry is parked it stays where it is and every miss may allocate.
+
+This bounds the wait of a parked load. While the token is held, no entry or way is taken except by the owner's line.
+Every outstanding entry fills, since the L2 answers, and is freed once its waiters have compared, and the waiters are
+woken and picked ahead of the owner. So the owner finds a free entry and way once the entries of its set, or any
+entry when it lacks an entry, have been freed, and the token then moves on. A core's oldest parked load is served
+within four turns of the token, and a load with ``k`` older parked loads in its queue within ``4 (k + 1)`` turns.
 
 L2 request
 ~~~~~~~~~~
@@ -515,8 +538,9 @@ Ordering rules
    * - 4, one tag read-modify-write per half
      - the read and the write take two consecutive slots of the half with no access between them
    * - 5, filled way protected
-     - an entry holds its way until its waiter count is 0, woken entries are picked first, and a miss with no free
-       entry or way waits on a named unfilled entry
+     - an entry holds its way until its waiter count is 0 and woken entries are picked first; a miss with no free
+       entry or way parks as no entry's waiter, and parked loads are served one at a time by the allocation token,
+       never woken, so they never go ahead of the waiters whose lookups free what they need
    * - 6, bounded fill wait
      - fill slots go ahead of lookups; a bank 1 write waits one cycle at most, and only starving picks hold fills
        back

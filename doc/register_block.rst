@@ -153,9 +153,11 @@ acknowledge at an edge R1 before k3, it drops ``forward_request`` at R3 = R1 + `
 seen in time if R1 + ``2 Tr`` < ``L``, which holds for every R1 when ``L`` > ``2 Tr + 3 Tc`` = 22.7 ns. Otherwise the core side would
 rerun the access and raise an acknowledge that the register side could take for the next access.
 
-The specification rounds this up to 4 ``reg_clk`` periods (40 ns). The synchronized reset is then low for at least
-39.1 ns, which spans at least three ``reg_clk`` edges whatever the phase. So the register side sees the reset for at
-least two cycles even if the edge at either end is lost to metastability. The core domain itself needs only three ``core_clk`` edges.
+The specification asks for the longer of ``4 Tr`` and ``2 Tr + 4 Tc``, one ``core_clk`` period more than this bound at
+any clock, which is 40 ns up to a 5 ns ``core_clk``. At 909 ps the synchronized reset is then low for at least 39.1
+ns, which spans at least three ``reg_clk`` edges whatever the phase. So the register side sees the reset for at least
+two cycles even if the edge at either end is lost to metastability. The core domain itself needs only three
+``core_clk`` edges.
 
 Minimum length of ``reg_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,10 +165,12 @@ Minimum length of ``reg_rst_n``
 The register side needs k1 and k2 to pass the reset synchronizer and k3 to clear its state, which drops ``reg_ack``
 and ``forward_request``. The two synchronizers on the register side have no reset. They track their inputs on every
 edge, so at power-up they need two edges with a known input before the state machine leaves reset, and the reset
-synchronizer adds two more edges after the release. The core side must also see ``forward_request`` low, which takes
-``2 Tc`` and is short against one ``reg_clk`` period.
+synchronizer adds two more edges after the release. The core side must also see ``forward_request`` low through its
+two-flop synchronizer, which needs it low for more than ``3 Tc``. The request stays low from k3 until the release has
+passed the reset synchronizer, at least ``L - Tr``, so the specification's minimum, the longer of ``4 Tr`` and
+``2 Tr + 4 Tc``, covers it at every ``core_clk`` period.
 
-A low level of 4 ``reg_clk`` periods (40 ns) spans at least four ``reg_clk`` edges. Even if the edge at one end is
+A low level of 4 ``reg_clk`` periods spans at least four ``reg_clk`` edges. Even if the edge at one end is
 lost to metastability, three remain for k1, k2 and k3. So k3 is always reached, the request is held low for at least one full period, and the
 acknowledge synchronizer is flushed before the first access after the reset.
 

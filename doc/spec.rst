@@ -73,7 +73,9 @@ A 16-dword hit keeps each of the two banks of its tag half busy for one cycle, o
 grant a 16-dword hit every cycle, whatever the set, and the four banks read every cycle. Two grants a cycle at 16
 dwords each give 32 dwords a cycle. Each core then gets a grant every second cycle and takes one beat a cycle at its
 port, which is the port's limit. Peak throughput does not depend on ``REQ_QUEUE_DEPTH``, because a hit leaves its
-queue at the compare stage and the queue only has to cover the pick and grant stages.
+queue at the compare stage and the queue only has to cover the pick and grant stages. 32 dwords a cycle needs a
+16-dword hit of each tag half waiting in every cycle, for example cores 0 and 1 on one half and cores 2 and 3 on the
+other, or each core alternating halves.
 
 Return credits
 ~~~~~~~~~~~~~~
@@ -127,24 +129,24 @@ are at the port 8 cycles after acceptance, which is the limit, and no stage can 
 Outstanding loads
 ~~~~~~~~~~~~~~~~~
 
-The wave counters and ``corei_ret_pending`` are 5 bits wide, but a core can never have more than 7 loads
-outstanding, so the counters stay below 8. We count from the grant at edge ``G`` of a load, as in *Lookup
-pipeline*.
+The wave counters and ``corei_ret_pending`` are 5 bits wide, but a core can never have more than
+``REQ_QUEUE_DEPTH`` + 3 loads outstanding (7 at the delivered depth of 4), so a wave's count stays below 16. We count
+from the grant at edge ``G`` of a load, as in *Lookup pipeline*.
 
-A load keeps its queue entry from its acceptance until a lookup hits. The outcome of that hit frees the entry at
-edge ``G + 3``, and the last beat is loaded into the port register at ``G + 6``, or at ``G + 7`` for a 16-dword
-load and for a one-beat member that rides on a 16-dword load's second beat. Misses, waits and replays keep their
-entries. So at any edge ``E`` the outstanding loads of a core are the loads in its 4 entries and the hits that were
+A load keeps its queue entry from its acceptance until a lookup hits. The outcome of that hit frees the entry at edge
+``G + 3``, and the last beat is loaded into the port register at ``G + 6``, or at ``G + 7`` for a 16-dword load and
+for a one-beat member that rides on a 16-dword load's second beat. Misses, waits and replays keep their entries. So at
+any edge ``E`` the outstanding loads of a core are the loads in its ``REQ_QUEUE_DEPTH`` entries and the hits that were
 freed at ``E - 3`` to ``E`` and whose last beat comes after ``E``.
 
-A core is granted at most once a cycle, so its outcomes, and the entries they free, come at most one an edge. An
-entry freed at ``E`` is empty after ``E``, since ``corei_req_ready`` is a register and the next load can be accepted
-at ``E + 1`` at the earliest. So at most three entries hold a new load while the hit that left them is still
-outstanding, the ones freed at ``E - 3``, ``E - 2`` and ``E - 1``, and the core has at most 4 + 3 = 7 loads
-outstanding. The return slots allow all three: a hit freed at ``E - 3`` must end at ``E + 1``, which only a 16-dword
-hit or a second-beat member granted at ``E - 6`` does, and the hits freed at ``E - 2`` and ``E - 1`` end at ``E + 2``
-and ``E + 3`` as second-beat members of other cores' 16-dword loads. The port takes one beat a cycle, and four beats
-need no more than 4 credits.
+A core is granted at most once a cycle, so its outcomes, and the entries they free, come at most one an edge. An entry
+freed at ``E`` is empty after ``E``, since ``corei_req_ready`` is a register and the next load can be accepted at
+``E + 1`` at the earliest. So at most three entries hold a new load while the hit that left them is still outstanding,
+the ones freed at ``E - 3``, ``E - 2`` and ``E - 1``, and the core has at most ``REQ_QUEUE_DEPTH`` + 3 loads
+outstanding, 7 at the delivered depth and 15 at the largest allowed depth of 12. The return slots allow all three: a
+hit freed at ``E - 3`` must end at ``E + 1``, which only a 16-dword hit or a second-beat member granted at ``E - 6``
+does, and the hits freed at ``E - 2`` and ``E - 1`` end at ``E + 2`` and ``E + 3`` as second-beat members of other
+cores' 16-dword loads. The port takes one beat a cycle, and four beats need no more than 4 credits.
 
 .. list-table::
    :header-rows: 1
@@ -243,15 +245,20 @@ scan flop has an asynchronous reset. With ``test_mode`` at 1 the synchronizer is
 reset directly.
 
 The first flop samples the reset at edge k1, the second at k2, and the logic resets at k3, the third edge at which the
-reset input is low. So the core outputs are quiet from k3. The logic needs the reset at one edge only, but the register
-side must also see a core reset, through a second two-flop synchronizer in ``reg_clk``. A level of four ``reg_clk``
-periods is sampled low by at least three ``reg_clk`` edges whatever the phase, which covers both stages of that
-synchronizer. So ``core_rst_n`` must last at least 4 ``reg_clk`` periods (40 ns, 44 ``core_clk`` cycles).
+reset input is low. So the core outputs are quiet from k3. The logic needs the reset at one edge only, but the
+register side must also see a core reset, through a second two-flop synchronizer in ``reg_clk``. With ``Tr`` the
+``reg_clk`` period and ``Tc`` the ``core_clk`` period, a level of ``4 Tr`` is sampled low by at least three
+``reg_clk`` edges whatever the phase, which covers both stages of that synchronizer. The register block adds its own
+bound, ``L > 2 Tr + 3 Tc``, so that an acknowledge that the register side has already taken is not answered twice
+(*Register block and resets*, section Minimum length of ``core_rst_n``). So ``core_rst_n`` must last at least the longer
+of ``4 Tr`` and ``2 Tr + 4 Tc``, which is 40 ns for any ``core_clk`` period up to 5 ns and ``20 ns + 4 Tc`` for a
+slower one.
 
-``reg_rst_n`` clears the register side. It takes three ``reg_clk`` edges to act, which drops the handshake request. The
-core side must see that fall, and a request held low for one ``reg_clk`` period (11 ``core_clk`` cycles) is sampled by
-far more than the two ``core_clk`` edges of its synchronizer. So ``reg_rst_n`` must also last at least 4 ``reg_clk``
-periods (40 ns): three edges to act and one period held low.
+``reg_rst_n`` clears the register side. It takes three ``reg_clk`` edges to act, which drops the handshake request,
+and the request stays low until the end of the reset has passed the register side's synchronizer, at least ``L - Tr``
+in all. The core side must see that fall through its two-flop synchronizer, which needs the request low for more than
+``3 Tc``. So ``reg_rst_n`` must last at least ``4 Tr`` (three edges to act and one period held low) and ``Tr + 3 Tc``,
+and it has the same minimum as ``core_rst_n``, which covers both.
 
 Test
 ----

@@ -130,7 +130,7 @@ Runs
        invalidate-all of sixteen outstanding misses, pending cut-off, abandoned command, register reset in an
        invalidate, stale acknowledge
    * - ``+test=directed_d``
-     - named wait on a waking entry, waits beside streams, 16-dword loads on two credits
+     - parked miss beside a waking entry, waits beside streams, 16-dword loads on two credits
    * - ``+test=directed_e``
      - replacement policy, largest wave count, replay after a fill
 
@@ -171,7 +171,8 @@ is then empty in a third of the cycles, and one in eight keeps about one line in
 Reset sequence
 ~~~~~~~~~~~~~~
 
-Each reset below is 40 ns long, which is the minimum of the interface for both, unless a longer one is named.
+Each reset below is 40 ns long, which is the minimum of the interface for both at the testbench's 909 ps clock, unless
+a longer one is named.
 While the core domain is in reset the core agents keep ``req_valid`` high and the L2 agent keeps ``l2_req_ready``
 high, so a transfer there would be seen.
 
@@ -309,16 +310,14 @@ Directed tests
        line ``0x3080``, whose memory has changed, and ``COMMAND`` = 2; the abandoned access must not be
        acknowledged, the first acknowledge after the reset must come after core 0's load returned, and a load of
        ``0x3080`` after the command must miss and return the new data
-   * - named wait on a waking entry
+   * - parked miss beside a waking entry
      - directed_d
      - fourteen held misses of tag half 1 take miss-table entries 15 to 2, line L of half 1 takes entry 1, and core
        1's one-dword miss on line X of half 0 takes entry 0 (the L2 request IDs are checked); with ``CTRL`` = 3 both
-       fills get a bad check bit, so core 1 misses again once X has filled and, with no entry free, waits on the
-       lowest unfilled entry; X's beats go at edges T and T + 1 and L's at T + d and T + d + 1; while L fills before
-       that compare, core 1 waits on held entry 2 and X is requested again only after the release, and at the first
-       d that requests X before the release (d = 5 on the RTL) the wait outcome lands in the cycle in which entry 1
-       wakes; d runs from 2 to 7 with the probe in entry 0 of core 1's request queue, and that d and the one before
-       it run with the probe in entries 1, 2 and 3; the sweep must cross that d in every entry, every load must
+       fills get a bad check bit, so core 1 misses again once X has filled, with no entry free, and parks; X's beats
+       go at edges T and T + 1 and L's at T + d and T + d + 1, for d from 2 to 7 with the probe in entry 0 of core
+       1's request queue and d of 4 and 5 with the probe in entries 1, 2 and 3; the probe must take the first entry
+       that frees, so X must be requested again before the held fills are released in every round, every load must
        complete within 3,000 cycles of the release, and ``TAG_ERROR_COUNT`` must rise by 2 a round
    * - waits beside streams
      - directed_d
@@ -557,17 +556,18 @@ loads A, so that A is present for core 1's hit.
      - the second pass with beat 1 sent first is new
    * - 7, named wait (rule 5)
      - paired misses (directed_a), with interleaved fills and set pressure
-     - the same-cycle pair is new; with four ways, two misses to a full set always find victim ways, so the wait on
-       a named entry is reached by the seventeenth miss of set pressure, which finds no free entry
+     - the same-cycle pair is new; with four ways, two misses to a full set always find victim ways, so a parked miss
+       is reached by the seventeenth miss of set pressure, which finds no free entry
 
 All seven pass on the RTL.
 
 Mutation survivors
 ------------------
 
-The sign-off mutation check left six survivors with the earlier bench. Five are now caught by new checks, and the
-sixth cannot change any output. With ``+test=directed_d`` in the runs, the check catches 29 of the 30 mutants drawn
-over all modules and all 20 drawn in control logic, with survivor 25 left.
+The sign-off mutation check left six survivors with the earlier bench. Five were then caught by new checks, and the
+sixth cannot change any output. With ``+test=directed_d`` in the runs, the check caught 29 of the 30 mutants drawn
+over all modules and all 20 drawn in control logic, with survivor 25 left. Since misses with no free entry or way
+park, survivor 18 cannot change any output either.
 
 .. list-table::
    :header-rows: 1
@@ -584,13 +584,13 @@ over all modules and all 20 drawn in control logic, with survivor 25 left.
      - The bypass of the register-domain reset synchronizer is lost in test mode.
      - Reset item 8 (resets). ``reg_ack`` stays high for two more edges. Caught.
    * - 18
-     - When a half 0 outcome parks a load of core 1 on entry ``e``, the queue checks the wake-up of entry ``e``
-       with bit 0 cleared.
-     - Named wait on a waking entry (directed_d). The load hangs only when its outcome to wait on an odd entry
-       lands in the very cycle that the entry wakes. Rule 3 rules this out for a match, and a tag write closes its
-       own half to the lookups that could reach that cycle, so only a wait on a named entry of the other tag half
-       can. At d = 5, with the probe in entry 0 of core 1's queue, the load parks on entry 1 after entry 1 has
-       woken and does not complete within 3,000 cycles of the release. Caught.
+     - When a half 0 outcome makes a load of core 1 wait on entry ``e``, the queue checks the wake-up of entry
+       ``e`` with bit 0 cleared.
+     - Cannot change any output since misses with no free entry or way park instead of waiting on a named entry.
+       The check matters only when a wait outcome lands in the very cycle that its entry wakes. Rule 3 rules this
+       out for a match, and a tag write closes its own half to the lookups that could reach that cycle, and a wait
+       on an allocated entry never meets its wake-up. The named wait on an entry of the other tag half was the only
+       way there.
    * - 20
      - One core's 16-dword pick ignores a waiting bank 1 fill write and a starving pick that needs bank 1.
      - Waits beside streams (directed_d). When that core's turn falls in the cycle in which the half holds 16-dword
@@ -630,12 +630,12 @@ control survivors were answered once the testbench could be changed.
        every lookup, built outside the repository at commit d881d47, failed directed_e in the same way.
    * - 101
      - Bit 4 of a wave counter of core 2 (wave 16) is stuck at 0.
-     - Not caught, and no input can catch it. A core has at most 7 loads outstanding (specification, section
-       Outstanding loads), so no wave counter reaches 16 and its bit 4 is never set. Largest wave count
-       (directed_e) brings one wave of every core to 7 and checks ``ret_pending`` on every beat down to 0, and
-       every run fails if a core or a wave ever has more than 7 loads outstanding. The bound is an argument from
-       the RTL and was not proved formally. The sign-off check does not settle it within its minute and keeps
-       the mutant as a survivor.
+     - Not caught, and no input can catch it. A core has at most 7 loads outstanding at the delivered depth
+       (specification, section Outstanding loads), so no wave counter reaches 16 and its bit 4 is never set. Largest
+       wave count (directed_e) brings one wave of every core to 7 and checks ``ret_pending`` on every beat down to 0,
+       and every run fails if a core or a wave ever has more than 7 loads outstanding. The bound is an argument from
+       the RTL and was not proved formally. The sign-off check does not settle it within its minute and keeps the
+       mutant as a survivor.
 
 With the new bench the sign-off mutation check of commit 95518bf catches 29 of the 30 mutants drawn over all
 modules and 19 of the 20 drawn in control logic, and proves two more equivalent (the clock-gate mutants above).
