@@ -196,8 +196,9 @@ foreach chain $ordered head $heads tail $tails {
   }
   $tail disconnect
 
-  # The new last flop may also drive logic, and a port must then see a buffer of its own.
-  if {[$tail getTypeName] == "dbBTerm" && [llength [$net getITerms]] > 1} {
+  # A port driven straight from the new last flop gets a buffer of its own, whether or not that flop also
+  # drives logic. A spare flop at the end of a chain drives the port alone.
+  if {[$tail getTypeName] == "dbBTerm"} {
     set last [lindex $chain end]
     # Names carry no brackets or dots, which the parasitics and power readers would split.
     set index [regsub -all {[^0-9]} [$tail getName] {}]
