@@ -1,5 +1,7 @@
 #!/bin/bash
 # Testbench runs of design.json in Poppy, four-state: usage bench.sh rtl WORK | bench.sh netlist WORK NETLIST
+# BENCH_PLUSARGS, runs separated by semicolons, stands for the design file's list, and BENCH_QUEUE_DEPTH builds
+# the RTL with that request queue depth.
 set -euo pipefail
 
 usage="usage: bench.sh rtl WORK | bench.sh netlist WORK NETLIST"
@@ -9,6 +11,7 @@ work=${2:?$usage}
 sim=${SIM_EXE:-poppy}
 threads=${BENCH_THREADS:-4}
 timeout_s=${BENCH_TIMEOUT_S:-120}
+depth=${BENCH_QUEUE_DEPTH:-}
 
 fail() { echo "bench $mode: FAIL: $*" >&2; exit 2; }
 
@@ -17,6 +20,10 @@ case "$mode" in
   netlist) netlist=${3:?$usage} ;;
   *) fail "$usage" ;;
 esac
+if [ -n "$depth" ]; then
+  [ "$mode" = rtl ] || fail "BENCH_QUEUE_DEPTH needs the RTL, since a netlist has no parameters"
+  [[ "$depth" =~ ^[1-9][0-9]*$ ]] || fail "BENCH_QUEUE_DEPTH must be a positive number, not $depth"
+fi
 
 # Tools and inputs
 for tool in "$sim" python3 timeout; do
@@ -43,7 +50,11 @@ read_design() { python3 -c "import json; d = json.load(open('$design')); print($
 top=$(read_design 'd["bench"]["top"]')
 timescale=$(read_design 'd["bench"].get("timescale") or "1ns/1ps"')
 period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
-mapfile -t plusargs < <(read_design '"\n".join(d["bench"]["plusargs"])')
+if [ -n "${BENCH_PLUSARGS:-}" ]; then
+  mapfile -t plusargs < <(echo "$BENCH_PLUSARGS" | tr ';' '\n' | sed 's/^ *//; s/ *$//' | grep .)
+else
+  mapfile -t plusargs < <(read_design '"\n".join(d["bench"]["plusargs"])')
+fi
 mapfile -t bench_files < <(read_design '"\n".join(d["bench"]["files"])')
 [ "${#plusargs[@]}" -gt 0 ] || fail "$design lists no bench runs"
 
@@ -71,6 +82,7 @@ printf '%s\n' "${bench_files[@]}" ${BENCH_EXTRA_FILES:-} >> "$work/files.f"
 options=(--top "$top" --timescale "$timescale" --seed 1 --threads "$threads" --build-threads "$threads"
          --cache "$work/cache")
 [ "$mode" = netlist ] && options+=(-nospecify)
+[ -n "$depth" ] && options+=(-G "REQ_QUEUE_DEPTH=$depth" +define+QUEUE_DEPTH_OVERRIDE)
 
 # Runs
 # The simulator exits 0 after BENCH FAIL, so a run passes only on exit 0, a BENCH PASS as the bench's last line
