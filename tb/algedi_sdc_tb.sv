@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module algedi_sdc_tb;
+module algedi_sdc_tb #(
+  parameter int REQ_QUEUE_DEPTH = 4
+);
 
   import sdc_reference_pkg::*;
 
@@ -95,7 +97,13 @@ module algedi_sdc_tb;
 
   wire [15:0]  scan_out;
 
+  // A netlist has no parameters, so the runs of the design file leave the depth as delivered. An RTL build
+  // defines QUEUE_DEPTH_OVERRIDE to give the design the bench's depth.
+`ifdef QUEUE_DEPTH_OVERRIDE
+  algedi_sdc #(.REQ_QUEUE_DEPTH(REQ_QUEUE_DEPTH)) dut (
+`else
   algedi_sdc dut (
+`endif
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .reg_clk           (reg_clk),
@@ -215,6 +223,7 @@ module algedi_sdc_tb;
   int          l2_latency_min;
   int          l2_latency_max;
   int          l2_fill_gap_pct;
+  int          l2_beat_gap_max;
   int          l2_credits;
   bit          l2_hold_all;
   bit          hold_line[line_t];
@@ -222,6 +231,8 @@ module algedi_sdc_tb;
   fill_t       forced_order[$];
   int unsigned requests_of_line[line_t];
   bit [3:0]    id_of_line[line_t];
+  longint      request_edge_of[line_t];
+  longint      last_request_edge;
   longint      beat_edge[bit [42:0]];
   longint      fill_credit_edges[$];
   longint      l2_requests_seen;
@@ -334,7 +345,7 @@ module algedi_sdc_tb;
     first.due = edge_count + $urandom_range(l2_latency_max, l2_latency_min);
     second = first;
     second.beat = !order;
-    second.due = first.due + $urandom_range(3);
+    second.due = first.due + $urandom_range(l2_beat_gap_max);
     fills.push_back(first);
     fills.push_back(second);
   endfunction
@@ -513,6 +524,8 @@ module algedi_sdc_tb;
         requests_of_line[l2_req_addr] = requests_of_line.exists(l2_req_addr) ?
                                         requests_of_line[l2_req_addr] + 1 : 1;
         id_of_line[l2_req_addr] = l2_req_id;
+        request_edge_of[l2_req_addr] = edge_count;
+        last_request_edge = edge_count;
         l2_requests_seen++;
         schedule_fill(l2_req_id, l2_req_addr, model.current_version(l2_req_addr));
         last_progress = edge_count;
@@ -1040,6 +1053,18 @@ module algedi_sdc_tb;
         l2_latency_min = 6;
         l2_latency_max = 24;
         model.alternate_data = 1;
+      end
+      "hang", "hang_a": begin
+        set_cores(100, 10, 0);
+      end
+      "hang_b": begin
+        set_cores(100, 10, 0);
+        credit_budget[1] = 6;
+        credit_budget[2] = 4;
+        credit_budget[3] = 2;
+      end
+      "hang_c": begin
+        set_cores(100, 16, 0);
       end
       default: begin
         set_cores(100, 16, 2);
@@ -2939,8 +2964,254 @@ module algedi_sdc_tb;
     test_replay_after_fill();
   endtask
 
+  // hangs
+
+  // Every load of a hang case must return within this many cycles of the case's last input. A working cache
+  // needs a few hundred at most, since each case leaves at most a queue's worth of misses per core.
+  localparam int HANG_BOUND = 3000;
+
+  // Waits for every load that the case sent from edge first_input on to return, and fails naming the loads
+  // left over once HANG_BOUND cycles have passed since its last input. Edges in the message count from
+  // first_input.
+  task automatic expect_returns(string name, longint first_input, longint last_input, longint accepted_before,
+                                int sent, output bit returned);
+    returned = 1;
+    while (queued_loads() > 0 || model.outstanding_loads() > 0) begin
+      tick();
+      if (edge_count - last_input > HANG_BOUND) begin
+        longint last_return;
+        last_return = first_input;
+        foreach (finish_edge[serial])
+          if (finish_edge[serial] > last_return)
+            last_return = finish_edge[serial];
+        fail({$sformatf("%s: %0d loads not returned %0d cycles after the last input at edge %0d ", name,
+                        model.outstanding_loads() + queued_loads(), HANG_BOUND, last_input - first_input),
+              $sformatf("(%0d outstanding, %0d not accepted); last return at edge %0d, ", model.outstanding_loads(),
+                        queued_loads(), last_return - first_input),
+              $sformatf("last line request at edge %0d, %0d requests outstanding, the L2 holds %0d fill credits",
+                        last_request_edge - first_input, model.requests_outstanding(), l2_credits)});
+        model.show_outstanding();
+        returned = 0;
+        return;
+      end
+    end
+    if (model.loads_accepted - accepted_before != sent)
+      fail($sformatf("%s: %0d loads accepted, %0d sent", name, model.loads_accepted - accepted_before, sent));
+    $display("%s: %0d loads returned by edge %0d, %0d cycles after the last input", name, sent,
+             edge_count - first_input, edge_count - last_input);
+  endtask
+
+  // A core reset ends a case whose loads did not return, so the next case starts on an idle cache.
+  task automatic hang_restart(int budget0, int budget1, int budget2, int budget3);
+    foreach (hold_line[line])
+      hold_line[line] = 0;
+    l2_hold_all = 0;
+    l2_ready_pct = 100;
+    credit_budget[0] = budget0;
+    credit_budget[1] = budget1;
+    credit_budget[2] = budget2;
+    credit_budget[3] = budget3;
+    pulse_core_reset(50.0);
+    wait_core_ready();
+  endtask
+
+  // Case A: core 0 misses on lines A to D of set 0x46 with their fills held, which takes every way of the set.
+  // Cores 1 to 3 then load lines E and F of the set and lines A to D again, and the fills are released. Each
+  // row gives the edge from the first acceptance, the core, the line (0 to 5 for A to F), the dwords and the
+  // first dword in the line. The beats go at edges 48 to 51, which the L2's four credits allow, and then every
+  // second edge. A credit comes back within 7 edges of its beat, so every beat finds one on time.
+  task automatic hang_case_a(output bit returned);
+    line_t  lines[6];
+    int     rows[16][5];
+    int     beat_edges[8];
+    longint expected_edge[4][$];
+    int     first[4];
+    longint base;
+    longint accepted_before;
+    lines = '{42'h177e3bfedc6, 42'h216a440de46, 42'h1bef0ca03c6, 42'h09ccfc7a546, 42'h20701bb53c6,
+              42'h14af8733fc6};
+    rows = '{'{0, 0, 0, 4, 4}, '{1, 0, 1, 2, 14}, '{2, 0, 2, 8, 8}, '{3, 0, 3, 4, 8},
+             '{15, 1, 4, 4, 8}, '{15, 2, 5, 1, 7}, '{15, 3, 4, 1, 5},
+             '{16, 1, 5, 8, 8}, '{16, 2, 4, 4, 4}, '{16, 3, 5, 16, 0},
+             '{20, 1, 3, 16, 0}, '{20, 2, 1, 16, 0}, '{20, 3, 1, 16, 0},
+             '{21, 1, 2, 8, 0}, '{21, 2, 0, 1, 8}, '{21, 3, 3, 2, 2}};
+    beat_edges = '{48, 49, 50, 51, 55, 57, 59, 61};
+    wait_quiet();
+    l2_ready_pct = 100;
+    l2_latency_min = 0;
+    l2_latency_max = 0;
+    l2_beat_gap_max = 0;
+    for (int k = 0; k < 4; k++)
+      hold_line[lines[k]] = 1;
+    for (int c = 0; c < 4; c++)
+      first[c] = accept_serials[c].size();
+    accepted_before = model.loads_accepted;
+
+    base = edge_count + 4;
+    foreach (rows[k]) begin
+      int core;
+      core = rows[k][1];
+      push_load(core, line_address(lines[rows[k][2]]) + 4 * rows[k][4], 3'($clog2(rows[k][3])), 6'(40 + core),
+                base + rows[k][0], 1);
+      expected_edge[core].push_back(base + rows[k][0]);
+    end
+
+    // beat 0 and then beat 1 of each line, A to D
+    for (int b = 0; b < 8; b++) begin
+      while (edge_count < base + beat_edges[b] - 2)
+        tick();
+      if (requests_for(lines[b / 2]) == 0) begin
+        fail($sformatf("hang_a: line %0d (%h) was not requested before its fill", b / 2, lines[b / 2]));
+        continue;
+      end
+      forced_order.push_back('{id: 0, beat: b[0], line: lines[b / 2], version: 0, due: 0});
+    end
+    $display("hang_a: line requests of A to D at edges %0d %0d %0d %0d", request_edge_of[lines[0]] - base,
+             request_edge_of[lines[1]] - base, request_edge_of[lines[2]] - base, request_edge_of[lines[3]] - base);
+
+    expect_returns("hang_a", base, base + 61, accepted_before, 16, returned);
+
+    // The table must have been driven as given.
+    for (int c = 0; c < 4; c++)
+      foreach (expected_edge[c][j]) begin
+        longint edge_number;
+        edge_number = first[c] + j < accept_serials[c].size() ? accept_edge_of[accept_serials[c][first[c] + j]] : -1;
+        if (edge_number != expected_edge[c][j])
+          fail($sformatf("hang_a: load %0d of core %0d accepted at edge %0d, wanted %0d", j, c, edge_number - base,
+                         expected_edge[c][j] - base));
+      end
+    for (int k = 0; k < 4; k++)
+      for (int beat = 0; beat < 2; beat++) begin
+        longint edge_number;
+        edge_number = beat_edge.exists({lines[k], 1'(beat)}) ? beat_edge[{lines[k], 1'(beat)}] - base : -1;
+        if (edge_number != beat_edges[2 * k + beat])
+          fail($sformatf("hang_a: beat %0d of line %0d sampled at edge %0d, wanted %0d", beat, k, edge_number,
+                         beat_edges[2 * k + beat]));
+      end
+    for (int k = 0; k < 4; k++)
+      hold_line[lines[k]] = 0;
+  endtask
+
+  // Case B: sixteen loads of two lines of an empty set wait on their line requests, which the L2 does not take.
+  // CTRL = 2 turns merging off and error injection on before the L2 takes the requests, so every fill is bad
+  // and the loads refetch, and CTRL = 0 then ends the injection.
+  task automatic hang_case_b(output bit returned);
+    line_t  lines[2];
+    int     set;
+    longint accepted_before;
+    longint first_input;
+    longint start;
+    wait_quiet();
+    set = $urandom_range(127);
+    lines[0] = make_line(64'h6_0000 + $urandom_range(4095), set);
+    lines[1] = make_line(64'h7_0000 + $urandom_range(4095), set);
+    $display("hang_b: lines %h and %h in set %0d", lines[0], lines[1], set);
+    invalidate_line(lines[0]);
+    accepted_before = model.loads_accepted;
+
+    l2_ready_pct = 0;
+    first_input = edge_count + 1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 4; k++) begin
+        bit [2:0] size;
+        size = 3'($urandom_range(4));
+        push_load(c, load_address(lines[$urandom_range(1)], $urandom_range(15), size), size, 6'(44 + c), 0, 1);
+      end
+    start = edge_count;
+    while (queued_loads() > 0 && edge_count - start < HANG_BOUND)
+      tick();
+    if (queued_loads() > 0)
+      fail($sformatf("hang_b: %0d loads not accepted while the line requests waited", queued_loads()));
+
+    tick(150);
+    reg_write32(8'h04, 32'h2);
+    l2_latency_min = 0;
+    l2_latency_max = 0;
+    l2_beat_gap_max = 0;
+    l2_ready_pct = 100;
+    tick(300);
+    reg_write32(8'h04, 32'h0);
+    $display("hang_b: CTRL = 0 acknowledged at edge %0d, %0d line requests of the two lines",
+             edge_count - first_input, requests_for(lines[0]) + requests_for(lines[1]));
+
+    expect_returns("hang_b", first_input, edge_count, accepted_before, 16, returned);
+
+    // The count of failing lookups depends on the timing of the writes, so it is cleared here.
+    if (returned) begin
+      wait_quiet();
+      clear_counters();
+    end
+  endtask
+
+  // Case C: every core offers a load in every cycle, each to a new line with consecutive line addresses, of
+  // random size and wave, for +cycles= cycles, and the L2 answers every request at once.
+  task automatic hang_case_c(output bit returned);
+    line_t  next_line;
+    int     window;
+    int     sent;
+    longint stop_edge;
+    longint first_input;
+    longint accepted_before;
+    wait_quiet();
+    window = plusarg_or("cycles", 4000);
+    next_line = make_line(64'h10_0000 + 64'h1000 * seed, 0);
+    l2_ready_pct = 100;
+    l2_latency_min = 0;
+    l2_latency_max = 0;
+    l2_beat_gap_max = 0;
+    accepted_before = model.loads_accepted;
+    sent = 0;
+    first_input = edge_count + 1;
+    stop_edge = edge_count + window;
+    while (edge_count < stop_edge) begin
+      for (int c = 0; c < 4; c++)
+        while (load_queue[c].size() < 2) begin
+          bit [2:0] size;
+          size = 3'($urandom_range(4));
+          push_load(c, load_address(next_line, $urandom_range(15), size), size, 6'($urandom_range(63)), 0, 1);
+          next_line++;
+          sent++;
+        end
+      tick();
+    end
+    $display("hang_c: queue depth %0d, %0d loads offered in %0d cycles, %0d returned", REQ_QUEUE_DEPTH, sent,
+             window, model.loads_accepted - accepted_before - model.outstanding_loads());
+    expect_returns("hang_c", first_input, edge_count, accepted_before, sent, returned);
+  endtask
+
+  task automatic test_hang(string name);
+    bit returned;
+    case (name)
+      "hang_a": hang_case_a(returned);
+      "hang_b": hang_case_b(returned);
+      default:  hang_case_c(returned);
+    endcase
+    if (!returned)
+      finish_run();
+  endtask
+
+  // All three cases in one run, each from a core reset with its own credits
+  task automatic test_hangs();
+    bit returned;
+    run_step("hang_a");
+    hang_case_a(returned);
+    if (returned)
+      wait_quiet();
+    hang_restart(10, 6, 4, 2);
+    run_step("hang_b");
+    hang_case_b(returned);
+    if (returned)
+      wait_quiet();
+    hang_restart(16, 16, 16, 16);
+    run_step("hang_c");
+    hang_case_c(returned);
+    if (!returned)
+      finish_run();
+  endtask
+
   initial begin
     model = new();
+    model.outstanding_limit = REQ_QUEUE_DEPTH + 3;
     edge_count = 0;
     last_progress = 0;
     edge_limit = 400000;
@@ -2957,7 +3228,9 @@ module algedi_sdc_tb;
     l2_latency_min = 4;
     l2_latency_max = 20;
     l2_fill_gap_pct = 0;
+    l2_beat_gap_max = 3;
     l2_requests_seen = 0;
+    last_request_edge = 0;
     reg_req = 0;
     reg_write = 0;
     reg_addr = 0;
@@ -3012,6 +3285,11 @@ module algedi_sdc_tb;
       seed = 1;
     void'($urandom(seed));
     configure_test();
+`ifndef QUEUE_DEPTH_OVERRIDE
+    if (REQ_QUEUE_DEPTH != 4)
+      fail($sformatf("the bench's depth is %0d, but the design keeps its own without QUEUE_DEPTH_OVERRIDE",
+                     REQ_QUEUE_DEPTH));
+`endif
 
     #50;
     reg_rst_n = 1;
@@ -3029,6 +3307,9 @@ module algedi_sdc_tb;
       "directed_c":  test_directed_c();
       "directed_d":  test_directed_d();
       "directed_e":  test_directed_e();
+      "hang":        test_hangs();
+      "hang_a", "hang_b", "hang_c":
+                     test_hang(test_name);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

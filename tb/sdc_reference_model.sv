@@ -1201,7 +1201,7 @@ package sdc_reference_pkg;
   endclass
 
   // Loads one core can have outstanding: its four queue entries and three hits that have left the queue but
-  // not yet returned their last beat.
+  // not yet returned their last beat. A bench with a deeper queue sets outstanding_limit to its depth plus 3.
   localparam int OUTSTANDING_LIMIT = 7;
 
   class sdc_reference_model;
@@ -1218,6 +1218,7 @@ package sdc_reference_pkg;
     int unsigned next_serial;
     int          accepted_waves[$];
     int          most_outstanding[4];
+    int          outstanding_limit;
 
     // return credits held by the cache
     int          credit_budget[4];
@@ -1254,6 +1255,7 @@ package sdc_reference_pkg;
 
     function new();
       replacement = new(this);
+      outstanding_limit = OUTSTANDING_LIMIT;
       alternate_data = 0;
       errors = 0;
       next_serial = 1;
@@ -1409,12 +1411,12 @@ package sdc_reference_pkg;
         wave = accepted_waves[i] % 64;
         if (outstanding[core].size() > most_outstanding[core])
           most_outstanding[core] = outstanding[core].size();
-        if (wave_count[core][wave] > OUTSTANDING_LIMIT)
+        if (wave_count[core][wave] > outstanding_limit)
           fail($sformatf("core %0d: wave %0d has %0d loads outstanding, more than %0d", core, wave,
-                         wave_count[core][wave], OUTSTANDING_LIMIT));
-        if (outstanding[core].size() > OUTSTANDING_LIMIT)
+                         wave_count[core][wave], outstanding_limit));
+        if (outstanding[core].size() > outstanding_limit)
           fail($sformatf("core %0d has %0d loads outstanding, more than %0d", core, outstanding[core].size(),
-                         OUTSTANDING_LIMIT));
+                         outstanding_limit));
       end
       accepted_waves.delete();
     endfunction
