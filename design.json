@@ -62,7 +62,8 @@
       "+test=directed_b",
       "+test=directed_c",
       "+test=directed_d",
-      "+test=directed_e"
+      "+test=directed_e",
+      "+test=hang"
     ]
   },
   "spec": "doc/spec.rst",

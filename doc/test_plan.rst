@@ -4,7 +4,7 @@ Test plan
 The top-level testbench ``algedi_sdc_tb`` (``tb/algedi_sdc_tb.sv``) drives every port of ``algedi_sdc`` and checks
 every output against the reference model in ``tb/sdc_reference_model.sv``. Both are written from the interface
 description (doc/interface.rst), never from the RTL. The bench has no DPI, writes no files, does not look inside the
-design and overrides no parameter, so the same runs serve the RTL and the netlists. Each run ends with ``BENCH PASS``
+design and overrides no parameter in its runs, so the same runs serve the RTL and the netlists. Each run ends with ``BENCH PASS``
 only when every check passed, and with ``BENCH FAIL`` otherwise.
 
 Testbench
@@ -129,9 +129,25 @@ Runs
      - named wait on a waking entry, waits beside streams, 16-dword loads on two credits
    * - ``+test=directed_e``
      - replacement policy, largest wave count, replay after a fill
+   * - ``+test=hang``
+     - hang cases A, B and C in turn, each after a core reset with its own credits; a case whose loads do not
+       return is reported and ended by the next reset
 
 At commit 95518bf the eleven runs take 7.9 s together in the sign-off bench check (3.1 s before the replacement
 model and directed_e), against the 40 s allowed.
+
+The three hang cases also run alone as ``+test=hang_a``, ``+test=hang_b`` and ``+test=hang_c``, where ``+seed=``
+draws the random choices of B and C and ``+cycles=`` sets the length of C's stream (4,000 by default). Every load of
+a case must return within 3,000 cycles of the case's last input, or the run fails with the count of loads left, the
+last return and line request, and a list of the loads.
+
+Deeper request queue
+~~~~~~~~~~~~~~~~~~~~
+
+The bench has a parameter ``REQ_QUEUE_DEPTH`` (4 by default) that sets the outstanding limit of the checks to the
+depth plus 3. It reaches the design only in an RTL build that defines ``QUEUE_DEPTH_OVERRIDE``, since a netlist has
+no parameters. ``make bench-depth12`` runs ``+test=hang_c +seed=6``, ``+test=hang_a`` and ``+test=hang_b +seed=2``
+in the simulator with 12 entries a queue.
 
 The hit latency is counted in edges from the accepting edge to the edge that loads the port register, and the peak
 figure is the number of dwords written to all four ports in the window divided by 1,000.
@@ -321,6 +337,23 @@ Directed tests
        2 to 9 edges after the last beat, so that a lookup reads the tag row right after the tag write, matches the
        filled entry and is replayed (the match, filled outcome of *Lookup pipeline*); all loads complete once
        ``CTRL`` is back at 1
+   * - hang case A
+     - hang, hang_a
+     - with 10 credits a core, each returned in the cycle after its beat, core 0 loads lines A to D of set 0x46
+       (``0x177e3bfedc6``, ``0x216a440de46``, ``0x1bef0ca03c6``, ``0x09ccfc7a546``) at edges 0 to 3, which take
+       every way of the set while their fills are held; cores 1 to 3 load E (``0x20701bb53c6``), F
+       (``0x14af8733fc6``) and then A to D again at edges 15, 16, 20 and 21; the eight beats of A to D are sampled at
+       edges 48 to 51, 55, 57, 59 and 61; all sixteen loads must return
+   * - hang case B
+     - hang, hang_b
+     - credits 10, 6, 4 and 2; an invalidate empties a random set, and each core sends four loads of random size to
+       line A or B of it while the L2 holds ``l2_req_ready`` low; 150 cycles later ``CTRL`` = 2, the L2 takes the
+       requests and answers at once, and 300 cycles later ``CTRL`` = 0; all sixteen loads must return
+   * - hang case C
+     - hang, hang_c
+     - with 16 credits a core, every core offers a load in every cycle, each to a new line (consecutive line
+       addresses) of random size and wave, and the L2 takes every request and sends both beats at once; every load
+       must return, at depth 4 and at depth 12
 
 Wait bounds
 ~~~~~~~~~~~

@@ -169,3 +169,14 @@ slack-groups:
 	SLACK_ODB=$(SLACK_ODB) SLACK_SDC=$(FUNC_SDC) $(if $(SLACK_SPEF),SLACK_SPEF=$(SLACK_SPEF)) \
 	  $(PNR_CMD) scripts/slack_groups.tcl > $(SLACK_OUT) 2>&1 || { tail -5 $(SLACK_OUT); exit 1; }
 	grep "^group" $(SLACK_OUT)
+
+# Hang cases with a deeper request queue
+# The RTL is built with 12 entries a queue. With seed 6 the stream of misses of hang_c fills every queue and the
+# miss table within 2,000 cycles, and hang_a and hang_b run at this depth too. The target fails when any run
+# fails or the bench cannot run.
+BENCH_DEPTH_DIR ?= $(BUILD)/bench-depth12
+BENCH_DEPTH_RUNS := +test=hang_c +seed=6; +test=hang_a; +test=hang_b +seed=2
+
+.PHONY: bench-depth12
+bench-depth12:
+	BENCH_QUEUE_DEPTH=12 BENCH_PLUSARGS="$(BENCH_DEPTH_RUNS)" $(BENCH_SCRIPT) rtl $(BENCH_DEPTH_DIR)
