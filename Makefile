@@ -181,6 +181,7 @@ project-checks:
 	$(MAKE) checks SCAN_NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FINAL_NETLIST)
 	$(MAKE) xcheck
 	$(MAKE) bench-4state-rtl
+	$(MAKE) bench-depth12
 	$(MAKE) bench-4state-netlist bench-4state-bad-netlist BENCH_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) check-bump-offset
 	$(MAKE) ir-offset
@@ -218,7 +219,8 @@ ci:
 	$(MAKE) checks-bad
 	$(MAKE) xcheck
 	$(MAKE) bench-4state-ci bench-4state-bad
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) bench-depth12
+	@echo "ci: 12 passed, 0 failed"
 
 clean:
 	rm -rf build/*
