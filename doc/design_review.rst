@@ -5,15 +5,15 @@ The plan of algedi-sdc was reviewed before design work by readers who had no par
 and the plan. Each fault below was shown with a concrete failing case. Rows R1 to R14 come from the first review of the
 plan, and rows S1 to S5 from a second review of the plan and the requirements. Rows F1 to F7 come from a review of the
 floorplan at the specification's outline, by a reader given only the requirements and the floorplan document. Row T1
-is a weakness that a directed test found. Rows G1 to G6 come from a review of the finer clock gating of the wave
-counters, miss-table lines and tag bits (specification, section Clock gates), by a reader given only the requirements
-and the changed plan. Rows P1 to P3 come from a review of the 1.2 GHz grade's plan (specification, section Speed
-grade at 1.2 GHz), by a reader given only the requirements, the plan and the released design's records, hunting
-faults against the budgets. Rows E1 to E5 come from a review of the spare cells and the metal-only ECO stage
-(``doc/floorplan.rst``, section Spare cells, and ``doc/eco.rst``), by a reader given only the requirements, the plan,
-the sign-off tool's notes and the released design's records, hunting faults against the budgets, limits and mode
-changes. The last column names the test or run that covers the row, as it stands in
-the testbench and run records now.
+is a weakness that a directed test found, and row T2 a hang that three load sequences showed, now directed tests. Rows
+G1 to G6 come from a review of the finer clock gating of the wave counters, miss-table lines and tag bits
+(specification, section Clock gates), by a reader given only the requirements and the changed plan. Rows P1 to P3 come
+from a review of the 1.2 GHz grade's plan (specification, section Speed grade at 1.2 GHz), by a reader given only the
+requirements, the plan and the released design's records, hunting faults against the budgets. Rows E1 to E5 come from
+a review of the spare cells and the metal-only ECO stage (``doc/floorplan.rst``, section Spare cells, and
+``doc/eco.rst``), by a reader given only the requirements, the plan, the sign-off tool's notes and the released
+design's records, hunting faults against the budgets, limits and mode changes. The last column names the test or run
+that covers the row, as it stands in the testbench and run records now.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +208,21 @@ the testbench and run records now.
      - The RTL is frozen. The interface forbids a 16-dword load from a core that gives only 1 credit and states that
        the wait bound does not hold while such a load waits; the reference model checks it.
      - 16-dword loads on two credits with the second credit late by 0 to 40 cycles (``+test=directed_d``)
+   * - T2
+     - A miss that found no free miss-table entry or way waited on a named unfilled entry as one of its counted
+       waiters, was woken by that entry's tag write and, still finding nothing free, replayed as a woken request.
+       Two such loads in one queue took the queue's pick of their half in turn, so the younger loads of that queue,
+       the counted waiters whose lookups free the entries and ways, never looked up, and the cache hung. One core's
+       four held misses of set 0x46, then loads of two more lines of the set and of the first four from each other
+       core, hung in about one try in 25; so did a set refetched under ``CTRL`` bit 1, and every queue at
+       ``REQ_QUEUE_DEPTH`` 12.
+     - serious
+     - A miss with no free entry or way parks and counts on no entry. While a load is parked, only the oldest parked
+       load of the core that holds the allocation token may allocate. It looks up again without the woken mark, so
+       it stays behind the waiters, and the token moves round robin over the cores with parked loads (*Lookup
+       pipeline*, section Allocation token).
+     - hang cases A, B and C (``+test=hang``, and ``make bench-depth12`` at ``REQ_QUEUE_DEPTH`` 12); parked miss
+       beside a waking entry (``+test=directed_d``); pipeline model
    * - G1
      - The wave-counter gates take their enable from the core request port. With the gate's clock pin about 190 ps
        ahead of the registers, as the request-queue gates once were, the enable keeps about 300 ps for the port's

@@ -674,6 +674,28 @@ With the new bench the sign-off mutation check of commit 95518bf catches 29 of t
 modules and 19 of the 20 drawn in control logic, and proves two more equivalent (the clock-gate mutants above).
 The survivors are 25, which no test can catch, and 101, which no input reaches.
 
+With misses that find no free entry or way parked, the check of commit 649a5a1 draws anew and catches 28 of the 30
+mutants drawn over all modules and 19 of the 20 drawn in control logic, proving one more equivalent. None of the
+three survivors can change an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - answer
+   * - 19
+     - The same-cycle wake-up check of queue 1 reads entry ``outcome_entry[0]`` with bit 0 cleared.
+     - Not caught. It acts only when a wait outcome meets its entry's wake-up in the same cycle, which no input
+       reaches since misses park (see Coverage, request queue line 212).
+   * - 26
+     - In queue 0's pick, the counted bits gathered from the entries before the selected one are dropped.
+     - Not caught. The selected entry is the only one, since the pick selects exactly one entry, so the bits
+       gathered before it are always 0.
+   * - 102
+     - Bit 4 of a wave counter of core 2 (wave 18) is stuck at 0.
+     - Not caught, as survivor 101 above: no wave counter reaches 16.
+
 Coverage
 --------
 
@@ -687,6 +709,12 @@ request that the core side synchronizes comes from a ``reg_clk`` register, so it
 ``reg_clk`` period, 11 ``core_clk`` cycles, and never falls during the single cycles of the execute and issue
 states (lines 243 and 255). The issue state never finds the command engine busy (line 258), because the access
 stays in the busy state until the engine reports its command done, and both sides share the core reset.
+
+Since misses that find no free entry or way park (commit e321e78), the check of commit 649a5a1 reaches 99.66% of
+lines (1,173 of 1,177) and 98.81% of branches (333 of 337). The fourth branch left is the request queue's wake-up of
+an entry in the very cycle of its wait outcome (line 212). Only the named wait of a miss with no free entry reached it:
+a wait on a newly allocated entry cannot meet its wake-up, and a matched entry's tag write closes its half to the
+lookups that could reach that cycle. The branch is kept, since a lost wake-up would hang its load.
 
 Four-state reset check
 ----------------------
@@ -711,12 +739,12 @@ Not checked
 
 - Whether the cache merged loads. ``CTRL`` bit 0 changes only performance, so the bench checks the data and the
   register value, not the merge itself.
-- Whether a write to a read-only register reports an error, which the interface leaves open. Only its lack of effect
-  on ``ID`` is checked.
+- That a write to a read-only register, or of a ``COMMAND`` value that does nothing, completes without
+  ``reg_error``. Only the lack of effect of a write to ``ID`` is checked.
 - A random start state of the design, which the sign-off gate simulation covers.
 - More than 31 credits held in the cache, which the interface forbids.
 - The replacement choice in the cases that the interface leaves free, and in sets that the replacement model leaves
   open (see Replacement checks). Most sets of the random runs are left open.
-- Whether a core can have more than 7 loads outstanding by some sequence that the argument of the specification
-  misses. Every run checks the bound, but it was not proved formally.
-- Three branches of the register block that no input reaches (see Coverage).
+- Whether a core can have more than ``REQ_QUEUE_DEPTH`` + 3 loads outstanding (7 at the delivered depth) by some
+  sequence that the argument of the specification misses. Every run checks the bound, but it was not proved formally.
+- Three branches of the register block and one of the request queue that no input reaches (see Coverage).
