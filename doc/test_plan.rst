@@ -693,7 +693,7 @@ three survivors can change an output:
      - Not caught. The selected entry is the only one, since the pick selects exactly one entry, so the bits
        gathered before it are always 0.
    * - 102
-     - Bit 4 of a wave counter of core 2 (wave 18) is stuck at 0.
+     - Bit 4 of a wave counter of core 2 (group 2 of its wave counters) is stuck at 0.
      - Not caught, as survivor 101 above: no wave counter reaches 16.
 
 Coverage
