@@ -6,7 +6,7 @@ TIME_LIMIT ?= 600
 CC ?= cc
 CFLAGS_MODEL := -O2 -mcx16
 
-MODELS := messages messages_one_way pipeline
+MODELS := messages messages_one_way pipeline pipeline_one_way
 
 .PHONY: all clean tools
 .DELETE_ON_ERROR:
@@ -19,8 +19,8 @@ tools:
 $(BUILD):
 	mkdir -p $@
 
-# one way per set makes misses collide on the way, so requests wait on a named entry
-$(BUILD)/messages_one_way.m: messages.m | $(BUILD)
+# one way per set makes misses collide on the way, so loads park and the token moves
+$(BUILD)/%_one_way.m: %.m | $(BUILD)
 	sed 's/^  WAY_COUNT: 2;/  WAY_COUNT: 1;/' $< > $@
 	grep -q '^  WAY_COUNT: 1;' $@
 
@@ -32,7 +32,7 @@ $(BUILD)/pipeline.m: pipeline.m | $(BUILD)
 
 # the messages models end every run when their work budget is spent, so a stuck state is a deadlock
 $(BUILD)/messages.c $(BUILD)/messages_one_way.c: DEADLOCK := stuck
-$(BUILD)/pipeline.c: DEADLOCK := off
+$(BUILD)/pipeline.c $(BUILD)/pipeline_one_way.c: DEADLOCK := off
 
 $(BUILD)/%.c: $(BUILD)/%.m | tools
 	rumur --quiet --threads $(THREADS) --deadlock-detection $(DEADLOCK) --output $@ $<

@@ -26,8 +26,10 @@ type
   LoadCount: 0..LOADS_PER_CORE;
   CommandCount: 0..COMMANDS;
   BufferCount: 0..8;
+  Age: 0..QUEUE_DEPTH - 1;
 
   SlotState: enum { Free, Ready, Granted, Waiting, Returning };
+  Outcome: enum { Join, Replay, Park };
   EntryState: enum { Idle, Requesting, Outstanding, Filled };
   HostState: enum { HostIdle, HostRequest, HostReset };
   CommandState: enum { CommandIdle, CommandBusy, CommandAcked };
@@ -40,8 +42,9 @@ type
     floor: Version;
     primary_core: Core;
     primary_slot: Slot;
+    age: Age;
+    parked: boolean;
     entry: Entry;
-    named: boolean;
     sent: array [Half] of boolean;
   end;
 
@@ -75,6 +78,8 @@ var
   ways: array [Way] of CacheWay;
   entries: array [Entry] of MissEntry;
   l2: array [Entry] of L2Request;
+  token: Core;
+  token_served: boolean;
 
   -- credits
   return_credits: array [Core] of ReturnCount;
@@ -138,8 +143,9 @@ begin
   undefine queue[c][s].floor;
   undefine queue[c][s].primary_core;
   undefine queue[c][s].primary_slot;
+  undefine queue[c][s].age;
+  undefine queue[c][s].parked;
   undefine queue[c][s].entry;
-  undefine queue[c][s].named;
   undefine queue[c][s].sent;
 end;
 
@@ -165,24 +171,77 @@ end;
 procedure make_ready(c: Core; s: Slot);
 begin
   queue[c][s].state := Ready;
+  queue[c][s].parked := false;
   undefine queue[c][s].primary_core;
   undefine queue[c][s].primary_slot;
   undefine queue[c][s].entry;
-  undefine queue[c][s].named;
 end;
 
-procedure wait_on(c: Core; s: Slot; e: Entry; named: boolean);
+procedure wait_on(c: Core; s: Slot; e: Entry);
 begin
   queue[c][s].state := Waiting;
+  queue[c][s].parked := false;
   undefine queue[c][s].primary_core;
   undefine queue[c][s].primary_slot;
   queue[c][s].entry := e;
-  queue[c][s].named := named;
+  entries[e].waiter[c][s] := true;
+end;
+
+procedure park(c: Core; s: Slot);
+begin
+  queue[c][s].state := Waiting;
+  queue[c][s].parked := true;
+  undefine queue[c][s].primary_core;
+  undefine queue[c][s].primary_slot;
+  undefine queue[c][s].entry;
+end;
+
+function has_parked(c: Core): boolean;
+begin
+  return exists s: Slot do queue[c][s].state != Free & queue[c][s].parked endexists;
+end;
+
+function any_parked(): boolean;
+begin
+  return exists c: Core do has_parked(c) endexists;
+end;
+
+-- the oldest parked load of the token's core
+function is_owner(c: Core; s: Slot): boolean;
+begin
+  return c = token & !token_served & queue[c][s].state != Free & queue[c][s].parked
+       & !(exists t: Slot do
+             queue[c][t].state != Free & queue[c][t].parked & queue[c][t].age < queue[c][s].age
+           endexists);
+end;
+
+-- The queue offers its oldest ready load. Woken loads go first in the RTL,
+-- which matters only for the order of lookups that the pipeline model follows.
+function is_pick(c: Core; s: Slot): boolean;
+begin
+  return queue[c][s].state = Ready
+       & !(exists t: Slot do queue[c][t].state = Ready & queue[c][t].age < queue[c][s].age endexists);
+end;
+
+function owner_lookup(lc: Core; ls: Slot): boolean;
+begin
+  return exists c: Core do exists s: Slot do
+           is_member(c, s, lc, ls) & is_owner(c, s)
+         endexists endexists;
+end;
+
+-- The token moves on once its owner is served, to another core with a parked
+-- load. Round robin over two cores is the other core.
+procedure serve_owner(lc: Core; ls: Slot);
+begin
+  if owner_lookup(lc, ls)
+     & exists c: Core do c != token & has_parked(c) endexists then
+    token_served := true;
+  endif;
 end;
 
 -- An entry frees once every waiter of its line has passed the compare. A marked
--- entry takes its line out of the cache at that point, then wakes the requests
--- that waited for an entry or a way.
+-- entry takes its line out of the cache at that point.
 procedure retire_entry(e: Entry);
 begin
   if entries[e].marked then
@@ -190,11 +249,8 @@ begin
   endif;
   for c: Core do
     for s: Slot do
-      if queue[c][s].state = Waiting & queue[c][s].entry = e then
-        if !queue[c][s].named then
-          error "line waiter left on a retired entry";
-        endif;
-        make_ready(c, s);
+      if queue[c][s].state = Waiting & !queue[c][s].parked & queue[c][s].entry = e then
+        error "line waiter left on a retired entry";
       endif;
     end;
   end;
@@ -229,6 +285,8 @@ begin
     loads_left[c] := LOADS_PER_CORE;
   end;
   commands_left := COMMANDS;
+  for c: Core do token := c; end;
+  token_served := false;
   for w: Way do
     drop_way(w);
   end;
@@ -258,9 +316,17 @@ ruleset c: Core; s: Slot; l: Line; full: boolean do
   rule "core request"
     queue[c][s].state = Free & loads_left[c] > 0
   ==>
+  var
+    occupied: 0..QUEUE_DEPTH;
   begin
+    occupied := 0;
+    for t: Slot do
+      if queue[c][t].state != Free then occupied := occupied + 1; endif;
+    end;
     loads_left[c] := loads_left[c] - 1;
     queue[c][s].state := Ready;
+    queue[c][s].age := occupied;
+    queue[c][s].parked := false;
     queue[c][s].line := l;
     queue[c][s].full := full;
     queue[c][s].floor := guaranteed[l];
@@ -279,7 +345,7 @@ end;
 
 ruleset c: Core; s: Slot do
   rule "grant"
-    queue[c][s].state = Ready
+    is_pick(c, s)
     & return_credits[c] >= beat_count(queue[c][s].full)
   ==>
   begin
@@ -290,8 +356,8 @@ endruleset;
 ruleset c: Core; s: Slot; m: Core; ms: Slot do
   rule "grant with merge"
     m != c
-    & queue[c][s].state = Ready
-    & queue[m][ms].state = Ready
+    & is_pick(c, s)
+    & is_pick(m, ms)
     & queue[m][ms].line = queue[c][s].line
     & (queue[c][s].full | !queue[m][ms].full)
     & return_credits[c] >= beat_count(queue[c][s].full)
@@ -326,6 +392,7 @@ ruleset lc: Core; ls: Slot; w: Way do
   var
     member: array [Core] of array [Slot] of boolean;
   begin
+    serve_owner(lc, ls);
     for e: Entry do
       if entries[e].state != Idle & entries[e].state != Filled & entries[e].line = queue[lc][ls].line then
         error "line valid while its miss is outstanding";
@@ -356,6 +423,7 @@ ruleset lc: Core; ls: Slot; w: Way do
             endif;
           end;
           queue[c][s].state := Returning;
+          queue[c][s].parked := false;
           undefine queue[c][s].primary_core;
           undefine queue[c][s].primary_slot;
         endif;
@@ -372,24 +440,38 @@ ruleset lc: Core; ls: Slot; w: Way do
   endrule;
 endruleset;
 
-procedure miss_members(lc: Core; ls: Slot; e: Entry; named: boolean; replay: boolean);
+-- outcome of a miss for every member of the grant
+procedure miss_members(lc: Core; ls: Slot; outcome: Outcome; e: Entry);
+var
+  member: array [Core] of array [Slot] of boolean;
 begin
+  if outcome != Park then
+    serve_owner(lc, ls);
+  endif;
   for c: Core do
     for s: Slot do
-      if is_member(c, s, lc, ls) then
+      member[c][s] := is_member(c, s, lc, ls);
+    end;
+  end;
+  for c: Core do
+    for s: Slot do
+      if member[c][s] then
         return_credits[c] := return_credits[c] + beat_count(queue[c][s].full);
         passed_compare(c, s);
-        if replay | entries[e].state = Idle then
-          make_ready(c, s);
-        else
-          wait_on(c, s, e, named);
-          if !named then
-            entries[e].waiter[c][s] := true;
-          endif;
-        endif;
+        switch outcome
+        case Replay: make_ready(c, s);
+        case Join: wait_on(c, s, e);
+        case Park: park(c, s);
+        endswitch;
       endif;
     end;
   end;
+end;
+
+-- Only the owner may allocate while any load is parked.
+function may_allocate(lc: Core; ls: Slot): boolean;
+begin
+  return !any_parked() | owner_lookup(lc, ls);
 end;
 
 function lookup_misses(lc: Core; ls: Slot): boolean;
@@ -405,9 +487,9 @@ ruleset lc: Core; ls: Slot; e: Entry do
   ==>
   begin
     if entries[e].state = Filled then
-      miss_members(lc, ls, e, false, true);
+      miss_members(lc, ls, Replay, e);
     else
-      miss_members(lc, ls, e, false, false);
+      miss_members(lc, ls, Join, e);
     endif;
   endrule;
 endruleset;
@@ -418,6 +500,7 @@ ruleset lc: Core; ls: Slot; e: Entry; w: Way do
     & !(exists f: Entry do entry_of_line(queue[lc][ls].line, f) endexists)
     & entries[e].state = Idle
     & !way_owned(w)
+    & may_allocate(lc, ls)
   ==>
   begin
     entries[e].state := Requesting;
@@ -430,20 +513,44 @@ ruleset lc: Core; ls: Slot; e: Entry; w: Way do
     if ways[w].valid then
       drop_way(w);
     endif;
-    miss_members(lc, ls, e, false, false);
+    miss_members(lc, ls, Join, e);
   endrule;
 endruleset;
 
-ruleset lc: Core; ls: Slot; e: Entry do
-  rule "compare miss, wait for a named entry"
+ruleset lc: Core; ls: Slot do
+  rule "compare miss, park"
     lookup_misses(lc, ls)
     & !(exists f: Entry do entry_of_line(queue[lc][ls].line, f) endexists)
-    & entries[e].state != Idle
     & ((forall f: Entry do entries[f].state != Idle endforall)
-       | (forall w: Way do way_owned(w) endforall))
+       | (forall w: Way do way_owned(w) endforall)
+       | !may_allocate(lc, ls))
+  ==>
+  var
+    e: Entry;
+  begin
+    undefine e;
+    miss_members(lc, ls, Park, e);
+  endrule;
+endruleset;
+
+-- allocation token
+
+ruleset c: Core; s: Slot do
+  rule "owner looks up again"
+    queue[c][s].state = Waiting & is_owner(c, s)
   ==>
   begin
-    miss_members(lc, ls, e, true, false);
+    queue[c][s].state := Ready;
+  endrule;
+endruleset;
+
+ruleset c: Core do
+  rule "token moves"
+    c != token & has_parked(c) & (token_served | !has_parked(token))
+  ==>
+  begin
+    token := c;
+    token_served := false;
   endrule;
 endruleset;
 
@@ -460,6 +567,11 @@ ruleset c: Core; s: Slot; h: Half do
     endif;
     returning_credits[c] := returning_credits[c] + 1;
     if !queue[c][s].sent[0] & !queue[c][s].sent[1] then
+      for t: Slot do
+        if queue[c][t].state != Free & queue[c][t].age > queue[c][s].age then
+          queue[c][t].age := queue[c][t].age - 1;
+        endif;
+      end;
       clear_slot(c, s);
     endif;
   endrule;
@@ -544,7 +656,7 @@ ruleset e: Entry do
     for c: Core do
       for s: Slot do
         if entries[e].waiter[c][s] then
-          if queue[c][s].state != Waiting | queue[c][s].entry != e | queue[c][s].named then
+          if queue[c][s].state != Waiting | queue[c][s].parked | queue[c][s].entry != e then
             error "waiter bit without a waiting queue entry";
           endif;
           make_ready(c, s);
@@ -743,6 +855,30 @@ invariant "reserved way stays invalid until its tag write"
     (entries[e].state = Requesting | entries[e].state = Outstanding) -> !ways[entries[e].way].valid
   endforall;
 
+invariant "queue ages distinct"
+  forall c: Core do forall s: Slot do forall t: Slot do
+    s = t | queue[c][s].state = Free | queue[c][t].state = Free | queue[c][s].age != queue[c][t].age
+  endforall endforall endforall;
+
+invariant "a parked load is no entry's waiter"
+  forall c: Core do forall s: Slot do forall e: Entry do
+    !(queue[c][s].state != Free & queue[c][s].parked & entries[e].waiter[c][s])
+  endforall endforall endforall;
+
+invariant "a parked load looks up only as the owner"
+  forall c: Core do forall s: Slot do
+    (queue[c][s].state != Free & queue[c][s].state != Waiting & queue[c][s].parked) -> is_owner(c, s)
+  endforall endforall;
+
+invariant "a line waiter waits on its own unfilled entry"
+  forall c: Core do forall s: Slot do
+    (queue[c][s].state = Waiting & !queue[c][s].parked)
+    -> (entries[queue[c][s].entry].state != Idle
+        & entries[queue[c][s].entry].state != Filled
+        & entries[queue[c][s].entry].line = queue[c][s].line
+        & entries[queue[c][s].entry].waiter[c][s])
+  endforall endforall;
+
 -- Every core and the host have a budget of work. Rumur flags a state in which
 -- no rule can fire, so the only rule left at the end is this one, and it needs
 -- every unit to be idle.
@@ -753,3 +889,4 @@ rule "all work done"
 ==>
 begin
 endrule;
+

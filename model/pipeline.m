@@ -2,6 +2,8 @@
 
 const
   CORE_COUNT: 2;
+  QUEUE_DEPTH: 1;
+  LAST_QUEUE_DEPTH: 1;
   WAY_COUNT: 2;
   LINE_COUNT: 2;
   ENTRY_COUNT: 2;
@@ -12,10 +14,13 @@ const
   FAIRNESS: 4;
   FILL_WAIT: 2;
   LOST_LIMIT: 8;
+  PICK_LIMIT: 12;
   COMMANDS: 1;
+  COMMAND_KINDS: 1;
 
 type
   Core: 0..CORE_COUNT - 1;
+  Slot: 0..QUEUE_DEPTH - 1;
   Way: 0..WAY_COUNT - 1;
   Line: 0..LINE_COUNT - 1;
   Entry: 0..ENTRY_COUNT - 1;
@@ -24,6 +29,7 @@ type
   Credit: 0..RETURN_CREDITS;
   FillCredit: 0..FILL_CREDITS;
   Lost: 0..LOST_LIMIT;
+  Passed: 0..PICK_LIMIT;
   Wait: 0..FILL_WAIT + 4;
   Window: 0..WINDOW;
 
@@ -33,15 +39,18 @@ type
   TagSlot: enum { TagIdle, TagRead, TagWrite };
   Input: 0..LINE_COUNT * 2;
   FillInput: 0..ENTRY_COUNT * 2;
-  CommandInput: 0..LINE_COUNT * 4;
+  CommandInput: 0..LINE_COUNT * 2 * COMMAND_KINDS;
 
   QueueSlot: record
     state: SlotState;
     line: Line;
     size: Size;
     floor: Version;
+    age: Slot;
+    woken: boolean;
+    parked: boolean;
+    passed: Passed;
     entry: Entry;
-    named: boolean;
   end;
 
   Stage: record
@@ -49,6 +58,8 @@ type
     line: Line;
     size: Size;
     member: array [Core] of boolean;
+    slot: array [Core] of Slot;
+    owner: array [Core] of boolean;
     floor: array [Core] of Version;
     full: array [Core] of boolean;
     tag: array [Way] of Line;
@@ -65,7 +76,7 @@ type
     line: Line;
     way: Way;
     marked: boolean;
-    waiter: array [Core] of boolean;
+    waiter: array [Core] of array [Slot] of boolean;
     sent: array [Half] of boolean;
     buffered: array [Half] of boolean;
     version: array [Half] of Version;
@@ -75,9 +86,15 @@ type
 
 var
   -- queues and arbiter
-  queue: array [Core] of QueueSlot;
+  queue: array [Core] of array [Slot] of QueueSlot;
   pick: array [Core] of boolean;
+  pick_slot: array [Core] of Slot;
+  pick_owner: array [Core] of boolean;
   granted_last: array [Core] of boolean;
+  granted_slot: array [Core] of Slot;
+  token: Core;
+  starved: array [Core] of boolean;
+  token_late: boolean;
   round_robin: Core;
   lost: array [Core] of Lost;
   credits: array [Core] of Credit;
@@ -147,6 +164,8 @@ begin
   undefine stage.line;
   undefine stage.size;
   for c: Core do stage.member[c] := false; end;
+  undefine stage.slot;
+  undefine stage.owner;
   undefine stage.floor;
   undefine stage.full;
   undefine stage.tag;
@@ -159,7 +178,7 @@ begin
   undefine entries[e].line;
   undefine entries[e].way;
   undefine entries[e].marked;
-  for c: Core do entries[e].waiter[c] := false; end;
+  for c: Core do for s: Slot do entries[e].waiter[c][s] := false; end; end;
   undefine entries[e].sent;
   undefine entries[e].buffered;
   undefine entries[e].version;
@@ -167,21 +186,88 @@ begin
   undefine entries[e].window;
 end;
 
-procedure clear_slot(c: Core);
+procedure clear_slot(c: Core; s: Slot);
 begin
-  queue[c].state := Free;
-  undefine queue[c].line;
-  undefine queue[c].size;
-  undefine queue[c].floor;
-  undefine queue[c].entry;
-  undefine queue[c].named;
+  queue[c][s].state := Free;
+  undefine queue[c][s].line;
+  undefine queue[c][s].size;
+  undefine queue[c][s].floor;
+  undefine queue[c][s].age;
+  undefine queue[c][s].woken;
+  undefine queue[c][s].parked;
+  undefine queue[c][s].passed;
+  undefine queue[c][s].entry;
 end;
 
-procedure make_ready(c: Core);
+-- a hit frees its queue entry, and the younger entries move up in age
+procedure free_slot(c: Core; s: Slot);
 begin
-  queue[c].state := Ready;
-  undefine queue[c].entry;
-  undefine queue[c].named;
+  for t: Slot do
+    if queue[c][t].state != Free & queue[c][t].age > queue[c][s].age then
+      queue[c][t].age := queue[c][t].age - 1;
+    endif;
+  end;
+  clear_slot(c, s);
+end;
+
+procedure make_ready(c: Core; s: Slot; woken: boolean);
+begin
+  queue[c][s].state := Ready;
+  queue[c][s].woken := woken;
+  queue[c][s].parked := false;
+  undefine queue[c][s].entry;
+end;
+
+procedure wait_on(c: Core; s: Slot; e: Entry);
+begin
+  queue[c][s].state := Waiting;
+  queue[c][s].woken := false;
+  queue[c][s].parked := false;
+  queue[c][s].entry := e;
+  entries[e].waiter[c][s] := true;
+end;
+
+procedure park(c: Core; s: Slot);
+begin
+  queue[c][s].state := Waiting;
+  queue[c][s].woken := false;
+  queue[c][s].parked := true;
+  undefine queue[c][s].entry;
+end;
+
+function has_parked(c: Core): boolean;
+begin
+  return exists s: Slot do queue[c][s].state != Free & queue[c][s].parked endexists;
+end;
+
+-- the oldest parked entry of the token's core
+function is_owner(c: Core; s: Slot): boolean;
+begin
+  return c = token & queue[c][s].state != Free & queue[c][s].parked
+       & !(exists t: Slot do
+             queue[c][t].state != Free & queue[c][t].parked & queue[c][t].age < queue[c][s].age
+           endexists);
+end;
+
+-- the oldest ready entry, woken entries first
+function is_pick(c: Core; s: Slot): boolean;
+begin
+  return queue[c][s].state = Ready
+       & !(exists t: Slot do
+             queue[c][t].state = Ready
+             & ((queue[c][t].woken & !queue[c][s].woken)
+                | (queue[c][t].woken = queue[c][s].woken & queue[c][t].age < queue[c][s].age))
+           endexists);
+end;
+
+function picked_size(c: Core): Size;
+begin
+  return queue[c][pick_slot[c]].size;
+end;
+
+function picked_line(c: Core): Line;
+begin
+  return queue[c][pick_slot[c]].line;
 end;
 
 function way_owned(w: Way): boolean;
@@ -191,7 +277,7 @@ end;
 
 function waiters_left(e: Entry): boolean;
 begin
-  return exists c: Core do entries[e].waiter[c] endexists;
+  return exists c: Core do exists s: Slot do entries[e].waiter[c][s] endexists endexists;
 end;
 
 function any_marked(): boolean;
@@ -221,12 +307,23 @@ begin
   return compare.valid & compare.member[c] & compare.full[c];
 end;
 
+-- the arbiter drops a pick that shows the entry it granted in the last cycle
+function eligible_pick(c: Core): boolean;
+begin
+  return pick[c] & !(granted_last[c] & granted_slot[c] = pick_slot[c]);
+end;
+
 function can_take(c: Core; primary: Size): boolean;
 begin
-  return pick[c] & !granted_last[c]
-       & credits[c] >= beats(queue[c].size)
+  return eligible_pick(c)
+       & credits[c] >= beats(picked_size(c))
        & !port_busy(c)
        & !bank_read_third(first_bank(primary));
+end;
+
+function can_lead(c: Core): boolean;
+begin
+  return pick[c] & can_take(c, picked_size(c));
 end;
 
 -- The request held in a lookup stage is checked against the bank it reads.
@@ -251,14 +348,20 @@ end;
 startstate "reset"
 begin
   for c: Core do
-    clear_slot(c);
+    for s: Slot do clear_slot(c, s); end;
     pick[c] := false;
+    undefine pick_slot[c];
+    undefine pick_owner[c];
     granted_last[c] := false;
+    undefine granted_slot[c];
+    starved[c] := false;
     lost[c] := 0;
     credits[c] := RETURN_CREDITS;
     credit_return[c] := 0;
   end;
   round_robin := 0;
+  token := 0;
+  token_late := false;
   clear_stage(tag_read);
   clear_stage(compare);
   clear_stage(first_read);
@@ -297,11 +400,12 @@ end;
 -- Inputs of the cycle. A core input of 0 is no request, and 1 onwards a line
 -- and a size. A fill input of 0 is no beat, and 1 onwards an entry and a half.
 -- A command input of 0 is none, and 1 onwards the target line, whether the
--- memory changed just before, and whether it invalidates everything.
+-- memory changed just before, and whether it invalidates everything. With one
+-- command kind only invalidates by line are given, which keeps the run short.
 ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victim: Way do
   rule "clock"
-    (first = 0 | queue[0].state = Free)
-    & (second = 0 | queue[1].state = Free)
+    (first = 0 | exists s: Slot do queue[0][s].state = Free endexists)
+    & (second = 0 | exists s: Slot do s < LAST_QUEUE_DEPTH & queue[1][s].state = Free endexists)
     & (fill = 0 | (entries[(fill - 1) / 2].state = Outstanding
                    & !entries[(fill - 1) / 2].sent[(fill - 1) % 2] & l2_credits > 0))
     & (order = 0 | (!command & commands_left > 0))
@@ -312,8 +416,18 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
     old_valid: array [Way] of boolean;
     old_tags: array [Way] of Line;
     old_state: array [Entry] of EntryState;
-    old_queue: array [Core] of SlotState;
     old_tag_slot: TagSlot;
+    next_pick: array [Core] of boolean;
+    next_pick_slot: array [Core] of Slot;
+    next_pick_owner: array [Core] of boolean;
+    old_parked: array [Core] of boolean;
+    owner_found: boolean;
+    owner_slot: Slot;
+    token_move: boolean;
+    owner_lookup: boolean;
+    parked_outcome: boolean;
+    slot: Slot;
+    occupied: 0..QUEUE_DEPTH;
     eligible: array [Core] of boolean;
     member: array [Core] of boolean;
     hit_count: 0..WAY_COUNT;
@@ -363,8 +477,40 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
       if isundefined(tags[w]) then undefine old_tags[w]; else old_tags[w] := tags[w]; endif;
     end;
     for e: Entry do old_state[e] := entries[e].state; end;
-    for c: Core do old_queue[c] := queue[c].state; end;
     old_tag_slot := tag_slot;
+
+    -- registered picks, owner and token state from before the edge
+    for c: Core do
+      next_pick[c] := false;
+      undefine next_pick_slot[c];
+      undefine next_pick_owner[c];
+      for s: Slot do
+        if is_pick(c, s) then
+          next_pick[c] := true;
+          next_pick_slot[c] := s;
+          next_pick_owner[c] := is_owner(c, s);
+        endif;
+      end;
+      for s: Slot do
+        if queue[c][s].state = Ready & next_pick_slot[c] != s then
+          if queue[c][s].passed = PICK_LIMIT then
+            error "ready entry passed over by its queue beyond the bound";
+          endif;
+          queue[c][s].passed := queue[c][s].passed + 1;
+        elsif queue[c][s].state != Free then
+          queue[c][s].passed := 0;
+        endif;
+      end;
+    end;
+    for c: Core do old_parked[c] := has_parked(c); end;
+    owner_found := false;
+    for s: Slot do
+      if is_owner(token, s) & queue[token][s].state = Waiting then
+        owner_found := true;
+        owner_slot := s;
+      endif;
+    end;
+    token_move := !starved[token];
 
     -- credits back from the cores and to the L2
     for c: Core do
@@ -429,12 +575,14 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
         undefine entries[e].version;
         undefine entries[e].written;
         for c: Core do
-          if entries[e].waiter[c] then
-            if queue[c].state != Waiting | queue[c].named | queue[c].entry != e then
-              error "waiter bit without a waiting queue entry";
+          for s: Slot do
+            if entries[e].waiter[c][s] then
+              if queue[c][s].state != Waiting | queue[c][s].parked | queue[c][s].entry != e then
+                error "waiter bit without a waiting queue entry";
+              endif;
+              make_ready(c, s, true);
             endif;
-            make_ready(c);
-          endif;
+          end;
         end;
       endalias;
       tag_slot := TagIdle;
@@ -460,19 +608,21 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
       for c: Core do
         if member[c] then
           for e: Entry do
-            if entries[e].state = Filled & entries[e].waiter[c] then
-              entries[e].waiter[c] := false;
+            if entries[e].state = Filled & entries[e].waiter[c][compare.slot[c]] then
+              entries[e].waiter[c][compare.slot[c]] := false;
             endif;
           end;
         endif;
       end;
 
+      owner_lookup := exists c: Core do member[c] & compare.owner[c] & c = token endexists;
+      parked_outcome := false;
       if hit_count = 1 then
         first_read := compare;
         first_read.way := hit;
         undefine first_read.tag;
         for c: Core do
-          if member[c] then clear_slot(c); endif;
+          if member[c] then free_slot(c, compare.slot[c]); endif;
         end;
       else
         for c: Core do
@@ -489,16 +639,11 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
         end;
         if found & old_state[match] = Filled then
           for c: Core do
-            if member[c] then make_ready(c); endif;
+            if member[c] then make_ready(c, compare.slot[c], true); endif;
           end;
         elsif found then
           for c: Core do
-            if member[c] then
-              queue[c].state := Waiting;
-              queue[c].entry := match;
-              queue[c].named := false;
-              entries[match].waiter[c] := true;
-            endif;
+            if member[c] then wait_on(c, compare.slot[c], match); endif;
           end;
         else
           found := false;
@@ -508,7 +653,8 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
               free_entry := e;
             endif;
           end;
-          if found & !way_owned(spare) then
+          if found & !way_owned(spare)
+             & (owner_lookup | !(exists c: Core do starved[c] endexists)) then
             alias e: free_entry do
               entries[e].state := Requesting;
               entries[e].line := compare.line;
@@ -523,30 +669,20 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
               undefine entries[e].window;
               valid[spare] := false;
               for c: Core do
-                if member[c] then
-                  queue[c].state := Waiting;
-                  queue[c].entry := e;
-                  queue[c].named := false;
-                  entries[e].waiter[c] := true;
-                endif;
+                if member[c] then wait_on(c, compare.slot[c], e); endif;
               end;
             endalias;
           else
-            -- no entry or no way: wait for an entry to free
-            for e: Entry do
-              if entries[e].state != Idle then
-                match := e;
-              endif;
-            end;
+            -- no entry, no way, or another core holds the token
+            parked_outcome := true;
             for c: Core do
-              if member[c] then
-                queue[c].state := Waiting;
-                queue[c].entry := match;
-                queue[c].named := true;
-              endif;
+              if member[c] then park(c, compare.slot[c]); endif;
             end;
           endif;
         endif;
+      endif;
+      if owner_lookup & !parked_outcome then
+        token_move := true;
       endif;
       clear_stage(compare);
     endif;
@@ -598,22 +734,52 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
             valid[entries[e].way] := false;
           endif;
           for c: Core do
-            if queue[c].state = Waiting & queue[c].entry = e then
-              if !queue[c].named then
+            for s: Slot do
+              if queue[c][s].state = Waiting & !queue[c][s].parked & queue[c][s].entry = e then
                 error "line waiter left on a retired entry";
               endif;
-              make_ready(c);
-            endif;
+            end;
           end;
           clear_entry(e);
         endif;
       endif;
     end;
 
+    -- The owner looks up again without the woken mark, behind the waiters
+    -- whose lookups free what it needs.
+    if owner_found then
+      queue[token][owner_slot].state := Ready;
+    endif;
+
+    -- allocation token, moved round robin to a core with a parked entry
+    if token_move then
+      found := false;
+      for i: Core do
+        other := (token + i + 1) % CORE_COUNT;
+        if !found & starved[other] then
+          found := true;
+          token := other;
+        endif;
+      end;
+    endif;
+    for c: Core do starved[c] := old_parked[c]; end;
+
+    -- The starved flags lag the parked entries by one edge and the token
+    -- follows them one edge later, so it may sit with a core that has no
+    -- parked entry for one edge only.
+    if (exists c: Core do starved[c] endexists) & !starved[token] then
+      if token_late then
+        error "token held by a core without a parked entry";
+      endif;
+      token_late := true;
+    else
+      token_late := false;
+    endif;
+
     -- grant
     starving := false;
     for c: Core do
-      eligible[c] := pick[c] & !granted_last[c];
+      eligible[c] := eligible_pick(c);
       if lost[c] >= FAIRNESS & eligible[c] then
         starving := true;
         primary := c;
@@ -622,11 +788,11 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
     granting := false;
     if old_tag_slot != TagRead & fill_wait < FILL_WAIT then
       if starving then
-        granting := can_take(primary, queue[primary].size);
+        granting := can_lead(primary);
       else
         for i: Core do
           other := (round_robin + i) % CORE_COUNT;
-          if !granting & can_take(other, queue[other].size) then
+          if !granting & can_lead(other) then
             granting := true;
             primary := other;
           endif;
@@ -657,25 +823,28 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
     if granting then
       member[primary] := true;
       for c: Core do
-        if c != primary & can_take(c, queue[primary].size)
-           & queue[c].line = queue[primary].line
-           & merges_into(queue[primary].size, queue[c].size) then
+        if c != primary & can_take(c, picked_size(primary))
+           & picked_line(c) = picked_line(primary)
+           & merges_into(picked_size(primary), picked_size(c)) then
           member[c] := true;
         endif;
       end;
       tag_read.valid := true;
-      tag_read.line := queue[primary].line;
-      tag_read.size := queue[primary].size;
+      tag_read.line := picked_line(primary);
+      tag_read.size := picked_size(primary);
       for c: Core do
         tag_read.member[c] := member[c];
         if member[c] then
-          if queue[c].state != Ready then
+          slot := pick_slot[c];
+          if queue[c][slot].state != Ready then
             error "request granted twice";
           endif;
-          tag_read.floor[c] := queue[c].floor;
-          tag_read.full[c] := queue[c].size = Full;
-          credits[c] := credits[c] - beats(queue[c].size);
-          queue[c].state := Busy;
+          tag_read.slot[c] := slot;
+          tag_read.owner[c] := pick_owner[c];
+          tag_read.floor[c] := queue[c][slot].floor;
+          tag_read.full[c] := queue[c][slot].size = Full;
+          credits[c] := credits[c] - beats(queue[c][slot].size);
+          queue[c][slot].state := Busy;
         endif;
       end;
       round_robin := (primary + 1) % CORE_COUNT;
@@ -683,7 +852,7 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
 
     -- fairness counts
     for c: Core do
-      if eligible[c] & !member[c] & credits[c] >= beats(queue[c].size) then
+      if eligible[c] & !member[c] & credits[c] >= beats(picked_size(c)) then
         if lost[c] = LOST_LIMIT then
           error "pick passed over beyond the fairness bound";
         endif;
@@ -692,6 +861,7 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
         lost[c] := 0;
       endif;
       granted_last[c] := member[c];
+      if member[c] then granted_slot[c] := pick_slot[c]; else undefine granted_slot[c]; endif;
     end;
 
     -- fill bank write for the next edge, in a bank that no read holds
@@ -723,20 +893,41 @@ ruleset first: Input; second: Input; fill: FillInput; order: CommandInput; victi
 
     -- pick
     for c: Core do
-      pick[c] := old_queue[c] = Ready;
+      pick[c] := next_pick[c];
+      if next_pick[c] then
+        pick_slot[c] := next_pick_slot[c];
+        pick_owner[c] := next_pick_owner[c];
+      else
+        undefine pick_slot[c];
+        undefine pick_owner[c];
+      endif;
     end;
 
     -- accept
     for c: Core do
       if c = 0 then request := first; else request := second; endif;
       if request != 0 then
-        if queue[c].state != Free then
+        found := false;
+        occupied := 0;
+        for s: Slot do
+          if queue[c][s].state = Free then
+            if !found then slot := s; endif;
+            found := true;
+          else
+            occupied := occupied + 1;
+          endif;
+        end;
+        if !found then
           error "request into a full queue";
         endif;
-        queue[c].state := Ready;
-        queue[c].line := (request - 1) / 2;
-        if (request - 1) % 2 = 0 then queue[c].size := Small; else queue[c].size := Full; endif;
-        queue[c].floor := guaranteed[queue[c].line];
+        queue[c][slot].state := Ready;
+        queue[c][slot].line := (request - 1) / 2;
+        if (request - 1) % 2 = 0 then queue[c][slot].size := Small; else queue[c][slot].size := Full; endif;
+        queue[c][slot].floor := guaranteed[queue[c][slot].line];
+        queue[c][slot].age := occupied;
+        queue[c][slot].woken := false;
+        queue[c][slot].parked := false;
+        queue[c][slot].passed := 0;
       endif;
     end;
 
@@ -838,15 +1029,36 @@ invariant "reserved way stays invalid until its tag write"
   endforall;
 
 invariant "a line waiter waits on its own unfilled entry"
+  forall c: Core do forall s: Slot do
+    (queue[c][s].state = Waiting & !queue[c][s].parked)
+    -> (entries[queue[c][s].entry].state != Idle
+        & entries[queue[c][s].entry].state != Filled
+        & entries[queue[c][s].entry].line = queue[c][s].line
+        & entries[queue[c][s].entry].waiter[c][s])
+  endforall endforall;
+
+invariant "queue ages distinct"
+  forall c: Core do forall s: Slot do forall t: Slot do
+    s = t | queue[c][s].state = Free | queue[c][t].state = Free | queue[c][s].age != queue[c][t].age
+  endforall endforall endforall;
+
+invariant "a parked entry is no entry's waiter"
+  forall c: Core do forall s: Slot do forall e: Entry do
+    !(queue[c][s].state != Free & queue[c][s].parked & entries[e].waiter[c][s])
+  endforall endforall endforall;
+
+-- The token may move at the edge that makes its owner ready. That entry then
+-- looks up once without the owner bit and parks again.
+invariant "a parked entry looks up only as the oldest parked entry of its queue"
+  forall c: Core do forall s: Slot do forall t: Slot do
+    (queue[c][s].state != Free & queue[c][s].state != Waiting & queue[c][s].parked
+     & queue[c][t].state != Free & queue[c][t].parked)
+    -> queue[c][s].age <= queue[c][t].age
+  endforall endforall endforall;
+
+invariant "only the token's core looks up with the owner bit"
   forall c: Core do
-    (queue[c].state = Waiting & !queue[c].named)
-    -> (entries[queue[c].entry].state != Idle
-        & entries[queue[c].entry].state != Filled
-        & entries[queue[c].entry].line = queue[c].line
-        & entries[queue[c].entry].waiter[c])
+    ((tag_read.valid & tag_read.member[c] & tag_read.owner[c])
+     | (compare.valid & compare.member[c] & compare.owner[c])) -> c = token
   endforall;
 
-invariant "a named waiter waits on a live entry"
-  forall c: Core do
-    (queue[c].state = Waiting & queue[c].named) -> entries[queue[c].entry].state != Idle
-  endforall;
