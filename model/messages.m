@@ -209,7 +209,8 @@ end;
 -- the oldest parked load of the token's core
 function is_owner(c: Core; s: Slot): boolean;
 begin
-  return c = token & !token_served & queue[c][s].state != Free & queue[c][s].parked
+  return !isundefined(token) & c = token & !token_served
+       & queue[c][s].state != Free & queue[c][s].parked
        & !(exists t: Slot do
              queue[c][t].state != Free & queue[c][t].parked & queue[c][t].age < queue[c][s].age
            endexists);
@@ -231,12 +232,22 @@ begin
 end;
 
 -- The token moves on once its owner is served, to another core with a parked
--- load. Round robin over two cores is the other core.
+-- load. Round robin over two cores is the other core. While no load is parked
+-- the token is left undefined, and the first core to park may take it, which
+-- covers every core it could have stayed with.
 procedure serve_owner(lc: Core; ls: Slot);
 begin
   if owner_lookup(lc, ls)
      & exists c: Core do c != token & has_parked(c) endexists then
     token_served := true;
+  endif;
+end;
+
+procedure settle_token();
+begin
+  if !any_parked() then
+    undefine token;
+    token_served := false;
   endif;
 end;
 
@@ -285,7 +296,7 @@ begin
     loads_left[c] := LOADS_PER_CORE;
   end;
   commands_left := COMMANDS;
-  for c: Core do token := c; end;
+  undefine token;
   token_served := false;
   for w: Way do
     drop_way(w);
@@ -437,6 +448,7 @@ ruleset lc: Core; ls: Slot; w: Way do
         endif;
       end;
     end;
+    settle_token();
   endrule;
 endruleset;
 
@@ -466,6 +478,7 @@ begin
       endif;
     end;
   end;
+  settle_token();
 end;
 
 -- Only the owner may allocate while any load is parked.
@@ -546,7 +559,8 @@ endruleset;
 
 ruleset c: Core do
   rule "token moves"
-    c != token & has_parked(c) & (token_served | !has_parked(token))
+    has_parked(c)
+    & (isundefined(token) | (c != token & (token_served | !has_parked(token))))
   ==>
   begin
     token := c;
