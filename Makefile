@@ -13,7 +13,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/algedi_sdc.toml
 OFFSET_CONFIG := signoff/algedi_sdc_offset.toml
 DESIGN_JSON := design.json
-LAYOUT_SETTINGS := flow/config.mk
+LAYOUT_SETTINGS := flow/config_1100.mk
 CORE_CLK_PERIOD_NS := 0.909
 else ifeq ($(GRADE),1200)
 BUILD := build/grade_1200
@@ -71,8 +71,8 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 VIEWS_FLOW_FILES := flow/views.mk flow/views.sdc flow/views_layout.tcl flow/views_sdc.tcl flow/abstract.tcl \
   flow/timing_model.tcl flow/compare_model.tcl flow/top_two_copies.tcl flow/top_two_copies_timing.tcl \
   flow/top_two_copies_flat.tcl
-# The 1.1 GHz grade's layout does not read the settings of the 1.2 GHz grade.
-GRADE_FLOW_FILES := $(if $(filter 1100,$(GRADE)),$(wildcard flow/*_1200*))
+# Neither grade's layout reads the other grade's settings file.
+GRADE_FLOW_FILES := $(if $(filter 1100,$(GRADE)),flow/config_1200.mk,flow/config_1100.mk)
 FLOW_FILES ?= $(filter-out $(VIEWS_FLOW_FILES) $(GRADE_FLOW_FILES),$(shell find flow -type f 2>/dev/null | sort))
 STAMPS := $(BUILD)/stamps
 # The period joins the stamps' commands only where it is set, so the 1.1 GHz grade's stamps stay as they were.
