@@ -213,7 +213,9 @@ Pins
 ----
 
 Pins are placed by the flow's pin placer inside the regions that ``flow/pins.tcl`` gives, on M4 and
-M6 for the west and east edges and on M5 for the north and south edges.
+M6 for the west and east edges and on M5 for the north and south edges. Release 1.4's pins, which that
+placer gave, are kept in ``flow/pins_1200.tsv``, and both grades put every pin back at its place from that
+table before global placement, so a changed netlist cannot move a pin.
 
 .. list-table::
    :header-rows: 1
@@ -291,16 +293,15 @@ them in every step (8.4e-3 and 8.9e-3 in the platform's kohm).
 The floorplan step ends with ``check_power_grid`` on VDD and VSS, and the floorplan check repeats it
 on the placed layout.
 
-Once the clock tree stands, ``flow/ir_hotspots.tcl`` adds local straps where the power-virus load
-draws most. In each bank channel and in the band of cells beside and between the tag macros, every
-M5 pair gets a copy half a pitch (2.7 um) over, with the same via stacks down to the rails and up to
-the M6 straps, so the rails' runs to a strap are halved there. Where a region's first strap has its
-west neighbour over a macro's keep-out, as in bank channel 0, whose rails would otherwise run 5.2 um from
-the keep-out to their first via, that strap is also copied half a pitch west. That is 44 straps of each
-net. They take no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a deeper tree, 31 ps
-later at SS, so they wait for it (runs/ir_hotspots.rst). In release 1.6 they lower the worst drop at the
-power-virus power from 1.18% to 0.83% on VDD and from 1.27% to 0.84% on VSS in the 1.1 GHz grade, and from
-1.21% to 0.80% and 1.43% to 0.98% in the 1.2 GHz grade (runs/release_1.6.rst).
+Once the clock tree stands, ``flow/ir_hotspots.tcl`` adds local straps where the power-virus load draws most. In each
+bank channel and in the band of cells beside and between the tag macros, every M5 pair gets a copy half a pitch (2.7
+um) over, with the same via stacks down to the rails and up to the M6 straps, so the rails' runs to a strap are halved
+there. Where a region's first strap has its west neighbour over a macro's keep-out, as in bank channel 0, whose rails
+would otherwise run 5.2 um from the keep-out to their first via, that strap is also copied half a pitch west. That is
+44 straps of each net. They take no M6, M7 or M8 track. Put in before the tree, they made the tree builder build a
+deeper tree, 31 ps later at SS, so they wait for it (runs/ir_hotspots.rst). In release 1.7 they lower the worst drop
+at the power-virus power from 1.08% to 1.04% on VDD and 1.49% to 1.02% on VSS in the 1.1 GHz grade, and from 1.38% to
+1.21% on VDD and 1.69% to 1.14% on VSS in the 1.2 GHz grade (runs/release_1.7.rst).
 
 ``flow/clock_spread.tcl`` then spreads the clock buffers of the bank channels. Two buffers in
 neighbouring rows within 2.7 um of each other share a run of the rails between two M5 straps, so a

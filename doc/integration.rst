@@ -64,24 +64,25 @@ must stay within the rest. The SRAM power in these figures rests on the macros' 
 estimate: each data macro counts 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the
 specification, so the tag part is conservative.
 
-In release 1.6 (commit 7d4161e, with the layouts of 026ace1, runs/release_1.6.rst) the 1.1 GHz grade draws 58.2 mW at the power virus and
-drops 0.83% on VDD and 0.84% on VSS with the bumps centred, and 0.90% and 0.94% at the largest offset, which is
-1.12% and 1.17% at 1.25 times, within its 1.4%. The 1.2 GHz grade draws 62.3 mW and drops 0.80% and 0.98% centred,
-0.91% and 1.08% at the largest offset, or 1.14% and 1.35% at 1.25 times, within its 1.5%.
+In release 1.7 (commit fa2f0c1, runs/release_1.7.rst) the 1.1 GHz grade draws 65.7 mW over the power virus's window
+and drops 1.04% on VDD and 1.02% on VSS with the bumps centred, and 1.140% on VDD and 1.170% on VSS at the largest
+offset, which is 1.43% and 1.46% at 1.25 times, above its part of 1.4%. The 1.2 GHz grade draws 71.9 mW and drops
+1.21% and 1.14% centred, 1.34% and 1.27% at the largest offset, or 1.68%, 1.58% at 1.25 times, above its part of 1.5%.
+Until the block is brought back within its parts, a top that keeps to the shares below exceeds 3% by the difference.
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - block's drop at the largest offset, 1.25 times the power virus (VDD, VSS), release 1.6
+     - block's drop at the largest offset, 1.25 times the power virus (VDD, VSS), release 1.7
      - block's part of the 3%
      - top's share of the 3% on each rail
    * - 1.1 GHz
-     - 1.12%, 1.17%
+     - 1.43% and 1.46%
      - 1.4%
      - 1.6%
    * - 1.2 GHz
-     - 1.14%, 1.35%
+     - 1.68%, 1.58%
      - 1.5%
      - 1.5%
 

@@ -361,8 +361,8 @@ reset inputs are one ``core_clk`` period, so they follow it. The port budgets ke
 grade, the mean clock arrival at the registers (doc/integration.rst).
 
 Synthesis, placement and routing run again for the grade from the same RTL. Only the constraints and the closure
-settings in flow/config_1200.mk differ, and the pins are placed from flow/pins_1200.tsv, the 1.1 GHz grade's pin
-shapes as released. Power rises with the clock, so the grade has its own power and IR figures and its own share of
+settings in flow/config_1200.mk differ. Both grades place their pins from flow/pins_1200.tsv, the 1.1 GHz grade's
+pin shapes as released in release 1.4. Power rises with the clock, so the grade has its own power and IR figures and its own share of
 the chip's IR budget (doc/integration.rst).
 
 RTL freeze
