@@ -536,3 +536,58 @@ floorplan trial of 70cf6b6 has no record of its own; its figures are in ``place_
      - 
      - 
      - 
+   * - ``release_1.7``, hang cases on the old and new RTL
+     - 54fd935 and e321e78 RTL with the testbench of 2cba6ff
+     - simulator runs of ``+test=hang``, ``make bench-depth12`` and directed_d
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1.7``, 1.1 GHz grade first clean checkout
+     - c7b7704, clean checkout
+     - ``make signoff``: every check but the record (old power-virus figures); project checks stopped at the IR maps
+       for want of matplotlib
+     - +43.8 (SS)
+     - 0
+     - +5.1 (FF)
+     - 
+     - 0
+     - 9,499 (cells)
+   * - ``release_1.7``, 1.1 GHz grade at c8053c8
+     - c8053c8, the clean checkout of c7b7704 pulled to it
+     - ``make signoff``: SIGNOFF PASS; project checks failed at the pins (1,232 of 1,817 moved by the pin placer)
+     - +43.8 (SS)
+     - 0
+     - +5.1 (FF)
+     - 387
+     - 0
+     - 9,499 (cells)
+   * - ``release_1.7``, both grades without the hot-spot work
+     - fa2f0c1 (1.1 GHz) and 649a5a1 (1.2 GHz), ``IR_HOTSPOTS=0``
+     - ``signoff run --only slack,drc,power,ir,electrical``
+     - +34.3 and +36.5 (SS)
+     - 0
+     - +5.07 and +5.10 (FF)
+     - 
+     - 0
+     - 
+   * - ``release_1.7`` (1.1 GHz grade, release commit)
+     - fa2f0c1, the same clone pulled to it, laid out anew
+     - ``make signoff``: whole sign-off and every project check
+     - +32.3 (SS)
+     - 0
+     - +4.5 (FF)
+     - 399
+     - 0
+     - 9,522 (cells)
+   * - ``release_1.7`` (1.2 GHz grade, release commit)
+     - c8053c8, clean checkout; the same layout stamp as fa2f0c1
+     - ``make signoff-1200``: the same
+     - +30.6 (SS)
+     - 0
+     - +5.1 (FF)
+     - 226
+     - 0
+     - 9,579 (cells)
