@@ -303,7 +303,7 @@ CI
 --
 
 ``bash .ci/run`` passed in a clean clone of c8053c8 with an empty HOME (``ci: 12 passed, 0 failed``, 20 minutes
-beside the sign-off runs), and @CI13@ in a clean clone of fa2f0c1.
+beside the sign-off runs), and again in a clean clone of fa2f0c1 (12 passed, 17 minutes).
 
 What was not run
 ----------------
