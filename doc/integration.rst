@@ -64,7 +64,7 @@ must stay within the rest. The SRAM power in these figures rests on the macros' 
 estimate: each data macro counts 3.5 mW and each tag macro its Liberty figure of 3.11 mW, above the 2.5 mW of the
 specification, so the tag part is conservative.
 
-In release 1.7 (commit fa2f0c1, runs/release_1.7.rst) the 1.1 GHz grade draws 65.7 mW over the power virus's window
+In release 1.7 (commit fa2f0c1, runs/release_1.7.rst) the 1.1 GHz grade draws 66.3 mW over the power virus's window
 and drops 1.04% on VDD and 1.02% on VSS with the bumps centred, and 1.140% on VDD and 1.170% on VSS at the largest
 offset, which is 1.43% and 1.46% at 1.25 times, above its part of 1.4%. The 1.2 GHz grade draws 71.9 mW and drops
 1.21% and 1.14% centred, 1.34% and 1.27% at the largest offset, or 1.68%, 1.58% at 1.25 times, above its part of 1.5%.

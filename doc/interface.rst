@@ -385,7 +385,9 @@ acknowledged.
        before that lookup but looked up after the hold on the way has ended may miss again
    * - more misses at once than free miss-table entries, or than free ways of a set
      - every load still returns within the bounded wait; the misses that find no free entry or way are served one
-       core at a time, round robin over the cores, and each core's oldest such miss first
+       core at a time, round robin over the cores, and each core's oldest such miss first; while any such miss waits,
+       every miss that needs a new entry also waits for its core's turn, so fills that the L2 holds back for one set
+       delay the misses of every core
    * - a fill beat arrives while other lines hit
      - the hits return their own lines' data; the fill takes bank and tag slots without stopping lookups for longer than
        the bounded wait of the specification
